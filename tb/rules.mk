@@ -1,0 +1,35 @@
+TB_BUILD := build/tb
+TB_SIM := $(TB_BUILD)/obj/Vsarabande_cr_tb
+TB_PERIOD_NS ?= 0.9412
+TB_PLUSARGS ?=
+TB_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TB_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+TB_RUNS := workload idle gap_break slip_positions idle_slice sw_access pilot_gap collision reacq stuck_index reset_dsp reset_cfg
+
+.PHONY: bench bench-build $(addprefix bench-,$(TB_RUNS))
+
+bench-build:
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+	  --top-module sarabande_cr_tb -Mdir $(TB_BUILD)/obj -o Vsarabande_cr_tb \
+	  $(TB_DESIGN_FILES) $(TB_BENCH_FILES) > $(TB_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
+
+# Every run must end with BENCH PASS; a failing run does not stop the others.
+bench: bench-build
+	@passed=0; failed=0; start=$$(date +%s.%N); \
+	for run in $(TB_RUNS); do \
+	  $(TB_SIM) +test=$$run $(TB_PLUSARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(TB_BUILD)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run"; grep -m 5 -E '^ERROR|^BENCH FAIL|%Error' $(TB_BUILD)/$$run.log; \
+	  fi; \
+	done; \
+	echo "bench time $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(addprefix bench-,$(TB_RUNS)): bench-%: bench-build
+	$(TB_SIM) +test=$* $(TB_PLUSARGS) +period_ns=$(TB_PERIOD_NS) | tee $(TB_BUILD)/$*.log
+	@[ "$$(grep -v '^- ' $(TB_BUILD)/$*.log | tail -1)" = "BENCH PASS" ]

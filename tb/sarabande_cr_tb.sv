@@ -1,0 +1,883 @@
+module sarabande_cr_tb;
+
+  localparam int SLICES = 8;
+  localparam int LANES = 4;
+  localparam int LATENCY = 62;
+  localparam int MAX_LINES = 8192;
+  localparam int MAX_OPS = 4096;
+  localparam int SHOWN_ERRORS = 40;
+
+  // The specification allows about 40 cfg_clk cycles for an access to an idle
+  // slice plus 32 clk_dsp cycles (about 4 cfg_clk cycles) in a loaded one. We
+  // allow 64 before the port is declared hung.
+  localparam int ACCESS_BOUND = 64;
+
+  // Reset episodes are judged by port level. The synchronizers need two edges
+  // to assert and four to release, so those edges are given a margin.
+  localparam int ASSERT_MARGIN = 4;
+  localparam int RELEASE_MARGIN = 6;
+
+  localparam int RULE_LOW = 0;
+  localparam int RULE_HIGH = 1;
+  localparam int RULE_EITHER = 2;
+  localparam int RULE_SKIP = 3;
+
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_READ = 2;
+  localparam int KIND_READ_SET = 3;
+  localparam int KIND_WAIT = 4;
+  localparam int KIND_END = 15;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CLOCK_ON = 16'h0004;
+
+  // DUT PORTS
+  logic clk_dsp = 1'b0;
+  logic rst_dsp_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [1023:0] in_data = '0;
+  logic [23:0] in_sc = '0;
+  logic [7:0] in_pilot = '0;
+  wire out_valid;
+  wire [1023:0] out_data;
+  wire [23:0] out_sc;
+  wire [7:0] out_pilot;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [33:0] scan_in = '0;
+  wire [33:0] scan_out;
+
+  sarabande_cr dut (
+    .clk_dsp   (clk_dsp),
+    .rst_dsp_n (rst_dsp_n),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .in_sc     (in_sc),
+    .in_pilot  (in_pilot),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .out_sc    (out_sc),
+    .out_pilot (out_pilot),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RESULTS
+  int errors = 0;
+  int shown = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (shown < SHOWN_ERRORS) begin
+      $display("ERROR test=%s %s", test_name, message);
+      shown++;
+    end
+    else if (shown == SHOWN_ERRORS) begin
+      $display("ERROR test=%s further errors are counted but not shown", test_name);
+      shown++;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL test=%s errors=%0d", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail_now(string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  // CLOCKS
+  realtime dsp_period_ns = 0.9412;
+  realtime dsp_high_ns = 0.471;
+  realtime dsp_low_ns = 0.470;
+
+  initial begin : dsp_clock
+    void'($value$plusargs("period_ns=%f", dsp_period_ns));
+    dsp_high_ns = $rtoi(dsp_period_ns * 500.0 + 0.5) / 1000.0;
+    dsp_low_ns = $rtoi(dsp_period_ns * 1000.0 + 0.5) / 1000.0 - dsp_high_ns;
+    forever begin
+      #(dsp_low_ns) clk_dsp = 1'b1;
+      #(dsp_high_ns) clk_dsp = 1'b0;
+    end
+  end
+
+  // The cfg_clk phase (3.3 ns) is no multiple of the clk_dsp period, so the
+  // two clocks keep drifting against each other as they would in the system.
+  initial begin : cfg_clock
+    #3.3;
+    forever begin
+      cfg_clk = 1'b1;
+      #4.0;
+      cfg_clk = 1'b0;
+      #4.0;
+    end
+  end
+
+  // CASE FILES
+  string case_root = "tests/cases";
+  string case_name = "";
+  string case_dir = "";
+  logic [1056:0] stim [MAX_LINES];
+  logic [1055:0] expected [MAX_LINES];
+  logic [95:0] ops [MAX_OPS];
+  int block_line [MAX_LINES];
+  int line_count = 0;
+  int block_count = 0;
+  int op_count = 0;
+  int wait_total = 0;
+  int figures [string];
+
+  function automatic int count_lines(string path);
+    int fd;
+    int count;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail_now($sformatf("cannot open %s", path));
+      return 0;
+    end
+    count = 0;
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() > 1) count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  function automatic void read_figures(string path);
+    int fd;
+    int items;
+    int value;
+    string name;
+    fd = $fopen(path, "r");
+    if (fd == 0) return;
+    while (!$feof(fd)) begin
+      items = $fscanf(fd, "%s %d\n", name, value);
+      if (items == 2) begin
+        figures[name] = value;
+      end
+      else if (items > 0) begin
+        fail_now($sformatf("unreadable line in %s after '%s'", path, name));
+      end
+      else begin
+        break;
+      end
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic int figure(string name);
+    if (!figures.exists(name)) begin
+      fail_now($sformatf("%s/figures.txt has no '%s'", case_dir, name));
+      return 0;
+    end
+    return figures[name];
+  endfunction
+
+  function automatic void load_case();
+    int count;
+    int previous_line;
+    int kind;
+    case_dir = {case_root, "/", case_name};
+    line_count = count_lines({case_dir, "/stim.hex"});
+    count = count_lines({case_dir, "/expect.hex"});
+    op_count = count_lines({case_dir, "/ops.hex"});
+    if (line_count > MAX_LINES || count > MAX_LINES || op_count > MAX_OPS) begin
+      fail_now($sformatf("%s is larger than the bench holds", case_dir));
+    end
+    $readmemh({case_dir, "/stim.hex"}, stim);
+    $readmemh({case_dir, "/expect.hex"}, expected);
+    $readmemh({case_dir, "/ops.hex"}, ops);
+    read_figures({case_dir, "/figures.txt"});
+
+    block_count = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (stim[line][1056]) begin
+        block_line[block_count] = line;
+        block_count++;
+      end
+    end
+    if (block_count != count) begin
+      fail_now($sformatf("%s has %0d valid stim lines but %0d expected blocks", case_dir, block_count, count));
+    end
+
+    previous_line = 0;
+    wait_total = 0;
+    for (int index = 0; index < op_count; index++) begin
+      kind = int'(ops[index][63:60]);
+      if (kind == KIND_END) begin
+        if (index != op_count - 1) fail_now($sformatf("%s/ops.hex has its end marker at op %0d", case_dir, index));
+      end
+      else if (kind < KIND_WRITE || kind > KIND_WAIT) begin
+        fail_now($sformatf("%s/ops.hex op %0d has unknown kind %0d", case_dir, index, kind));
+      end
+      else if (int'(ops[index][95:64]) < previous_line) begin
+        fail_now($sformatf("%s/ops.hex op %0d is out of line order", case_dir, index));
+      end
+      else begin
+        previous_line = int'(ops[index][95:64]);
+      end
+      if (kind == KIND_WAIT) wait_total += int'(ops[index][31:0]);
+    end
+    if (op_count == 0 || int'(ops[op_count - 1][63:60]) != KIND_END) begin
+      fail_now($sformatf("%s/ops.hex has no end marker", case_dir));
+    end
+
+    $display("case %s: %0d lines, %0d blocks, %0d ops", case_dir, line_count, block_count, op_count - 1);
+  endfunction
+
+  function automatic bit dont_care(int block);
+    if (!figures.exists("dont_care_from")) return 1'b0;
+    return block >= figures["dont_care_from"] && block <= figure("dont_care_to");
+  endfunction
+
+  // INPUT RECORDER
+  // Edges are numbered from 1. A block sampled at edge n must be launched on
+  // the outputs at edge n+61 and sampled there at edge n+62.
+  typedef struct {
+    int due;
+    int block;
+  } pending_t;
+
+  pending_t pending [$];
+  int probe_blocks [$];
+  int probe_block = -1;
+  int probe_edge = 0;
+  int probe_latency [$];
+  int dsp_edge = 0;
+  int in_block = -1;
+  bit sampled_valid [128];
+  bit dsp_in_reset = 1'b0;
+  int dsp_assert_edge = 0;
+  int dsp_release_edge = 32'h7fff_ffff;
+
+  always @(posedge clk_dsp) begin : input_recorder
+    dsp_edge++;
+    if (!rst_dsp_n && !dsp_in_reset) begin
+      dsp_in_reset = 1'b1;
+      dsp_assert_edge = dsp_edge;
+      dsp_release_edge = 32'h7fff_ffff;
+    end
+    if (rst_dsp_n && dsp_in_reset) begin
+      dsp_in_reset = 1'b0;
+      dsp_release_edge = dsp_edge;
+    end
+    sampled_valid[dsp_edge % 128] = in_valid;
+    if (in_valid) begin
+      pending.push_back('{dsp_edge + LATENCY - 1, in_block});
+      if (probe_block < 0 && probe_blocks.size() > 0 && probe_blocks[0] == in_block) begin
+        probe_block = probe_blocks.pop_front();
+        probe_edge = dsp_edge;
+      end
+    end
+  end
+
+  // OUTPUT MONITOR
+  bit lanes_all_zero = 1'b0;
+  int judged_blocks = 0;
+  int exact_blocks = 0;
+  int window_first_block = -1;
+  int window_last_block = -1;
+  int window_first_edge = 0;
+  int window_last_edge = 0;
+  longint window_symbols = 0;
+
+  function automatic int out_valid_rule(int launch_edge);
+    int sample_edge;
+    sample_edge = launch_edge - LATENCY + 1;
+    if (launch_edge >= dsp_assert_edge && launch_edge < dsp_assert_edge + ASSERT_MARGIN) return RULE_SKIP;
+    if (sample_edge < 1) return RULE_LOW;
+    if (!sampled_valid[sample_edge % 128]) return RULE_LOW;
+    if (sample_edge < dsp_release_edge) return RULE_LOW;
+    if (sample_edge < dsp_release_edge + RELEASE_MARGIN) return RULE_EITHER;
+    return RULE_HIGH;
+  endfunction
+
+  function automatic void report_block(int launch_edge, int block);
+    logic [1055:0] want;
+    logic [31:0] want_lane;
+    logic [31:0] seen_lane;
+    want = expected[block];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        want_lane = want[128*slice + 32*lane +: 32];
+        seen_lane = out_data[128*slice + 32*lane +: 32];
+        if (want_lane != seen_lane) begin
+          fail($sformatf("edge=%0d block=%0d line=%0d slice=%0d lane=%0d data expected=%08h seen=%08h",
+                         launch_edge + 1, block, block_line[block], slice, lane, want_lane, seen_lane));
+        end
+      end
+      if (want[1024 + 3*slice +: 3] != out_sc[3*slice +: 3]) begin
+        fail($sformatf("edge=%0d block=%0d line=%0d slice=%0d sc expected=%0d seen=%0d",
+                       launch_edge + 1, block, block_line[block], slice, want[1024 + 3*slice +: 3], out_sc[3*slice +: 3]));
+      end
+      if (want[1048 + slice] != out_pilot[slice]) begin
+        fail($sformatf("edge=%0d block=%0d line=%0d slice=%0d pilot expected=%0d seen=%0d",
+                       launch_edge + 1, block, block_line[block], slice, want[1048 + slice], out_pilot[slice]));
+      end
+    end
+  endfunction
+
+  // Inside a reset window a slice may carry its expected block or a block
+  // that skipped the loop (zero symbols, with or without index and pilot).
+  function automatic void check_loose(int launch_edge, int block);
+    logic [1055:0] want;
+    bit data_ok;
+    bit sc_ok;
+    bit pilot_ok;
+    want = expected[block];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      data_ok = out_data[128*slice +: 128] == want[128*slice +: 128] || out_data[128*slice +: 128] == '0;
+      sc_ok = out_sc[3*slice +: 3] == want[1024 + 3*slice +: 3] || out_sc[3*slice +: 3] == '0;
+      pilot_ok = out_pilot[slice] == want[1048 + slice] || !out_pilot[slice];
+      if (!(data_ok && sc_ok && pilot_ok)) begin
+        fail($sformatf("edge=%0d block=%0d line=%0d slice=%0d in the reset window is neither the expected block nor zero: data=%032h sc=%0d pilot=%0d",
+                       launch_edge + 1, block, block_line[block], slice, out_data[128*slice +: 128], out_sc[3*slice +: 3], out_pilot[slice]));
+      end
+    end
+  endfunction
+
+  function automatic void check_exact(int launch_edge, int block);
+    logic [1055:0] want;
+    logic [1055:0] seen;
+    int symbols;
+    want = expected[block];
+    seen = {out_pilot, out_sc, out_data};
+    judged_blocks++;
+    if (seen != want) begin
+      report_block(launch_edge, block);
+      return;
+    end
+    exact_blocks++;
+    if (block >= window_first_block && block <= window_last_block) begin
+      symbols = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (want[128*slice +: 128] != '0) symbols += LANES;
+      end
+      window_symbols += longint'(symbols);
+    end
+  endfunction
+
+  // The latency is measured on the data alone: the first edge after a probe
+  // block's sampling edge at which the outputs carry that block.
+  function automatic void track_probe(int launch_edge);
+    if (probe_block < 0 || launch_edge <= probe_edge) return;
+    if (out_valid && {out_pilot, out_sc, out_data} == expected[probe_block]) begin
+      probe_latency.push_back(launch_edge + 1 - probe_edge);
+      probe_block = -1;
+    end
+    else if (launch_edge > probe_edge + 2 * LATENCY) begin
+      fail($sformatf("probe block %0d sampled at edge %0d never appeared at the outputs", probe_block, probe_edge));
+      probe_block = -1;
+    end
+  endfunction
+
+  always @(negedge clk_dsp) begin : output_monitor
+    int launch_edge;
+    int rule;
+    int block;
+    launch_edge = dsp_edge;
+    rule = out_valid_rule(launch_edge);
+    block = -1;
+    if (pending.size() > 0 && pending[0].due < launch_edge) begin
+      fail_now($sformatf("edge=%0d internal: expected block %0d was passed over", launch_edge + 1, pending[0].block));
+    end
+    if (pending.size() > 0 && pending[0].due == launch_edge) begin
+      block = pending.pop_front().block;
+      if (block == window_first_block) window_first_edge = launch_edge;
+      if (block == window_last_block) window_last_edge = launch_edge;
+    end
+
+    if (rule == RULE_SKIP) begin
+      if (block >= 0 && !dont_care(block)) begin
+        fail($sformatf("edge=%0d block=%0d leaves while clk_dsp reset asserts, outside the case's dont-care window", launch_edge + 1, block));
+      end
+    end
+    else begin
+      if (rule == RULE_LOW && out_valid) begin
+        fail($sformatf("edge=%0d out_valid is high without an accepted block 62 cycles earlier", launch_edge + 1));
+      end
+      if (rule == RULE_HIGH && !out_valid) begin
+        fail($sformatf("edge=%0d out_valid is low, block %0d was sampled 62 cycles earlier", launch_edge + 1, block));
+      end
+      if (!out_valid && (out_data != '0 || out_sc != '0 || out_pilot != '0)) begin
+        fail($sformatf("edge=%0d output lanes are not zero while out_valid is low", launch_edge + 1));
+      end
+      if (lanes_all_zero && (out_data != '0 || out_sc != '0 || out_pilot != '0)) begin
+        fail($sformatf("edge=%0d output lanes are not zero with no subcarrier provisioned", launch_edge + 1));
+      end
+
+      if (block >= 0) begin
+        if (rule == RULE_LOW && !dont_care(block)) begin
+          fail($sformatf("edge=%0d block=%0d was lost to a clk_dsp reset outside the case's dont-care window", launch_edge + 1, block));
+        end
+        else if (out_valid && (rule == RULE_EITHER || dont_care(block))) begin
+          check_loose(launch_edge, block);
+        end
+        else if (out_valid) begin
+          check_exact(launch_edge, block);
+        end
+      end
+      track_probe(launch_edge);
+    end
+  end
+
+  // REGISTER PORT AGENT
+  typedef struct {
+    int id;
+    bit we;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+  } access_t;
+
+  access_t access_queue [$];
+  access_t access_now;
+  logic [31:0] access_result [int];
+  bit access_dropped [int];
+  int access_next_id = 0;
+  bit port_busy = 1'b0;
+  bit ack_previous = 1'b0;
+  bit ack_forbidden = 1'b0;
+  int access_wait = 0;
+  int access_bound = ACCESS_BOUND;
+  int access_longest = 0;
+
+  int cfg_edge = 0;
+  bit cfg_in_reset = 1'b0;
+  int cfg_assert_edge = 0;
+
+  always @(posedge cfg_clk) begin : cfg_recorder
+    cfg_edge++;
+    if (!cfg_rst_n && !cfg_in_reset) begin
+      cfg_in_reset = 1'b1;
+      cfg_assert_edge = cfg_edge;
+    end
+    if (cfg_rst_n && cfg_in_reset) begin
+      cfg_in_reset = 1'b0;
+    end
+  end
+
+  function automatic access_t new_access(bit we, logic [15:0] addr, logic [31:0] wdata);
+    access_t access;
+    access.id = access_next_id;
+    access.we = we;
+    access.addr = addr;
+    access.wdata = we ? wdata : '0;
+    access_next_id++;
+    return access;
+  endfunction
+
+  // Requests are presented by the agent, or by a reset sequence at a time
+  // between cfg_clk edges.
+  function automatic void present_access(access_t access);
+    reg_req = 1'b1;
+    reg_we = access.we;
+    reg_addr = access.addr;
+    reg_wdata = access.wdata;
+    access_now = access;
+    port_busy = 1'b1;
+    access_wait = 0;
+  endfunction
+
+  function automatic void release_port(bit dropped, logic [31:0] rdata);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    port_busy = 1'b0;
+    access_dropped[access_now.id] = dropped;
+    access_result[access_now.id] = rdata;
+  endfunction
+
+  always @(negedge cfg_clk) begin : port_agent
+    bit judged;
+    judged = !(cfg_edge >= cfg_assert_edge && cfg_edge < cfg_assert_edge + ASSERT_MARGIN);
+
+    if (judged) begin
+      if (reg_ack && ack_previous) begin
+        fail($sformatf("cfg edge=%0d reg_ack is high for more than one cycle", cfg_edge + 1));
+      end
+      if (!reg_ack && reg_rdata != '0) begin
+        fail($sformatf("cfg edge=%0d reg_rdata=%08h without reg_ack", cfg_edge + 1, reg_rdata));
+      end
+      if (reg_ack && !port_busy) begin
+        fail($sformatf("cfg edge=%0d reg_ack with no access outstanding (rdata=%08h)", cfg_edge + 1, reg_rdata));
+      end
+      if (reg_ack && ack_forbidden) begin
+        fail($sformatf("cfg edge=%0d access to %04h acknowledged while clk_dsp reset is asserted", cfg_edge + 1, access_now.addr));
+      end
+    end
+    ack_previous = judged && reg_ack;
+
+    if (port_busy && !cfg_rst_n) begin
+      release_port(1'b1, '0);
+    end
+    else if (port_busy && judged && reg_ack) begin
+      if (access_wait + 1 > access_longest) access_longest = access_wait + 1;
+      release_port(1'b0, reg_rdata);
+    end
+    else if (port_busy) begin
+      access_wait++;
+      if (access_wait > access_bound) begin
+        fail_now($sformatf("cfg edge=%0d access to %04h not acknowledged within %0d cfg_clk cycles", cfg_edge + 1, access_now.addr, access_bound));
+      end
+    end
+    else if (access_queue.size() > 0 && cfg_rst_n) begin
+      present_access(access_queue.pop_front());
+    end
+  end
+
+  task automatic port_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    access_t access;
+    access = new_access(we, addr, wdata);
+    access_queue.push_back(access);
+    wait (access_result.exists(access.id));
+    rdata = access_result[access.id];
+  endtask
+
+  task automatic port_read_check(input logic [15:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] rdata;
+    port_access(1'b0, addr, '0, rdata);
+    if (rdata != want) begin
+      fail($sformatf("%s: read of %04h expected %08h seen %08h", what, addr, want, rdata));
+    end
+  endtask
+
+  // STIMULUS
+  logic [31:0] written [logic [15:0]];
+  int op_index = 0;
+  int line_now = 0;
+  int next_block = 0;
+
+  function automatic void clear_inputs();
+    in_valid = 1'b0;
+    in_data = '0;
+    in_sc = '0;
+    in_pilot = '0;
+    in_block = -1;
+  endfunction
+
+  task automatic drive_line(int line);
+    @(negedge clk_dsp);
+    {in_valid, in_pilot, in_sc, in_data} = stim[line];
+    in_block = in_valid ? next_block : -1;
+    if (in_valid) next_block++;
+    line_now = line;
+  endtask
+
+  task automatic run_op(int index);
+    int kind;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    kind = int'(ops[index][63:60]);
+    addr = ops[index][47:32];
+    data = ops[index][31:0];
+    case (kind)
+      KIND_WRITE: begin
+        port_access(1'b1, addr, data, rdata);
+        written[addr] = data;
+      end
+      KIND_READ: begin
+        port_access(1'b0, addr, '0, rdata);
+        if (rdata != data) begin
+          fail($sformatf("op=%0d line=%0d read of %04h expected %08h seen %08h", index, ops[index][95:64], addr, data, rdata));
+        end
+      end
+      KIND_READ_SET: begin
+        port_access(1'b0, addr, '0, rdata);
+        if ((rdata & data) != data) begin
+          fail($sformatf("op=%0d line=%0d read of %04h expected bits %08h set, seen %08h", index, ops[index][95:64], addr, data, rdata));
+        end
+      end
+      KIND_WAIT: begin
+        repeat (data) @(negedge clk_dsp);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Ops due before this line pause the traffic, with in_valid low throughout.
+  task automatic run_ops(int line);
+    bit paused;
+    paused = 1'b0;
+    while (op_index < op_count && int'(ops[op_index][63:60]) != KIND_END && int'(ops[op_index][95:64]) <= line) begin
+      if (!paused) begin
+        @(negedge clk_dsp);
+        clear_inputs();
+        paused = 1'b1;
+      end
+      run_op(op_index);
+      op_index++;
+    end
+  endtask
+
+  function automatic logic [31:0] written_value(logic [15:0] addr);
+    return written.exists(addr) ? written[addr] : '0;
+  endfunction
+
+  // RESET SEQUENCES
+  int reset_hold_cycles = 24;
+
+  task automatic wait_access(input access_t access, output logic [31:0] rdata, output bit dropped);
+    wait (access_result.exists(access.id));
+    rdata = access_result[access.id];
+    dropped = access_dropped[access.id];
+  endtask
+
+  // A clk_dsp reset in mid-traffic. The access presented in the first cfg_clk
+  // cycle after release reads a slice's ENABLE, which the reset has cleared.
+  task automatic reset_dsp_in_traffic();
+    access_t access;
+    logic [31:0] rdata;
+    bit dropped;
+    @(negedge clk_dsp);
+    #(dsp_period_ns * 0.3);
+    rst_dsp_n = 1'b0;
+    $display("clk_dsp reset asserted before edge %0d, line %0d", dsp_edge + 1, line_now);
+    repeat (reset_hold_cycles) @(negedge clk_dsp);
+    wait (!port_busy && access_queue.size() == 0);
+    @(negedge cfg_clk);
+    #1.0;
+    rst_dsp_n = 1'b1;
+    access = new_access(1'b0, 16'h1000 + 16'h0400 * 16'd3, '0);
+    present_access(access);
+    $display("clk_dsp reset released before edge %0d, ENABLE read presented in the same cfg_clk cycle", dsp_edge + 1);
+    wait_access(access, rdata, dropped);
+    if (rdata != '0) begin
+      fail($sformatf("first access after clk_dsp reset: ENABLE of slice 3 expected 00000000 seen %08h", rdata));
+    end
+  endtask
+
+  // A clk_dsp reset while an access reaches the DSP side. The access must
+  // wait without reg_ack and be acknowledged after release.
+  task automatic reset_dsp_with_held_access();
+    access_t access;
+    logic [31:0] rdata;
+    bit dropped;
+    int hold_cfg_cycles;
+    hold_cfg_cycles = 20;
+    @(negedge clk_dsp);
+    #(dsp_period_ns * 0.6);
+    rst_dsp_n = 1'b0;
+    repeat (4) @(negedge clk_dsp);
+    access_bound = ACCESS_BOUND + hold_cfg_cycles;
+    ack_forbidden = 1'b1;
+    access = new_access(1'b0, 16'h1000 + 16'h0400 * 16'd5, '0);
+    access_queue.push_back(access);
+    repeat (hold_cfg_cycles) @(negedge cfg_clk);
+    if (!port_busy) begin
+      fail("held access: the access was not outstanding at the end of the clk_dsp reset");
+    end
+    #1.7;
+    rst_dsp_n = 1'b1;
+    #(dsp_period_ns * 4);
+    ack_forbidden = 1'b0;
+    wait_access(access, rdata, dropped);
+    access_bound = ACCESS_BOUND;
+    if (rdata != '0) begin
+      fail($sformatf("held access: ENABLE of slice 5 after clk_dsp reset expected 00000000 seen %08h", rdata));
+    end
+    $display("held access acknowledged after release with %08h", rdata);
+  endtask
+
+  // A cfg_clk reset in the middle of a long context read. The access presented
+  // in the first cycle after release must be served with its own data.
+  task automatic reset_cfg_in_traffic();
+    access_t context_read;
+    access_t enable_read;
+    logic [15:0] reacq_addr;
+    logic [31:0] enable_value;
+    logic [31:0] reacq_value;
+    logic [31:0] rdata;
+    bit dropped;
+    reacq_addr = 16'h1004 + 16'h0400 * 16'd6;
+    enable_value = written_value(16'h1000 + 16'h0400 * 16'd6);
+    reacq_value = written_value(reacq_addr);
+
+    wait (!port_busy && access_queue.size() == 0);
+    @(negedge cfg_clk);
+    context_read = new_access(1'b0, 16'h1200 + 16'h0400 * 16'd6 + 16'h0020 * 16'd8 + 16'h0004 * 16'd2, '0);
+    access_queue.push_back(context_read);
+    repeat (3) @(negedge cfg_clk);
+    #1.3;
+    if (access_result.exists(context_read.id)) begin
+      fail("cfg_clk reset: the context read was no longer in flight when the reset asserted");
+    end
+    cfg_rst_n = 1'b0;
+    $display("cfg_clk reset asserted before cfg edge %0d during a read of %04h", cfg_edge + 1, context_read.addr);
+    repeat (4) @(negedge cfg_clk);
+    #1.0;
+    access_bound = 2 * ACCESS_BOUND;
+    cfg_rst_n = 1'b1;
+    enable_read = new_access(1'b0, 16'h1000 + 16'h0400 * 16'd6, '0);
+    present_access(enable_read);
+    wait_access(enable_read, rdata, dropped);
+    access_bound = ACCESS_BOUND;
+    if (dropped) begin
+      fail("cfg_clk reset: the access after release was abandoned");
+    end
+    else if (rdata != enable_value) begin
+      fail($sformatf("cfg_clk reset: first access after release read ENABLE of slice 6 as %08h, expected %08h", rdata, enable_value));
+    end
+    else begin
+      $display("cfg_clk reset released, first access served with its own data %08h", rdata);
+    end
+    port_access(1'b1, reacq_addr, reacq_value, rdata);
+    port_read_check(reacq_addr, reacq_value, "cfg_clk reset: REACQ of slice 6 after rewrite");
+  endtask
+
+  // RUNS
+  bit measure_workload = 1'b0;
+
+  task automatic start_traffic_hooks(int line);
+    if (test_name == "reset_dsp" && line == figure("reset_line")) begin
+      fork
+        reset_dsp_in_traffic();
+      join_none
+    end
+    if (test_name == "reset_cfg" && line == figure("reset_line")) begin
+      fork
+        reset_cfg_in_traffic();
+      join_none
+    end
+    if (test_name == "idle" && line == line_count / 2) begin
+      fork
+        port_read_check(ADDR_CLOCK_ON, '0, "idle: CLOCK_ON with no subcarrier provisioned");
+      join_none
+    end
+  endtask
+
+  task automatic run_traffic();
+    for (int line = 0; line < line_count; line++) begin
+      run_ops(line);
+      start_traffic_hooks(line);
+      drive_line(line);
+    end
+    @(negedge clk_dsp);
+    clear_inputs();
+    run_ops(32'h7fff_ffff);
+    wait (!port_busy && access_queue.size() == 0);
+    repeat (LATENCY + 8) @(negedge clk_dsp);
+  endtask
+
+  function automatic void choose_windows();
+    int first_line;
+    int first_block;
+    first_line = 0;
+    for (int index = 0; index < op_count - 1; index++) begin
+      if (int'(ops[index][95:64]) < line_count && int'(ops[index][95:64]) >= first_line) begin
+        first_line = int'(ops[index][95:64]);
+      end
+    end
+    first_block = -1;
+    for (int block = 0; block < block_count; block++) begin
+      if (first_block < 0 && block_line[block] >= first_line) first_block = block;
+    end
+    window_first_block = first_block;
+    window_last_block = block_count - 1;
+    for (int block = first_block + LATENCY; block < block_count - LATENCY; block += 3 * LATENCY) begin
+      if (expected[block][1023:0] != '0) probe_blocks.push_back(block);
+    end
+  endfunction
+
+  task automatic report_figures();
+    int cycles;
+    int latency;
+    cycles = window_last_edge - window_first_edge + 1;
+    if (window_first_block < 0 || cycles <= 1) begin
+      fail("no steady window to measure throughput");
+    end
+    else begin
+      $display("FIGURE symbols_per_cycle %0.3f", real'(window_symbols) / real'(cycles));
+    end
+    if (probe_latency.size() == 0) begin
+      fail("latency not measured: no probe block appeared at the outputs");
+    end
+    else begin
+      latency = probe_latency[0];
+      foreach (probe_latency[index]) begin
+        if (probe_latency[index] != latency) fail($sformatf("latency differs between probes: %0d and %0d", latency, probe_latency[index]));
+      end
+      $display("FIGURE latency_cycles %0d", latency);
+    end
+  endtask
+
+  initial begin : main
+    longint budget_ns;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail_now("no +test given");
+    end
+    void'($value$plusargs("case_root=%s", case_root));
+    case (test_name)
+      "workload", "idle", "gap_break", "slip_positions", "idle_slice", "sw_access",
+      "pilot_gap", "collision", "reacq", "stuck_index": case_name = test_name;
+      "reset_dsp", "reset_cfg": case_name = "reset_traffic";
+      default: fail_now($sformatf("unknown test '%s'", test_name));
+    endcase
+    load_case();
+    lanes_all_zero = test_name == "idle";
+    measure_workload = test_name == "workload";
+    if (measure_workload) choose_windows();
+
+    budget_ns = longint'((line_count + wait_total + 4000) * dsp_period_ns)
+              + longint'(op_count) * ACCESS_BOUND * 16 + 100000;
+    fork
+      begin
+        #(budget_ns * 1.0);
+        fail_now($sformatf("watchdog: run still going after %0d ns, at line %0d op %0d", budget_ns, line_now, op_index));
+      end
+    join_none
+
+    // Both resets are asserted from time zero, so nothing is judged before
+    // the reset has acted.
+    repeat (6) @(negedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b1;
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+    repeat (16) @(negedge clk_dsp);
+    port_read_check(ADDR_ID, 32'h5343_0100, "ID after reset");
+
+    run_traffic();
+
+    if (test_name == "reset_dsp") begin
+      reset_dsp_with_held_access();
+      repeat (LATENCY + 8) @(negedge clk_dsp);
+    end
+
+    if (pending.size() != 0) fail($sformatf("%0d expected blocks never came due", pending.size()));
+    $display("judged %0d blocks exactly, %0d matched; %0d register accesses, longest %0d cfg_clk cycles",
+             judged_blocks, exact_blocks, access_next_id, access_longest);
+    if (measure_workload) report_figures();
+    $display("FIGURE cycles %0d", dsp_edge);
+    finish_run();
+  end
+
+endmodule
