@@ -24,7 +24,7 @@ module cr_symbol_queue #(
   localparam int BANKS_PER_PAIR = (DATA_BITS + 63) / 64;
   localparam int PAIR_BITS = 64 * BANKS_PER_PAIR;
   localparam int MACRO_DELAY = 49;
-  localparam int LINE_LENGTH = 51;        // stages 8 to 58
+  localparam int LINE_LENGTH = MACRO_DELAY + 2;   // stages 8 to 58
 
   // BANK ADDRESSING
   // Pair A is written in even cycles and pair B in odd ones. The delay is
