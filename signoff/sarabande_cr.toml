@@ -1,0 +1,37 @@
+include = "signoff/sarabande_cr.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/sarabande_cr/results/asap7/sarabande_cr/base/1_2_yosys.v"
+odb = "build/sarabande_cr/results/asap7/sarabande_cr/base/6_final.odb"
+gds = "build/sarabande_cr/results/asap7/sarabande_cr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sarabande_cr/sarabande_cr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sarabande_cr/sarabande_cr.sdc"]
+
+[[macro]]
+name = "cr_slice"
+lef = "build/cr_slice/views/cr_slice.lef"
+gds = "build/cr_slice/results/asap7/cr_slice/base/6_final.gds"
+lib = { slow = "build/cr_slice/views/cr_slice_slow.lib", typical = "build/cr_slice/views/cr_slice_typical.lib", fast = "build/cr_slice/views/cr_slice_fast.lib" }
+report = "build/signoff/cr_slice/report.json"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains and the stitching through the slices' chains are added in the flow"
