@@ -1,0 +1,59 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_DIR := $(PROJECT_DIR)/flow/sarabande_cr
+
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
+export DESIGN_NAME = sarabande_cr
+export DESIGN_NICKNAME = sarabande_cr
+
+# SLICE VIEWS
+# A placed abstract of cr_slice, with Liberty written one corner per session
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/cr_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/cr_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/cr_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/cr_slice_fast.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(wildcard $(SLICE_LIB_SLOW))
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = cr_slice
+export SDC_FILE = $(TOP_DIR)/sarabande_cr.sdc
+export SDC_MODE = implement
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_SLOW))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_FAST))
+
+# FLOORPLAN
+# Sizes are derived in doc/floorplan.rst; the outline follows the slice LEF
+export TOP_COLUMN_WIDTH = 30
+export TOP_CHANNEL_WIDTH = 10
+export TOP_STRIP_HEIGHT = 14
+TOP_MARGIN = 1.08
+OUTLINE = $(PYTHON_EXE) $(TOP_DIR)/outline.py $(SLICE_LEF) --column $(TOP_COLUMN_WIDTH) \
+          --channel $(TOP_CHANNEL_WIDTH) --strip $(TOP_STRIP_HEIGHT) --margin $(TOP_MARGIN)
+export DIE_AREA := $(shell $(OUTLINE) --print die)
+export CORE_AREA := $(shell $(OUTLINE) --print core)
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# POWER GRID
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export TOP_STRAP_PITCH = 8.64
+
+# PLACEMENT AND ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.45
+export SKIP_REPORT_METRICS = 0
