@@ -58,6 +58,7 @@ class CrSlice:
         self.reacq = 0
         self.disabled_since = 0
         self.last_command = -SETTLE_CYCLES
+        self.clock_stopped = False
         self.last_block_time = None
         self.trace = None               # list of loop block records when tracing
         self.reset_datapath()
@@ -66,6 +67,7 @@ class CrSlice:
         self.reload = [False] * SUBCARRIERS
         self.pending = [None] * SUBCARRIERS
         self.last_loop_time = [None] * SUBCARRIERS
+        self.last_loop_reload = [False] * SUBCARRIERS
         self.tracking = [PilotTracking() for _ in range(SUBCARRIERS)]
         self.previous_sc = None
         self.in_flight = []
@@ -92,6 +94,7 @@ class CrSlice:
     def take(self, time, valid, sc, pilot, data):
         """Feed the slice's lanes of one input line. Returns [data, sc, pilot] of its output."""
         self.resolve(time - (CORRECTION_STAGE - DECISION_STAGE))
+        self.watch_clock(time)
         if not valid or not self.enable:
             return None if not valid else [0, 0, 0]
         self.last_block_time = time
@@ -114,6 +117,7 @@ class CrSlice:
         self.last_loop_time[sc] = time
 
         reload = self.reload[sc]
+        self.last_loop_reload[sc] = reload
         state = self.context(sc + 8 if reload else sc)
         result = process_block(state, data, pilot)
 
@@ -189,27 +193,45 @@ class CrSlice:
         if self.last_block_time is not None and now - self.last_block_time < SETTLE_CYCLES:
             raise CaseError(f"slice {self.index}: {what} with blocks in flight (wait first)")
 
+    def watch_clock(self, now):
+        if not self.enable and now - max(self.disabled_since, self.last_command) >= SETTLE_CYCLES:
+            self.clock_stopped = True
+
+    def require_settled_word(self, now, w, d):
+        """A context read may not race a write-back, except for fields the write-back keeps."""
+        if w >= SUBCARRIERS:
+            return
+        last = self.last_loop_time[w]
+        if last is None or now - last >= 2 * COLLISION_WINDOW:
+            return
+        if d == 2 and not self.last_loop_reload[w]:
+            return
+        raise CaseError(f"slice {self.index}: read of word {w} part {d} may race its write-back")
+
     def clock_on(self, now):
         if self.enable:
             return 1
-        quiet = now - max(self.disabled_since, self.last_command)
-        if quiet >= SETTLE_CYCLES:
+        self.watch_clock(now)
+        if self.clock_stopped and now - max(self.disabled_since, self.last_command) >= SETTLE_CYCLES:
             return 0
         raise CaseError(f"slice {self.index}: CLOCK_ON read during the drain")
 
     # SOFTWARE
 
     def command(self, now):
+        self.watch_clock(now)
         self.last_command = now
 
     def write_enable(self, now, value):
         value &= 0xFF
         rising = value & ~self.enable
-        if rising and not self.enable and self.previous_sc is not None:
-            quiet = now - max(self.disabled_since, self.last_command)
-            if quiet < SETTLE_CYCLES:
+        self.watch_clock(now)
+        if rising and not self.enable:
+            if self.clock_stopped:
+                self.previous_sc = None
+            elif self.previous_sc is not None:
                 raise CaseError(f"slice {self.index}: enable while the slice clock may be stopping")
-            self.previous_sc = None
+            self.clock_stopped = False
         for sc in range(SUBCARRIERS):
             if (rising >> sc) & 1:
                 self.require_idle(now, "enable")
@@ -227,5 +249,6 @@ class CrSlice:
         self.enable = 0
         self.reacq = 0
         self.disabled_since = now
+        self.clock_stopped = False
         self.last_block_time = None
         self.reset_datapath()

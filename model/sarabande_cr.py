@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 from model.arithmetic import WORD_MASK, context_part, write_context_part
-from model.cr_slice import SETTLE_CYCLES, SUBCARRIERS, CaseError, CrSlice
+from model.cr_slice import CaseError, CrSlice
 
 SLICES = 8
 LATENCY = 62
@@ -43,6 +43,7 @@ class Op:
     addr: int = 0
     data: int = 0
     expect: bool = False        # read data still to be filled in by the model
+    enabled_only: bool = False  # check only the bits of enabled subcarriers (kind 3)
 
 
 @dataclass
@@ -120,7 +121,7 @@ class SarabandeCr:
             d //= 4
             if d > 5:
                 return 0
-            unit.require_idle(now, "context read")
+            unit.require_settled_word(now, w, d)
             bits = (0xFFFFFFFF << (32 * d)) & WORD_MASK
             if unit.known[w] & bits != bits:
                 raise CaseError(f"slice {s} context word {w} part {d} read before it was written")
@@ -174,7 +175,12 @@ class SarabandeCr:
                 self.write(op.addr, op.data, now)
             elif op.kind in (KIND_READ, KIND_READ_SET):
                 value = self.read(op.addr, now)
-                if op.expect:
+                enable = self.slices[self.decode(op.addr)[1]].enable
+                if op.expect and op.enabled_only and value & ~enable:
+                    op.kind = KIND_READ_SET
+                    op.data = value & enable
+                    op.expect = False
+                elif op.expect:
                     op.data = value
                     op.expect = False
                 elif op.kind == KIND_READ and value != op.data:
@@ -182,7 +188,8 @@ class SarabandeCr:
                 elif op.kind == KIND_READ_SET and value & op.data != op.data:
                     raise CaseError(f"read 0x{op.addr:04x}: model gives 0x{value:08x}, bits 0x{op.data:08x} not all set")
             now += 1
-        if mid_traffic and waited < MIN_PAUSE_WAIT:
+        reset = any(op.kind == KIND_RESET for op in ops)
+        if mid_traffic and not reset and waited < MIN_PAUSE_WAIT:
             raise CaseError(f"traffic pause at cycle {self.time} waits only {waited} cycles")
         self.time = now
 

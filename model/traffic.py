@@ -64,8 +64,8 @@ class Traffic:
     def op(self, kind, addr=0, data=0):
         self.ops.setdefault(self.here, []).append(Op(kind, addr, data))
 
-    def read(self, addr):
-        self.ops.setdefault(self.here, []).append(Op(KIND_READ, addr, 0, expect=True))
+    def read(self, addr, enabled_only=False):
+        self.ops.setdefault(self.here, []).append(Op(KIND_READ, addr, 0, expect=True, enabled_only=enabled_only))
 
     def wait(self, cycles):
         self.op(KIND_WAIT, 0, cycles)

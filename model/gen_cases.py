@@ -1,0 +1,524 @@
+import argparse
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+from model.cr_slice import FLAG_COLLISION, SUBCARRIERS
+from model.sarabande_cr import (
+    BLOCKS,
+    FLAGS,
+    KIND_END,
+    KIND_READ,
+    KIND_RESET,
+    KIND_WRITE,
+    LATENCY,
+    LOCK_LOSSES,
+    LOCKED,
+    PILOTS,
+    SLICES,
+    SLIPS,
+    Op,
+    context_address,
+    enable_address,
+    reacq_address,
+    run_case,
+    stats_address,
+)
+from model.traffic import Traffic
+
+ALL = range(64)
+SETTLE_LINES = 400         # presets lock within about 50 blocks of a subcarrier
+PAUSE_WAIT = 100
+CLOCK_ON = 0x0004
+HIT_TURNS = 20.0 / 360
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    traffic: Traffic
+    figures: dict = field(default_factory=dict)
+    background: tuple = None                    # (line, Op) done while traffic runs
+    check: object = None                        # run -> bool, the stimulus does its job
+    targets: list = field(default_factory=list)
+    run: object = None
+    extra: dict = field(default_factory=dict)   # file name -> content
+
+
+# HELPERS
+
+def subcarriers(slices, local=range(SUBCARRIERS)):
+    return [8 * s + sc for s in slices for sc in local]
+
+
+def read_statistics(traffic, slices=range(SLICES)):
+    for s in slices:
+        for offset in (BLOCKS, PILOTS, SLIPS, LOCK_LOSSES, FLAGS):
+            traffic.read(stats_address(s, offset))
+        traffic.read(stats_address(s, LOCKED), enabled_only=True)
+
+
+def read_word(traffic, s, w, parts=range(6)):
+    for d in parts:
+        traffic.read(context_address(s, w, d))
+
+
+def clear_statistics(traffic, slices=range(SLICES)):
+    for s in slices:
+        for offset in (BLOCKS, PILOTS, SLIPS, LOCK_LOSSES):
+            traffic.op(KIND_WRITE, stats_address(s, offset), 0)
+        traffic.op(KIND_WRITE, stats_address(s, FLAGS), 0x1F)
+
+
+def closing_reads(traffic, slices=range(SLICES)):
+    traffic.wait(PAUSE_WAIT)
+    traffic.read(CLOCK_ON)
+    read_statistics(traffic, slices)
+
+
+def slip_after(traffic, n, offset_blocks, q, position=None):
+    """Inject a quarter-turn slip into leaf n some blocks ahead, or at a position of a pilot interval."""
+    leaf = traffic.channel.leaves[n]
+    block = leaf.next_block + offset_blocks
+    if position is not None:
+        pilot = block + 6
+        while not leaf.is_pilot(pilot):
+            pilot += 1
+        block = pilot - 6 + position
+    leaf.slips[block] = q
+    return block
+
+
+def block_number(traffic, line):
+    return sum(1 for item in traffic.lines[:line] if item.valid)
+
+
+def flags_of(run, s):
+    return run.model.slices[s].flags
+
+
+# CASES
+
+def workload(hit=True):
+    traffic = Traffic("workload")
+    traffic.provision(ALL)
+    for n, offset, q in ((3, 120, 1), (17, 150, 3), (30, 170, 2), (44, 200, 1), (51, 230, 3), (62, 260, 1)):
+        slip_after(traffic, n, offset, q)
+    traffic.blocks(SETTLE_LINES + 1400)
+
+    # One block of the probe subcarrier, neither a pilot nor followed by one,
+    # is hit by a 20 degree phase error.
+    probe_slice, probe_sc = 2, 5
+    leaf = traffic.channel.leaf(probe_slice, probe_sc)
+    while traffic.next_sc[probe_slice] != probe_sc or leaf.is_pilot(leaf.next_block) \
+            or leaf.is_pilot(leaf.next_block + 1):
+        traffic.blocks(1)
+    hit_line = traffic.here
+    if hit:
+        leaf.hits[leaf.next_block] = HIT_TURNS
+    traffic.blocks(3000 - traffic.here)
+    closing_reads(traffic)
+
+    case = Case("workload", "All 64 subcarriers at full load with pilots, slips and a one-block phase hit.", traffic)
+    case.figures.update(
+        loop_probe_block=block_number(traffic, hit_line),
+        loop_probe_slice=probe_slice,
+        loop_probe_sc=probe_sc,
+        loop_update_cycles=16,
+        latency_cycles=LATENCY,
+        symbols_per_cycle=32,
+    )
+    return case
+
+
+def idle():
+    traffic = Traffic("idle")
+    traffic.wait(200)
+    traffic.read(CLOCK_ON)
+    traffic.blocks(600)
+    closing_reads(traffic)
+    return Case("idle", "No subcarrier provisioned, inputs toggling with in_valid high: every lane zero.", traffic)
+
+
+def gap_break():
+    traffic = Traffic("gap_break")
+    traffic.provision(ALL)
+    traffic.blocks(SETTLE_LINES)
+    traffic.gap(3)
+    traffic.blocks(150)
+
+    # A 5-cycle gap, then slice s resumes s mod 6 subcarriers further on. A jump
+    # of at most the gap length keeps every subcarrier 8 cycles apart.
+    traffic.gap(5)
+    for s in range(SLICES):
+        traffic.next_sc[s] = (traffic.next_sc[s] + s % 6) % SUBCARRIERS
+    traffic.blocks(150)
+    traffic.gap(1)
+    traffic.blocks(250)
+    closing_reads(traffic)
+    case = Case("gap_break", "In_valid gaps of 3, 5 and 1 cycles, the second with a rotation break in slices 1 to 5 and 7.", traffic)
+    case.check = lambda run: not any(flags_of(run, s) & FLAG_COLLISION for s in range(SLICES))
+    return case
+
+
+def slip_positions():
+    traffic = Traffic("slip_positions")
+    traffic.provision(ALL)
+    traffic.blocks(SETTLE_LINES)
+    for n in ALL:
+        s, sc = divmod(n, SUBCARRIERS)
+        slip_after(traffic, n, 10 + 8 * (s % 2), 1 + (s + sc) % 3, position=sc)
+    traffic.blocks(500)
+    closing_reads(traffic)
+    return Case("slip_positions", "A slip at each of the 8 positions P-6 to P+1 of a pilot interval in every slice, q of 1 to 3.", traffic)
+
+
+def idle_slice():
+    traffic = Traffic("idle_slice")
+    idle_s = 5
+    traffic.provision(subcarriers([0, 1, 2, 3, 4, 6, 7]) + [8 * idle_s + 3])
+    traffic.blocks(SETTLE_LINES)
+
+    # disable the last subcarrier with blocks in flight
+    traffic.op(KIND_WRITE, enable_address(idle_s), 0)
+    traffic.wait(200)
+    traffic.read(CLOCK_ON)
+    read_word(traffic, idle_s, 3)
+    read_statistics(traffic, [idle_s])
+    traffic.blocks(300)
+
+    traffic.wait(PAUSE_WAIT)
+    traffic.read(CLOCK_ON)
+    read_statistics(traffic, [idle_s])
+    traffic.provision([8 * idle_s + 6])
+    traffic.blocks(500)
+    closing_reads(traffic)
+    case = Case("idle_slice", "Slice 5 loses its last subcarrier in mid-traffic, stays idle, then gets another.", traffic)
+    case.figures.update(idle_slice=idle_s)
+    return case
+
+
+def sw_access():
+    traffic = Traffic("sw_access")
+    enabled = subcarriers([0, 1, 2, 3]) + subcarriers([6], range(7))
+    traffic.provision(enabled)
+    traffic.blocks(SETTLE_LINES)
+
+    # write as traffic stops, then reach another subcarrier of the slice
+    traffic.op(KIND_WRITE, context_address(1, 4, 5), 0x005A0003)
+    traffic.read(context_address(1, 2, 2))
+    traffic.wait(PAUSE_WAIT)
+    read_word(traffic, 1, 4)
+    read_word(traffic, 1, 12)
+    for s, w in ((0, 0), (2, 7), (3, 5), (6, 6)):
+        read_word(traffic, s, w)
+    read_statistics(traffic, [0, 1, 2, 3, 6])
+
+    # active words of an enabled and a disabled subcarrier
+    leaf = traffic.channel.leaf(2, 3)
+    traffic.op(KIND_WRITE, context_address(2, 3, 1), round((leaf.offset + 1e-4) * 2 ** 32) & 0xFFFFFFFF)
+    traffic.op(KIND_WRITE, context_address(6, 7, 0), 0x12345678)
+    traffic.op(KIND_WRITE, context_address(6, 7, 3), 0x0ABCDEF0)
+    read_word(traffic, 2, 3, [1])
+    read_word(traffic, 6, 7, [0, 3, 6, 7])
+    clear_statistics(traffic, [0, 1])
+    read_statistics(traffic, [0, 1])
+    traffic.read(enable_address(6))
+    traffic.read(0x0000)
+    traffic.op(KIND_WRITE, 0x00F0, 0xFFFFFFFF)
+    traffic.read(0x00F0)
+    traffic.blocks(400)
+
+    traffic.wait(PAUSE_WAIT)
+    read_word(traffic, 2, 3)
+    read_word(traffic, 1, 4, [5])
+    read_word(traffic, 6, 7, [0, 3])
+    traffic.blocks(200)
+    closing_reads(traffic)
+    return Case("sw_access", "Context and statistics access with traffic stopped, a write as traffic stops, a frequency write.", traffic)
+
+
+def pilot_gap():
+    traffic = Traffic("pilot_gap")
+    traffic.provision(subcarriers([0, 3, 4, 6]))
+    traffic.blocks(SETTLE_LINES)
+
+    s, sc = 3, 2
+    leaf = traffic.channel.leaf(s, sc)
+    slip_block = slip_after(traffic, 8 * s + sc, 4, 1, position=0)
+    pilot_block = slip_block + 6
+    while leaf.next_block < pilot_block or traffic.next_sc[s] != sc:
+        traffic.blocks(1)
+    gap_line = traffic.here
+    traffic.gap(48)
+    traffic.blocks(400)
+    closing_reads(traffic, [0, 3, 4, 6])
+    case = Case("pilot_gap", "A 48-cycle gap between blocks P-1 and P of slice 3 subcarrier 2, after a slip at P-6.", traffic)
+    case.figures.update(gap_line=gap_line, slip_slice=s, slip_sc=sc)
+    return case
+
+
+def collision():
+    traffic = Traffic("collision")
+    traffic.provision(subcarriers([1, 2, 5]))
+    traffic.blocks(SETTLE_LINES)
+
+    # slice 2 restarts its rotation after index 5
+    while traffic.next_sc[2] != 6:
+        traffic.blocks(1)
+    restart_line = traffic.here
+    traffic.next_sc[2] = 0
+    traffic.blocks(300)
+    traffic.wait(PAUSE_WAIT)
+    for w in range(8):
+        read_word(traffic, 2, w, [0, 1, 3])
+    traffic.blocks(200)
+    closing_reads(traffic, [1, 2, 5])
+    case = Case("collision", "Slice 2 restarts its index (0 to 5, then 0): six collision blocks, context intact.", traffic)
+    case.figures.update(restart_line=restart_line)
+    return case
+
+
+def reacq(reload_blocks=None):
+    traffic = Traffic("reacq")
+    traffic.provision(subcarriers([1, 4, 6]), reacq=[8 * 1 + 2, 8 * 4 + 7])
+    traffic.blocks(SETTLE_LINES)
+
+    # fresh shadow phase and frequency for the predicted reload block
+    targets = [8 * 1 + 2, 8 * 4 + 7]
+    traffic.wait(PAUSE_WAIT)
+    for n in targets:
+        block = (reload_blocks or {}).get(n)
+        traffic.write_shadow(n, block, parts=[0, 1])
+    burst_start = traffic.channel.leaves[targets[0]].next_block + 4
+    for n in targets + [8 * 6 + 1]:
+        leaf = traffic.channel.leaves[n]
+        for block in range(burst_start, burst_start + 6):
+            leaf.bursts[block] = 40.0
+    traffic.blocks(700)
+    closing_reads(traffic, [1, 4, 6])
+    for s, w in ((1, 2), (4, 7), (6, 1), (1, 10)):
+        read_word(traffic, s, w)
+    case = Case("reacq", "Noise bursts cause lock losses; slice 1 sc 2 and slice 4 sc 7 reload their shadow words, slice 6 sc 1 does not.", traffic)
+    case.targets = targets
+    return case
+
+
+def stuck_index():
+    traffic = Traffic("stuck_index")
+    traffic.provision(subcarriers([3, 5]))
+    traffic.blocks(SETTLE_LINES)
+    while traffic.next_sc[3] != 1:
+        traffic.blocks(1)
+    stuck_line = traffic.here
+    for _ in range(240):
+        owners = list(traffic.next_sc)
+        traffic.next_sc = [(sc + 1) % SUBCARRIERS for sc in owners]
+        labels = list(owners)
+        labels[3] = 0
+        traffic.line(owners, labels)
+    traffic.blocks(400)
+    traffic.wait(PAUSE_WAIT)
+    read_word(traffic, 3, 0, [0, 1, 3])
+    traffic.blocks(100)
+    closing_reads(traffic, [3, 5])
+    case = Case("stuck_index", "In_sc of slice 3 stuck at 0 for 240 cycles with in_valid high.", traffic)
+    case.background = (stuck_line + 16, Op(KIND_READ, context_address(3, 5, 2), 0, expect=True))
+    case.figures.update(stuck_line=stuck_line, stuck_lines=240, stuck_slice=3)
+    return case
+
+
+def reset_traffic(dsp_reset=False):
+    traffic = Traffic("reset_traffic")
+    traffic.provision(ALL, reacq=[8 * 6 + 4])
+    traffic.blocks(SETTLE_LINES + 50)
+    reset_line = traffic.here
+    if dsp_reset:
+        traffic.op(KIND_RESET)
+
+    # Room for the testbench's own accesses around the reset before the
+    # re-provisioning pause starts.
+    traffic.blocks(500)
+    provision_line = traffic.here
+
+    # Disable first, so that a run with a cfg_clk reset instead of a clk_dsp
+    # reset reaches the same state before the subcarriers are enabled again.
+    for s in range(SLICES):
+        traffic.op(KIND_WRITE, enable_address(s), 0)
+    traffic.wait(PAUSE_WAIT)
+    clear_statistics(traffic)
+    for n in ALL:
+        traffic.write_shadow(n, parts=[0, 1])
+    traffic.wait(200)
+    for s in range(SLICES):
+        traffic.op(KIND_WRITE, reacq_address(s), 0x10 if s == 6 else 0)
+    for s in range(SLICES):
+        traffic.op(KIND_WRITE, enable_address(s), 0xFF)
+    traffic.blocks(500)
+    closing_reads(traffic)
+    case = Case("reset_traffic", "Plain traffic for the reset runs: a reset at reset_line, re-provisioning at provision_line.", traffic)
+    case.figures.update(
+        reset_line=reset_line,
+        provision_line=provision_line,
+        dont_care_from=block_number(traffic, reset_line - LATENCY - 8),
+        dont_care_to=block_number(traffic, provision_line) - 1,
+    )
+    return case
+
+
+# OUTPUT FILES
+
+def stim_word(line):
+    valid = line.valid
+    pilots = sc_bits = data = 0
+    for s, (sc, pilot, lane_data) in enumerate(line.lanes):
+        pilots |= (pilot & 1) << s
+        sc_bits |= (sc & 7) << (3 * s)
+        data |= lane_data << (128 * s)
+    return (valid << 1056) | (pilots << 1048) | (sc_bits << 1024) | data
+
+
+def expect_word(outputs):
+    pilots = sc_bits = data = 0
+    for s, (lane_data, sc, pilot) in enumerate(outputs):
+        pilots |= pilot << s
+        sc_bits |= sc << (3 * s)
+        data |= lane_data << (128 * s)
+    return (pilots << 1048) | (sc_bits << 1024) | data
+
+
+def op_words(ops):
+    words = []
+    for line in sorted(ops):
+        for op in ops[line]:
+            if op.kind == KIND_RESET:
+                continue
+            words.append((line << 64) | (op.kind << 60) | ((op.addr & 0xFFFF) << 32) | (op.data & 0xFFFFFFFF))
+    words.append(KIND_END << 60)
+    return words
+
+
+def write_case(case, root):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = case.traffic.lines
+    (folder / "stim.hex").write_text("".join(f"{stim_word(line):0265x}\n" for line in lines))
+    (folder / "expect.hex").write_text("".join(f"{expect_word(o):0264x}\n" for o in case.run.outputs))
+    (folder / "ops.hex").write_text("".join(f"{word:024x}\n" for word in op_words(case.traffic.ops)))
+    figures = dict(lines=len(lines), valid_blocks=len(case.run.outputs))
+    figures.update(case.figures)
+    if case.background is not None:
+        line, op = case.background
+        figures.update(background_line=line, background_kind=op.kind, background_addr=op.addr,
+                       background_data=op.data)
+    (folder / "figures.txt").write_text("".join(f"{name} {value}\n" for name, value in figures.items()))
+    for name, content in case.extra.items():
+        (folder / name).write_text(content)
+    (folder / "README").write_text(
+        f"Generated by model/gen_cases.py (make cases); do not edit. {case.purpose}\n")
+
+
+# CASE RUNS
+
+def finish(case, trace=False):
+    case.run = run_case(case.traffic.lines, case.traffic.ops, case.background, trace=trace)
+    if case.check is not None and not case.check(case.run):
+        raise SystemExit(f"{case.name}: the stimulus does not do what the case is for")
+    return case
+
+
+def finish_workload():
+    case = finish(workload())
+    reference = run_case(workload(hit=False).traffic.lines, case.traffic.ops).outputs
+    probe_slice = case.figures["loop_probe_slice"]
+    first = case.figures["loop_probe_block"]
+    probe_lines = []
+    for step, changed in ((0, True), (8, False), (16, True)):
+        block = first + step
+        with_hit = case.run.outputs[block]
+        without = reference[block]
+        if (with_hit[probe_slice] != without[probe_slice]) != changed:
+            raise SystemExit(f"workload: probe block {block} does not change as the loop schedule says")
+        if any(with_hit[s] != without[s] for s in range(SLICES) if s != probe_slice):
+            raise SystemExit("workload: the phase hit reached another slice")
+        probe_lines.append(f"{expect_word(without):0264x}\n")
+    case.extra["loop_probe.hex"] = "".join(probe_lines)
+    return case
+
+
+def finish_reacq():
+    """Find the reload blocks, then preset the shadow words for exactly those blocks."""
+    first = finish(reacq(), trace=True)
+    reload_blocks = find_reloads(first)
+    case = finish(reacq(reload_blocks), trace=True)
+    if find_reloads(case) != reload_blocks:
+        raise SystemExit("reacq: the reload moved when the shadow words changed")
+    for n in sorted(reload_blocks):
+        s = n // SUBCARRIERS
+        line = next(index for index, carried in enumerate(case.traffic.carried)
+                    if carried and carried[s] == (n, reload_blocks[n]))
+        case.figures[f"reload_line_{n}"] = line
+    return case
+
+
+def find_reloads(case):
+    reloads = {}
+    times = case.run.times
+    for n in case.targets:
+        s, sc = divmod(n, SUBCARRIERS)
+        for time, block_sc, reload, _, _ in case.run.model.slices[s].trace:
+            line = times.index(time) if time in times else None
+            if block_sc == sc and reload and line is not None and line > SETTLE_LINES:
+                reloads[n] = case.traffic.carried[line][s][1]
+                break
+        else:
+            raise SystemExit(f"reacq: subcarrier {n} never reloads")
+    return reloads
+
+
+def finish_reset_traffic():
+    """The case follows a cfg_clk reset (nothing changes); a clk_dsp reset must give the same after the window."""
+    case = finish(reset_traffic())
+    other = finish(reset_traffic(dsp_reset=True))
+    last = case.figures["dont_care_to"]
+    if case.run.outputs[last + 1:] != other.run.outputs[last + 1:]:
+        raise SystemExit("reset_traffic: the two reset runs differ after the dont-care window")
+    mine = [op.data for line in sorted(case.traffic.ops) for op in case.traffic.ops[line] if op.kind != KIND_RESET]
+    theirs = [op.data for line in sorted(other.traffic.ops) for op in other.traffic.ops[line] if op.kind != KIND_RESET]
+    if mine != theirs:
+        raise SystemExit("reset_traffic: register results differ between the two reset runs")
+    return case
+
+
+BUILDERS = {
+    "workload": finish_workload,
+    "idle": lambda: finish(idle()),
+    "gap_break": lambda: finish(gap_break()),
+    "slip_positions": lambda: finish(slip_positions()),
+    "idle_slice": lambda: finish(idle_slice()),
+    "sw_access": lambda: finish(sw_access()),
+    "pilot_gap": lambda: finish(pilot_gap()),
+    "collision": lambda: finish(collision()),
+    "reacq": finish_reacq,
+    "stuck_index": lambda: finish(stuck_index()),
+    "reset_traffic": finish_reset_traffic,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default="tests/cases", help="case root folder")
+    parser.add_argument("--only", nargs="*", choices=sorted(BUILDERS), help="cases to write")
+    args = parser.parse_args()
+    root = pathlib.Path(args.out)
+    for name in args.only or BUILDERS:
+        case = BUILDERS[name]()
+        write_case(case, root)
+        print(f"{name}: {len(case.traffic.lines)} lines, {len(case.run.outputs)} blocks, "
+              f"{sum(len(ops) for ops in case.traffic.ops.values())} ops")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
