@@ -117,9 +117,10 @@ high. There is no ready signal. ``out_valid`` is high exactly 62 cycles after
 each cycle with ``in_valid`` high, and the output of every slice in that cycle
 belongs to the input block of that cycle. Output lanes of a block that did
 not go through the loop (a disabled subcarrier, a collision block, or a slice
-whose clock is stopped) carry zero symbols. Such a block keeps its index and
-pilot marker, except in a slice whose clock is stopped, where index and pilot
-are also zero. In cycles with ``out_valid`` low the output lanes are zero.
+whose input gate is closed) carry zero symbols. Such a block keeps its index
+and pilot marker, except in a slice whose input gate is closed, where index
+and pilot are also zero. The input gate of a slice closes when its last
+subcarrier is disabled, and the slice clock stops 64 cycles later. In cycles with ``out_valid`` low the output lanes are zero.
 
 Subcarriers are expected in strict rotation, ``sc, sc+1, ..``, modulo 8 within
 each slice. A break sets the slice's rotation flag and is otherwise processed
@@ -216,7 +217,7 @@ them. ``CONTEXT`` parts with ``d`` of 6 and 7 read as zero. Part 5 holds bits
      - a collision block
    * - 2
      - pilot spacing
-     - a pilot that is not 8 loop blocks after the previous pilot of its subcarrier
+     - a pilot that comes fewer than 8 loop blocks after the previous pilot of its subcarrier
    * - 3
      - pilot disagreement
      - a pilot whose X and Y quadrants differ
