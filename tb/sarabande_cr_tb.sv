@@ -16,6 +16,7 @@ module sarabande_cr_tb;
   // to assert and four to release, so those edges are given a margin.
   localparam int ASSERT_MARGIN = 4;
   localparam int RELEASE_MARGIN = 6;
+  localparam int RESET_HOLD_CYCLES = 24;
 
   localparam int RULE_LOW = 0;
   localparam int RULE_HIGH = 1;
@@ -252,8 +253,10 @@ module sarabande_cr_tb;
     $display("case %s: %0d lines, %0d blocks, %0d ops", case_dir, line_count, block_count, op_count - 1);
   endfunction
 
+  bit use_dont_care = 1'b1;
+
   function automatic bit dont_care(int block);
-    if (!figures.exists("dont_care_from")) return 1'b0;
+    if (!use_dont_care || !figures.exists("dont_care_from")) return 1'b0;
     return block >= figures["dont_care_from"] && block <= figure("dont_care_to");
   endfunction
 
@@ -272,7 +275,11 @@ module sarabande_cr_tb;
   int probe_latency [$];
   int dsp_edge = 0;
   int in_block = -1;
-  bit sampled_valid [128];
+  int window_first_block = -1;
+  int window_last_block = -1;
+  realtime steady_from_ns = 0.0;
+  realtime steady_to_ns = 0.0;
+  bit sampled_valid [128] = '{default: 1'b0};
   bit dsp_in_reset = 1'b0;
   int dsp_assert_edge = 0;
   int dsp_release_edge = 32'h7fff_ffff;
@@ -291,6 +298,7 @@ module sarabande_cr_tb;
     sampled_valid[dsp_edge % 128] = in_valid;
     if (in_valid) begin
       pending.push_back('{dsp_edge + LATENCY - 1, in_block});
+      if (in_block == window_last_block) steady_to_ns = $realtime;
       if (probe_block < 0 && probe_blocks.size() > 0 && probe_blocks[0] == in_block) begin
         probe_block = probe_blocks.pop_front();
         probe_edge = dsp_edge;
@@ -302,11 +310,16 @@ module sarabande_cr_tb;
   bit lanes_all_zero = 1'b0;
   int judged_blocks = 0;
   int exact_blocks = 0;
-  int window_first_block = -1;
-  int window_last_block = -1;
   int window_first_edge = 0;
   int window_last_edge = 0;
   longint window_symbols = 0;
+
+  logic [1055:0] loop_reference [3];
+  int loop_probe_block = -1;
+  int loop_probe_slice = 0;
+  int loop_probe_edge [3] = '{0, 0, 0};
+  bit loop_probe_seen [3] = '{0, 0, 0};
+  bit loop_probe_changed [3] = '{0, 0, 0};
 
   function automatic int out_valid_rule(int launch_edge);
     int sample_edge;
@@ -398,6 +411,30 @@ module sarabande_cr_tb;
     end
   endfunction
 
+  // Blocks 0, 8 and 16 after the hit belong to the probe subcarrier. Each is
+  // compared with the output that the model gives for the same traffic
+  // without the hit.
+  function automatic void track_loop_probe(int launch_edge, int block);
+    int step;
+    logic [127:0] reference;
+    if (loop_probe_block < 0 || block < loop_probe_block) return;
+    if ((block - loop_probe_block) % 8 != 0 || block > loop_probe_block + 16) return;
+    step = (block - loop_probe_block) / 8;
+    reference = loop_reference[step][128*loop_probe_slice +: 128];
+    loop_probe_seen[step] = 1'b1;
+    loop_probe_edge[step] = launch_edge - LATENCY + 1;
+    loop_probe_changed[step] = out_data[128*loop_probe_slice +: 128] != reference;
+  endfunction
+
+  function automatic void report_nonzero_lanes(int launch_edge, string why);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (out_data[128*slice +: 128] != '0 || out_sc[3*slice +: 3] != '0 || out_pilot[slice]) begin
+        fail($sformatf("edge=%0d slice=%0d lanes are not zero %s: data=%032h sc=%0d pilot=%0d",
+                       launch_edge + 1, slice, why, out_data[128*slice +: 128], out_sc[3*slice +: 3], out_pilot[slice]));
+      end
+    end
+  endfunction
+
   always @(negedge clk_dsp) begin : output_monitor
     int launch_edge;
     int rule;
@@ -410,7 +447,10 @@ module sarabande_cr_tb;
     end
     if (pending.size() > 0 && pending[0].due == launch_edge) begin
       block = pending.pop_front().block;
-      if (block == window_first_block) window_first_edge = launch_edge;
+      if (block == window_first_block) begin
+        window_first_edge = launch_edge;
+        steady_from_ns = $realtime;
+      end
       if (block == window_last_block) window_last_edge = launch_edge;
     end
 
@@ -426,11 +466,11 @@ module sarabande_cr_tb;
       if (rule == RULE_HIGH && !out_valid) begin
         fail($sformatf("edge=%0d out_valid is low, block %0d was sampled 62 cycles earlier", launch_edge + 1, block));
       end
-      if (!out_valid && (out_data != '0 || out_sc != '0 || out_pilot != '0)) begin
-        fail($sformatf("edge=%0d output lanes are not zero while out_valid is low", launch_edge + 1));
+      if (!out_valid) begin
+        report_nonzero_lanes(launch_edge, "while out_valid is low");
       end
-      if (lanes_all_zero && (out_data != '0 || out_sc != '0 || out_pilot != '0)) begin
-        fail($sformatf("edge=%0d output lanes are not zero with no subcarrier provisioned", launch_edge + 1));
+      else if (lanes_all_zero) begin
+        report_nonzero_lanes(launch_edge, "with no subcarrier provisioned");
       end
 
       if (block >= 0) begin
@@ -445,6 +485,7 @@ module sarabande_cr_tb;
         end
       end
       track_probe(launch_edge);
+      if (block >= 0 && out_valid) track_loop_probe(launch_edge, block);
     end
   end
 
@@ -591,14 +632,8 @@ module sarabande_cr_tb;
     line_now = line;
   endtask
 
-  task automatic run_op(int index);
-    int kind;
-    logic [15:0] addr;
-    logic [31:0] data;
+  task automatic perform_op(int kind, logic [15:0] addr, logic [31:0] data, string label);
     logic [31:0] rdata;
-    kind = int'(ops[index][63:60]);
-    addr = ops[index][47:32];
-    data = ops[index][31:0];
     case (kind)
       KIND_WRITE: begin
         port_access(1'b1, addr, data, rdata);
@@ -607,13 +642,13 @@ module sarabande_cr_tb;
       KIND_READ: begin
         port_access(1'b0, addr, '0, rdata);
         if (rdata != data) begin
-          fail($sformatf("op=%0d line=%0d read of %04h expected %08h seen %08h", index, ops[index][95:64], addr, data, rdata));
+          fail($sformatf("%s read of %04h expected %08h seen %08h", label, addr, data, rdata));
         end
       end
       KIND_READ_SET: begin
         port_access(1'b0, addr, '0, rdata);
         if ((rdata & data) != data) begin
-          fail($sformatf("op=%0d line=%0d read of %04h expected bits %08h set, seen %08h", index, ops[index][95:64], addr, data, rdata));
+          fail($sformatf("%s read of %04h expected bits %08h set, seen %08h", label, addr, data, rdata));
         end
       end
       KIND_WAIT: begin
@@ -621,6 +656,11 @@ module sarabande_cr_tb;
       end
       default: ;
     endcase
+  endtask
+
+  task automatic run_op(int index);
+    perform_op(int'(ops[index][63:60]), ops[index][47:32], ops[index][31:0],
+               $sformatf("op=%0d line=%0d", index, ops[index][95:64]));
   endtask
 
   // Ops due before this line pause the traffic, with in_valid low throughout.
@@ -643,7 +683,6 @@ module sarabande_cr_tb;
   endfunction
 
   // RESET SEQUENCES
-  int reset_hold_cycles = 24;
 
   task automatic wait_access(input access_t access, output logic [31:0] rdata, output bit dropped);
     wait (access_result.exists(access.id));
@@ -652,7 +691,8 @@ module sarabande_cr_tb;
   endtask
 
   // A clk_dsp reset in mid-traffic. The access presented in the first cfg_clk
-  // cycle after release reads a slice's ENABLE, which the reset has cleared.
+  // cycle after release is a REACQ write, and the reads after it show that the
+  // write was done and that the reset cleared ENABLE.
   task automatic reset_dsp_in_traffic();
     access_t access;
     logic [31:0] rdata;
@@ -661,18 +701,17 @@ module sarabande_cr_tb;
     #(dsp_period_ns * 0.3);
     rst_dsp_n = 1'b0;
     $display("clk_dsp reset asserted before edge %0d, line %0d", dsp_edge + 1, line_now);
-    repeat (reset_hold_cycles) @(negedge clk_dsp);
+    repeat (RESET_HOLD_CYCLES) @(negedge clk_dsp);
     wait (!port_busy && access_queue.size() == 0);
     @(negedge cfg_clk);
     #1.0;
     rst_dsp_n = 1'b1;
-    access = new_access(1'b0, 16'h1000 + 16'h0400 * 16'd3, '0);
+    access = new_access(1'b1, 16'h1004 + 16'h0400 * 16'd3, 32'h0000_005a);
     present_access(access);
-    $display("clk_dsp reset released before edge %0d, ENABLE read presented in the same cfg_clk cycle", dsp_edge + 1);
+    $display("clk_dsp reset released before edge %0d, REACQ write presented in the same cfg_clk cycle", dsp_edge + 1);
     wait_access(access, rdata, dropped);
-    if (rdata != '0) begin
-      fail($sformatf("first access after clk_dsp reset: ENABLE of slice 3 expected 00000000 seen %08h", rdata));
-    end
+    port_read_check(16'h1004 + 16'h0400 * 16'd3, 32'h0000_005a, "first access after clk_dsp reset: REACQ of slice 3");
+    port_read_check(16'h1000 + 16'h0400 * 16'd3, '0, "after clk_dsp reset: ENABLE of slice 3");
   endtask
 
   // A clk_dsp reset while an access reaches the DSP side. The access must
@@ -707,19 +746,21 @@ module sarabande_cr_tb;
     $display("held access acknowledged after release with %08h", rdata);
   endtask
 
-  // A cfg_clk reset in the middle of a long context read. The access presented
-  // in the first cycle after release must be served with its own data.
+  // A one-cycle cfg_clk reset in the middle of a long context read. The access
+  // presented in the first cycle after release clears the BLOCKS counter of a
+  // loaded slice. The counter read after it must be no larger than the cycles
+  // since that write started, which shows that the write was done and was not
+  // answered by the dropped read.
   task automatic reset_cfg_in_traffic();
     access_t context_read;
-    access_t enable_read;
-    logic [15:0] reacq_addr;
-    logic [31:0] enable_value;
-    logic [31:0] reacq_value;
+    access_t clear_write;
+    logic [15:0] blocks_addr;
+    logic [15:0] enable_addr;
     logic [31:0] rdata;
     bit dropped;
-    reacq_addr = 16'h1004 + 16'h0400 * 16'd6;
-    enable_value = written_value(16'h1000 + 16'h0400 * 16'd6);
-    reacq_value = written_value(reacq_addr);
+    int clear_edge;
+    blocks_addr = 16'h0100 + 16'h0020 * 16'd6;
+    enable_addr = 16'h1000 + 16'h0400 * 16'd6;
 
     wait (!port_busy && access_queue.size() == 0);
     @(negedge cfg_clk);
@@ -732,31 +773,45 @@ module sarabande_cr_tb;
     end
     cfg_rst_n = 1'b0;
     $display("cfg_clk reset asserted before cfg edge %0d during a read of %04h", cfg_edge + 1, context_read.addr);
-    repeat (4) @(negedge cfg_clk);
+    @(negedge cfg_clk);
     #1.0;
     access_bound = 2 * ACCESS_BOUND;
     cfg_rst_n = 1'b1;
-    enable_read = new_access(1'b0, 16'h1000 + 16'h0400 * 16'd6, '0);
-    present_access(enable_read);
-    wait_access(enable_read, rdata, dropped);
+    clear_write = new_access(1'b1, blocks_addr, '0);
+    present_access(clear_write);
+    clear_edge = dsp_edge;
+    wait_access(clear_write, rdata, dropped);
     access_bound = ACCESS_BOUND;
     if (dropped) begin
       fail("cfg_clk reset: the access after release was abandoned");
     end
-    else if (rdata != enable_value) begin
-      fail($sformatf("cfg_clk reset: first access after release read ENABLE of slice 6 as %08h, expected %08h", rdata, enable_value));
+    port_access(1'b0, blocks_addr, '0, rdata);
+    if (rdata == '0 || rdata > 32'(dsp_edge - clear_edge)) begin
+      fail($sformatf("cfg_clk reset: BLOCKS of slice 6 read %0d after the clearing write, expected 1 to %0d", rdata, dsp_edge - clear_edge));
     end
     else begin
-      $display("cfg_clk reset released, first access served with its own data %08h", rdata);
+      $display("cfg_clk reset released, BLOCKS of slice 6 reads %0d within %0d cycles of its clearing write", rdata, dsp_edge - clear_edge);
     end
-    port_access(1'b1, reacq_addr, reacq_value, rdata);
-    port_read_check(reacq_addr, reacq_value, "cfg_clk reset: REACQ of slice 6 after rewrite");
+    port_read_check(enable_addr, written_value(enable_addr), "cfg_clk reset: ENABLE of slice 6");
   endtask
 
   // RUNS
   bit measure_workload = 1'b0;
 
+  // A background op is done while the traffic runs, without a pause.
+  task automatic run_background_op();
+    $display("background op at line %0d: kind %0d, address %04h", line_now + 1, figure("background_kind"), figure("background_addr"));
+    perform_op(figure("background_kind"), 16'(figure("background_addr")), 32'(figure("background_data")),
+               $sformatf("background op at line %0d", figure("background_line")));
+    $display("background op acknowledged at line %0d", line_now);
+  endtask
+
   task automatic start_traffic_hooks(int line);
+    if (figures.exists("background_line") && line == figures["background_line"]) begin
+      fork
+        run_background_op();
+      join_none
+    end
     if (test_name == "reset_dsp" && line == figure("reset_line")) begin
       fork
         reset_dsp_in_traffic();
@@ -826,6 +881,25 @@ module sarabande_cr_tb;
         if (probe_latency[index] != latency) fail($sformatf("latency differs between probes: %0d and %0d", latency, probe_latency[index]));
       end
       $display("FIGURE latency_cycles %0d", latency);
+      if (figures.exists("latency_cycles") && latency != figures["latency_cycles"]) begin
+        fail($sformatf("measured latency %0d cycles, the case gives %0d", latency, figures["latency_cycles"]));
+      end
+    end
+
+    if (!(loop_probe_seen[0] && loop_probe_seen[1] && loop_probe_seen[2])) begin
+      fail("loop update not measured: a probe block never left with out_valid");
+    end
+    else if (!loop_probe_changed[0]) begin
+      fail("loop update not measured: the phase hit does not show in its own block");
+    end
+    else if (loop_probe_changed[1]) begin
+      $display("FIGURE loop_update_cycles %0d", loop_probe_edge[1] - loop_probe_edge[0]);
+    end
+    else if (loop_probe_changed[2]) begin
+      $display("FIGURE loop_update_cycles %0d", loop_probe_edge[2] - loop_probe_edge[0]);
+    end
+    else begin
+      fail("loop update not measured: the phase hit never reached a later block of its subcarrier");
     end
   endtask
 
@@ -844,10 +918,19 @@ module sarabande_cr_tb;
     load_case();
     lanes_all_zero = test_name == "idle";
     measure_workload = test_name == "workload";
-    if (measure_workload) choose_windows();
+    use_dont_care = test_name != "reset_cfg";
+    if (measure_workload || test_name == "idle") choose_windows();
+    if (measure_workload) begin
+      loop_probe_block = figure("loop_probe_block");
+      loop_probe_slice = figure("loop_probe_slice");
+      if (count_lines({case_dir, "/loop_probe.hex"}) != 3) fail_now("loop_probe.hex must hold three blocks");
+      $readmemh({case_dir, "/loop_probe.hex"}, loop_reference);
+    end
 
-    budget_ns = longint'((line_count + wait_total + 4000) * dsp_period_ns)
-              + longint'(op_count) * ACCESS_BOUND * 16 + 100000;
+    // Every access is bounded on its own, so this only catches a run that
+    // stops making progress elsewhere.
+    budget_ns = longint'((line_count + wait_total + 2000) * dsp_period_ns)
+              + longint'(op_count + 16) * ACCESS_BOUND * 8;
     fork
       begin
         #(budget_ns * 1.0);
@@ -876,6 +959,15 @@ module sarabande_cr_tb;
     $display("judged %0d blocks exactly, %0d matched; %0d register accesses, longest %0d cfg_clk cycles",
              judged_blocks, exact_blocks, access_next_id, access_longest);
     if (measure_workload) report_figures();
+    if (measure_workload || test_name == "idle") begin
+      if (steady_to_ns <= steady_from_ns) begin
+        fail("no steady traffic window for power");
+      end
+      else begin
+        $display("FIGURE steady_from_ns %0d", $rtoi(steady_from_ns));
+        $display("FIGURE steady_to_ns %0d", $rtoi(steady_to_ns));
+      end
+    end
     $display("FIGURE cycles %0d", dsp_edge);
     finish_run();
   end
