@@ -512,15 +512,18 @@ module sarabande_cr_tb;
   int cfg_edge = 0;
   bit cfg_in_reset = 1'b0;
   int cfg_assert_edge = 0;
+  int cfg_release_edge = 32'h7fff_ffff;
 
   always @(posedge cfg_clk) begin : cfg_recorder
     cfg_edge++;
     if (!cfg_rst_n && !cfg_in_reset) begin
       cfg_in_reset = 1'b1;
       cfg_assert_edge = cfg_edge;
+      cfg_release_edge = 32'h7fff_ffff;
     end
     if (cfg_rst_n && cfg_in_reset) begin
       cfg_in_reset = 1'b0;
+      cfg_release_edge = cfg_edge;
     end
   end
 
@@ -558,7 +561,7 @@ module sarabande_cr_tb;
 
   always @(negedge cfg_clk) begin : port_agent
     bit judged;
-    judged = !(cfg_edge >= cfg_assert_edge && cfg_edge < cfg_assert_edge + ASSERT_MARGIN);
+    judged = !(cfg_edge >= cfg_assert_edge && cfg_edge < cfg_assert_edge + ASSERT_MARGIN && cfg_edge < cfg_release_edge);
 
     if (judged) begin
       if (reg_ack && ack_previous) begin
