@@ -1,0 +1,204 @@
+Sarabande-CR integration notes
+==============================
+
+Sarabande-CR is the upstream carrier-recovery block of the hub DSP. The DSP
+carries two instances of ``sarabande_cr``, one for each half of the upstream
+band, and each is one hard block in ASAP7. Inside it, eight copies of the
+hardened slice ``cr_slice`` sit in two rows of four between a north register
+strip, which takes the 1,024 data bits from the equalizer bank, and a south
+register strip, which drives the soft demapper. Clocks, resets, the register
+port and scan are on the west edge. The block runs on one supply with no
+power domains.
+
+Every data and register port is registered next to its pin, in the strips
+or in the west column, so none of their paths reaches a slice or an SRAM
+macro. The design is not signed off, and no view below has been built yet.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout and the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - ``sarabande_cr`` with its eight slices. The 64 SRAM macros are empty
+       cells under their master names, because the kit ships their abstracts
+       only. The chip team replaces them with the release's layouts.
+   * - LEF
+     - outline, signal pins, obstructions and the M9 power pins
+   * - Liberty
+     - timing model of ``sarabande_cr`` at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C), each written in a session with only that
+       corner loaded
+   * - netlist
+     - Verilog after scan insertion, with ``cr_slice`` as its own module
+   * - SPEF
+     - parasitics of the top and of ``cr_slice``, from the kit's one set of
+       extraction rules
+   * - SDC
+     - one file with two modes, ``func`` and ``shift``, chosen by
+       ``SIGNOFF_MODE``
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - provide
+   * - ``clk_dsp``
+     - 1.0625 GHz (941 ps), at the middle of the west edge. The SDC takes
+       28 ps of setup and 10 ps of hold uncertainty on both clocks.
+   * - ``cfg_clk``
+     - 125 MHz (8 ns), asynchronous to ``clk_dsp``
+   * - both clocks in shift mode
+     - 100 MHz (10 ns)
+   * - ``rst_dsp_n``, ``cfg_rst_n``
+     - active low. Each may be asserted and released at any time, without
+       regard to its clock, and must be held low for at least 16 cycles of
+       its clock with the clock running.
+   * - ``test_mode``
+     - low in functional operation. When high it bypasses the reset
+       synchronizers and opens every clock gate.
+
+The block's clock tree is built for an insertion delay of at most 595 ps and
+a skew of at most 100 ps. The Liberty model gives the latency from the ``clk_dsp`` and
+``cfg_clk`` pins to the port registers, and the chip's tree must balance the
+launching and capturing registers outside against it.
+
+After the synchronizer a reset passes two more flops, up to four column
+stages along the middle channel and the opening of the slice clock gate,
+which takes about nine ``clk_dsp`` edges, so 16 cycles leave margin. A
+``clk_dsp`` reset clears the data path, the provisioning bits, the counters
+and the flags, but leaves the context words. While it is low no block is
+accepted, ``out_valid`` is low, and a register access that reaches the DSP
+side waits for the reset to end. A ``cfg_clk`` reset clears only the register
+port and holds ``reg_ack`` low. Traffic and configuration go on through it.
+
+Data ports and register port
+----------------------------
+
+Blocks are accepted in every cycle with ``in_valid`` high, with no ready
+signal, and ``out_valid`` follows ``in_valid`` exactly 62 cycles later. Slice
+``s`` takes ``in_data`` bits ``128s+127`` to ``128s``, ``in_sc`` bits
+``3s+2`` to ``3s`` and ``in_pilot`` bit ``s``, and the outputs use the same
+layout. The equalizer bank must send each slice's subcarriers in strict
+rotation and a pilot every 8 blocks of a subcarrier. Breaks are tolerated
+and flagged.
+
+The register port takes one access at a time. The master holds ``reg_req``,
+``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is high
+for one ``cfg_clk`` cycle with ``reg_rdata`` valid in the same cycle.
+``reg_req`` is not sampled in the cycle of ``reg_ack``. Every address is
+acknowledged, and an access to the DSP side completes within about 40
+``cfg_clk`` cycles. The protocol, the register map and the outcome of every
+meeting of requests are in the Sarabande-CR interface (*Register port*,
+*Register map* and *Requests that meet*).
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. Outputs are timed into a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+     - left inside the block (setup)
+   * - ``in_*``, ``scan_in[32:0]``
+     - ``clk_dsp``
+     - input delay 0 to 375 ps
+     - 538 ps to the north strip registers
+   * - ``out_*``, ``scan_out[32:0]``
+     - ``clk_dsp``
+     - output delay 0 to 470 ps
+     - 443 ps from the south strip registers
+   * - ``reg_*`` inputs, ``scan_in[33]``
+     - ``cfg_clk``
+     - input delay 0 to 4.0 ns
+     - 3.97 ns
+   * - ``reg_*`` outputs, ``scan_out[33]``
+     - ``cfg_clk``
+     - output delay 0 to 4.0 ns
+     - 3.97 ns
+   * - ``rst_dsp_n``, ``cfg_rst_n``
+     - asynchronous
+     - none
+     - one period of its clock from the pin to its synchronizer
+
+The minimum input delay of zero means the block keeps its own hold margin on
+every input. In shift mode every scan port is timed at 10 ns.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
+power pins are the M9 straps, and it is fed from a bump array on M9 that puts
+a bump of each rail over the context store of every slice. The strap and bump
+pitches are derived in the Sarabande-CR power plan (*Grid sizing*). The
+chip's package and grid must feed every bump. The specification's static drop of
+2.5% per rail is spent inside the block, from the bumps down (1.8% in the
+top and 0.7% in a slice), so the chip's own drop up to the bumps comes on top
+of it.
+
+.. list-table:: Power per instance at 1.0625 GHz and TT (estimate)
+   :header-rows: 1
+
+   * - condition
+     - SRAM macros (mW)
+     - standard cells (mW)
+     - total (mW)
+   * - full load, 32 symbols a cycle
+     - 301
+     - 135
+     - 436
+   * - idle, no subcarrier provisioned
+     - 8
+     - 9
+     - 17
+
+Both rows come from the Sarabande-CR power plan (*Macro power*, *Standard-cell
+power*, *Idle power*). The idle macro power is their leakage, because an idle
+slice stops the clocks of its macros. With the 54,000 cells per slice that
+the sign-off configuration plans, full load rises to about 0.48 W.
+
+Scan
+----
+
+The block has full scan in 34 chains, each at most 1,500 flops long. Chain
+``4s+c`` (``c`` from 0 to 3) runs through slice ``s``, chain 32 through the
+top's ``clk_dsp`` flops and chain 33 through its ``cfg_clk`` flops. Chains
+shift at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The
+scan flop has only an inverted output, so the value inverts from each flop to
+the next, and the chain order is in the netlist. In functional operation
+``scan_en`` and ``test_mode`` are low.
+
+Estimates and open items
+------------------------
+
+* The SRAM macros have a typical view only. Sign-off derates their timing by
+  10% at every corner, and every power and IR figure that includes them is
+  an estimate.
+* Power and IR figures are from the power plan and have not been measured.
+  The measured latency and idle-power figures come with the signed-off
+  release.
+* The register access time of about 40 ``cfg_clk`` cycles is a bound, not
+  yet a measured figure.
+
+Withdrawn macro
+---------------
+
+``fakeram7_64x256`` is withdrawn from the SRAM release, and no netlist or
+database of this block uses it. The build copies the kit's platform into
+build/ without it (flow/platform/copy_platform.py, the release script), and
+scripts/check_withdrawn.py fails on any netlist, DEF or database that names
+it. The symbol queue of each slice uses four ``fakeram7_128x64`` in its
+place, with the same port-to-port latency.

@@ -1,0 +1,395 @@
+Sarabande-CR power plan
+=======================
+
+Power in Sarabande-CR is set by its 64 SRAM macros. The kit's Liberty charges
+every clock edge of a macro whether or not the macro is accessed, and at full
+load both clocks of every context-store macro and the clock of every queue
+macro run in every cycle. The macros therefore draw about 300 mW of an
+instance total near 0.44 W. The standard cells add about 135 mW, most of it
+in flop clocks. An idle slice stops its whole clock tree, macros included, at
+one gate beside its clock pin, and that gate carries the idle budget. The
+power grid is sized for the Liberty macro figure. Its worst spot is the
+context cluster, which draws 40% of a slice's current on 4% of its area.
+
+No power or IR run exists yet. Every figure below is computed from the kit's
+Liberty and the assumptions stated with it, and every figure that includes
+macro power rests on the macros' typical-only views, so it is an estimate.
+Power figures are at the typical corner (0.7 V, 25 C), which is the corner of
+the ``signoff`` power and ir checks, and at 1.0625 GHz.
+
+Macro power
+-----------
+
+The clock pins of both macros carry 1.345 pJ on each rising and each falling
+edge, so a clock pin costs 2.69 pJ a cycle. ``fakeregfile_32x46`` has two
+clock pins (``rclk`` and ``wclk``), and both are on the slice's gated
+``clk_dsp``. Each signal pin costs 0.013 pJ a transition, and each macro
+leaks 128.9 uW. For the signal pins we assume 20 transitions a cycle on a
+queue macro (half of 64 write-data bits every second cycle, the write enable
+and about 3.5 address bits) and 22 on a context macro (18 write-data bits and
+two bits of each address).
+
+.. list-table:: Macro power at full load (estimate)
+   :header-rows: 1
+
+   * - macro
+     - clock pins
+     - clock (mW)
+     - leakage (mW)
+     - signal pins (mW)
+     - per macro (mW)
+     - per slice, 4 macros (mW)
+     - instance, 32 macros (mW)
+   * - ``fakeram7_128x64``
+     - 1
+     - 2.858
+     - 0.129
+     - 0.283
+     - 3.270
+     - 13.08
+     - 104.6
+   * - ``fakeregfile_32x46``
+     - 2
+     - 5.716
+     - 0.129
+     - 0.304
+     - 6.149
+     - 24.60
+     - 196.8
+   * - total
+     -
+     -
+     -
+     -
+     -
+     - 37.68
+     - 301.4
+
+The clock pins alone give 2.858 mW per queue macro, 5.716 mW per context
+macro and 274.4 mW for all 64. Leakage adds 8.2 mW and the signal pins about
+19 mW.
+
+The specification counts 3 mW per ``fakeram7_128x64`` and 1.5 mW per
+``fakeregfile_32x46`` for IR analysis, which is 18 mW per slice and 144 mW
+per instance. The queue macro agrees with its Liberty within 10%. The context
+macro is counted with one clock, while its Liberty has two that both run in
+every cycle, so the Liberty figure is 3.8 times the count. The ``signoff``
+power and ir checks take macro power from the Liberty and the workload's
+activity, so we size the grid for the Liberty figure and add no macro power
+on top of it.
+
+Standard-cell power
+-------------------
+
+A clocked flop costs 2.0 uW at 1.0625 GHz. Of this, 1.16 uW is the flop's own
+clock-pin energy (``DFFHQNx1_ASAP7_75t_R`` with its data held, 1.09 fJ a
+cycle from the TT Liberty, as OpenSTA reports it with the VDD and VSS tables
+added). The scan flop ``SDFHx1_ASAP7_75t_R`` gives 1.21 uW. The remaining
+0.84 uW is our allowance for the 0.47 fF clock pin, its leaf wire and its
+share of the tree buffers. Data switching is taken as 0.7 fJ for each output
+transition (internal energy and about 1.5 fF of load) at 0.25 transitions a
+cycle for every cell, which is 0.19 uW per cell with random 16QAM symbols at
+full rate.
+
+.. list-table:: Standard-cell power at full load (estimate)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - clocked flops
+     - clock (mW)
+     - data (mW)
+     - total (mW)
+   * - ``cr_slice``
+     - 27,000
+     - 5,000
+     - 10.0
+     - 5.0
+     - 15.0
+   * - ``sarabande_cr`` own logic
+     - 14,000
+     - 3,940
+     - 7.7
+     - 6.4
+     - 14.1
+   * - leakage, whole instance
+     -
+     -
+     -
+     -
+     - 0.5
+   * - instance
+     - 230,000
+     - 43,940
+     - 87.7
+     - 46.6
+     - 134.8
+
+The top's data term is mostly wire. Each north-strip flop of a south-row slice
+drives about 130 um of M7 across the north-row slice, and the south side
+mirrors it, which is 2.2 mW each way with random symbols. Port buffers, the
+output clamps and the clock trunk add 2.0 mW. Leakage is 0.5 mW for the
+instance at TT with a quarter of the cells in SLVT (an SLVT gate leaks about
+5 nW, an RVT gate 0.05 nW), and about 3 mW at SS and 100 C.
+
+The sign-off configuration plans 54,000 cells per slice. At that count the
+data term doubles, a slice draws 20 mW of standard-cell power and the
+instance 175 mW. The grid below is sized for that case.
+
+Idle power
+----------
+
+The specification allows idle standard-cell power, with no subcarrier
+provisioned and the inputs still toggling with ``in_valid`` high, of at most
+15% of full load. With every enable bit at zero each slice has drained and
+closed its clock gate, and the north strip has closed the gate of every
+slice. What still runs is the logic on the ungated ``clk_dsp`` and on
+``cfg_clk``. The flop counts below are taken from the RTL of each module.
+
+.. list-table:: Idle standard-cell power (estimate)
+   :header-rows: 1
+
+   * - logic still running
+     - clocked flops
+     - power (mW)
+   * - south strip output registers (``cr_out_merge``), lanes held at zero
+     - 1,056
+     - 2.11
+   * - ``out_valid`` delay line and idle flags (``cr_out_merge``)
+     - 69
+     - 0.14
+   * - ``cr_stats``: counters, flags, lock state, event registers
+     - 1,241
+     - 2.48
+   * - ``cr_slice_ctrl`` in every slice, on the ungated clock (107 each)
+     - 856
+     - 1.71
+   * - ``cr_cmd_bus``: four outbound and four return stages
+     - 322
+     - 0.64
+   * - ``cr_regs_dsp``, reset synchronizers and reset distribution
+     - 93
+     - 0.19
+   * - ``cr_regs`` and its synchronizers on ``cfg_clk`` (125 MHz)
+     - 94
+     - 0.02
+   * - north strip valid and gate-open registers (``cr_in_dist``)
+     - 9
+     - 0.02
+   * - north strip data flops with their clock stopped, and the 1,056 input
+       buffers, with the inputs toggling
+     - 0
+     - 0.69
+   * - ``clk_dsp`` root and trunk up to the 16 clock gates
+     - 0
+     - 0.20
+   * - leakage of all standard cells
+     - 0
+     - 0.50
+   * - total
+     - 3,740
+     - 8.70
+
+The 1,056 stopped north-strip flops cost 0.20 uW each for their data pins,
+and each input buffer 0.45 uW, at half a transition a cycle. The trunk figure
+is about 930 um of clock wire at 0.145 fF/um, 16 repeaters and the clock pins
+of the 16 gates, switched every cycle.
+
+Against 134.8 mW at full load the limit is 20.2 mW, so idle power is 6.5% of
+full load and the margin is 11.5 mW. The full-load figure is itself an
+estimate, but the budget holds for any full load above 58 mW. At SS and
+100 C leakage rises to about 3 mW while switching falls by a fifth, which
+gives about 9%.
+
+If the measured figure comes close to the limit, two changes save about
+4 mW together:
+
+* gate each slice's counters in ``cr_stats`` with its ``clock_on``, opened
+  also for a register write, because a stopped slice raises no event;
+* gate each slice's lanes of the south strip with the idle flag that already
+  clamps them.
+
+IR drop budget
+--------------
+
+The slice's drop and the top's drop add, because the top feeds each slice
+through its M6 pins. The specification's 2.5% is split between the levels as
+the sign-off configurations set it.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - share
+     - percent
+     - at SS, 0.63 V (mV)
+     - at TT, 0.7 V (mV)
+   * - inside a slice, from its M6 pins
+     - 0.7
+     - 4.41
+     - 4.90
+   * - top, from the bumps to the slice pins
+     - 1.8
+     - 11.34
+     - 12.60
+   * - total
+     - 2.5
+     - 15.75
+     - 17.50
+
+The ir check runs at TT and judges the TT column. We design to the SS column
+with the TT power divided by 0.63 V. The current is then 11% high and the
+allowed drop 10% low, which is margin for the check.
+
+On the plan's 104 um slice the currents per rail are:
+
+* slice: 57.7 mW, 91.6 mA, 8.5 uA/um2 on average;
+* context cluster: 24.6 mW, 39.0 mA on 12.16 by 33.6 um, 95 uA/um2;
+* queue macros: 13.1 mW, 20.8 mA on 1,445 um2, 14 uA/um2;
+* logic: 20.0 mW, 31.8 mA, 3.5 uA/um2 on average, taken as 7.1 uA/um2 at a
+  hot spot;
+* instance: 477 mW, 0.76 A.
+
+Grid sizing
+-----------
+
+Sheet resistances are about 1.27 ohm per square on M1, 0.83 on M2, 0.49 on
+M4, 0.46 on M5 and 0.38 on M6, from the platform's layer resistances at
+minimum width, and about 0.4 on M7 to M9. A cut is 17.2 ohm on V1 to V3, 11.8 on V4 and
+V5, and 8.2 on V6 and V7.
+
+Slice
+~~~~~
+
+.. list-table:: Slice grid
+   :header-rows: 1
+
+   * - region
+     - layer
+     - width (um)
+     - pitch per net (um)
+     - worst drop (mV)
+   * - everywhere
+     - M1 and M2 followpins
+     - 0.018
+     - 0.54
+     -
+   * - logic and queue macros
+     - M5
+     - 0.12
+     - 5.4
+     - 1.4
+   * - logic and queue macros
+     - M6, the slice's power pins
+     - 0.288
+     - 5.4
+     -
+   * - context cluster and its halo
+     - M5
+     - 0.312
+     - 1.08
+     - 1.0
+   * - context cluster and its halo
+     - M6, also pins
+     - 0.288
+     - 2.7
+     -
+
+In the logic at a hot spot, a rail carries 3.8 uA/um and drops 0.4 mV between
+M5 straps, the via stack from M2 to M5 (two cuts a layer) 0.5 mV, and an M5
+strap 0.5 mV between M6 pins. The queue macros need nothing extra. Their
+1.3 mA enters 25 M4 pin stripes per net, which drop 0.04 mV between M5
+straps.
+
+The context cluster sets the slice grid. Each ``fakeregfile_32x46`` takes
+9.8 mA through eleven M4 pin stripes per net. With 0.12 um M5 straps at
+1.08 um and M6 at 5.4 um, as in the general grid, the drop is about 4.2 mV
+(0.1 on M4, 0.9 in the V4 cuts, 1.5 on M5 and 1.7 in the V5 cuts), which is
+95% of the slice's share before any error in the typical-only macro power.
+With M5 widened to 0.312 um, which allows about 2.5 times the cuts, and M6 at
+2.7 um over the cluster, it falls to about 1.0 mV.
+
+Top
+~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch per net (um)
+     - note
+   * - M7
+     - 0.544
+     - 9.5, halved over each context cluster
+     - under the M9 straps, joined to the slice M6 pins
+   * - M8
+     - 1.6
+     - 9.5, halved over each context cluster
+     -
+   * - M9
+     - 1.6
+     - 9.5, halved over each context cluster
+     - carries the bumps
+   * - bumps
+     -
+     - 28.5 per rail
+     - one bump of each rail over every context cluster, and a row along
+       each die edge
+
+The bump pitch follows from the drop of a mesh fed at points. For a load of
+J per unit area fed by a square array of pitch p, each bump carries
+I = J p^2, and the worst drop is about::
+
+   dV = (Rs I / 2 pi) (ln(b / a) - 1/2),  b = p / sqrt(pi),  a = 0.2 s
+
+where s is the strap pitch per net and Rs = 0.4 s / w the sheet resistance of
+the mesh (one layer in each direction, strap width w). At 8.5 uA/um2:
+
+* s = 8.64 um and p = 34.56 um (four straps) give 6.9 mV;
+* s = 9.5 um and p = 28.5 um give 4.3 mV;
+* s = 9.5 um and p = 38 um give 8.9 mV.
+
+For uniform load, bumps at 35 um would do. The context clusters change that.
+Each draws 39 mA on about 400 um2, and at the distance from a cluster to the
+nearest bump of a 34.56 um array that is not aligned with the slices, the
+concentrated current adds about 10 mV, for about 17 mV in total. A resistor
+model of the M8 and M9 mesh, with a node at every strap crossing, bumps as
+points and each slice's current drawn where the plan places it, gives
+21 mV at the worst cluster. Both are over the 11.34 mV share.
+
+We therefore tie the arrays to the slice pitch (slice width plus channel,
+114 um in the plan). The bump pitch is a quarter of it (28.5 um) and the
+strap pitch a twelfth (9.5 um), so a bump of each rail lands on a strap
+crossing over every cluster. The resistor model then gives 11.8 mV at the
+worst cluster, and 6.8 mV with the straps at half pitch over each cluster.
+The path from M8 down into the cluster (M7 at 4.75 um, V6 cuts and M6 pins at
+2.7 um) adds about 3 mV, for about 9.8 mV in all. Away from the clusters the
+top's drop is about 4.3 mV in the mesh and 1.0 mV in the stacks and M6. The
+pitches follow the slice outline once it is fixed, and the numbers here are
+for the plan's 104 um slice.
+
+With 150 bumps per rail, each bump carries about 5 mA.
+
+What the checks see
+~~~~~~~~~~~~~~~~~~~
+
+The slice check feeds the slice over all of its M6 pins, and the top check
+sees each slice as an abstract with its total power. Neither is bound to see
+the context cluster's current come through the top's stacks and M6, which is
+where most of the 9.8 mV arises. We size for it anyway. The slice
+configuration should also name as its sources the points where the top's M7
+straps cross its M6 pins, so that the slice check includes the M6 pins' own
+drop. Current density is not checked, because the ASAP7
+technology LEF has no current limits.
+
+Estimates and runs
+------------------
+
+* Every macro figure rests on the macros' typical-only Liberty and is an
+  estimate.
+* The standard-cell figures rest on our activity and wiring assumptions. The
+  ``signoff`` power check on the ``workload`` run's activity replaces them.
+* The idle figure is measured from the ``idle`` bench run's activity on the
+  final netlist. It has not run.
+* The ``signoff`` ir check has not run at either level, and neither has the
+  resistor model been checked against it.
