@@ -16,9 +16,12 @@ export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(wildcard $(SLICE_LIB_SLOW))
 
 # SYNTHESIS
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# The slice is a black box here. Its body is still elaborated, so the macro
+# simulation models stand in for the memories it instantiates.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+                       $(PROJECT_DIR)/sim/fakeregfile_32x46.sv $(PROJECT_DIR)/sim/fakeram7_128x64.sv
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = cr_slice
+export SYNTH_BLACKBOXES = cr_slice ICGx1_ASAP7_75t_R
 export SDC_FILE = $(TOP_DIR)/sarabande_cr.sdc
 export SDC_MODE = implement
 export ABC_CLOCK_PERIOD_IN_PS = 941
@@ -47,6 +50,14 @@ export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+
+# SCAN
+# Flops become scan flops after the floorplan, with the slice's own rule, and
+# are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/cr_slice/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export TOP_SCAN_MAX_LENGTH = 1500
+export TOP_SCAN_WEST_LENGTH = 1200
 
 # POWER GRID
 export PDN_TCL = $(TOP_DIR)/pdn.tcl

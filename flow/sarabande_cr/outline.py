@@ -1,4 +1,3 @@
-
 import argparse
 import math
 import re
@@ -9,7 +8,10 @@ ROW_HEIGHT = 0.270
 
 
 def slice_size(lef_path):
-    text = open(lef_path).read()
+    try:
+        text = open(lef_path).read()
+    except OSError:
+        sys.exit(f"outline.py: cannot read {lef_path}")
     match = re.search(r"MACRO\s+cr_slice\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
     if not match:
         sys.exit(f"outline.py: no SIZE for cr_slice in {lef_path}")

@@ -4,8 +4,8 @@ TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
 TOP_SLICE_LEF ?= $(TOP_SLICE_WORK)/views/cr_slice.lef
 
 # The platform makefile overwrites DONT_USE_CELLS, so the list goes on the
-# command line. DFFHQx4 has no scan twin.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sarabande_cr/config.mk \
