@@ -94,11 +94,10 @@ and flagged.
 The register port takes one access at a time. The master holds ``reg_req``,
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is high
 for one ``cfg_clk`` cycle with ``reg_rdata`` valid in the same cycle.
-``reg_req`` is not sampled in the cycle of ``reg_ack``. Every address is
-acknowledged, and an access to the DSP side completes within about 40
-``cfg_clk`` cycles. The protocol, the register map and the outcome of every
-meeting of requests are in the Sarabande-CR interface (*Register port*,
-*Register map* and *Requests that meet*).
+``reg_req`` is not sampled in the cycle of ``reg_ack``, and every address is
+acknowledged. The protocol with the time an access takes, the register map
+and the outcome of every meeting of requests are in the Sarabande-CR
+interface (*Register port*, *Register map* and *Requests that meet*).
 
 Port timing
 -----------
@@ -190,8 +189,8 @@ Estimates and open items
 * Power and IR figures are from the power plan and have not been measured.
   The measured latency and idle-power figures come with the signed-off
   release.
-* The register access time of about 40 ``cfg_clk`` cycles is a bound, not
-  yet a measured figure.
+* The minimum reset width of 16 cycles is derived from the RTL's reset path
+  and has not been simulated.
 
 Withdrawn macro
 ---------------

@@ -158,13 +158,13 @@ slice. What still runs is the logic on the ungated ``clk_dsp`` and on
    * - ``out_valid`` delay line and idle flags (``cr_out_merge``)
      - 69
      - 0.14
-   * - ``cr_stats``: counters, flags, lock state, event registers
+   * - ``cr_stats`` (counters, flags, lock state, event registers)
      - 1,241
      - 2.48
    * - ``cr_slice_ctrl`` in every slice, on the ungated clock (107 each)
      - 856
      - 1.71
-   * - ``cr_cmd_bus``: four outbound and four return stages
+   * - ``cr_cmd_bus`` (four outbound and four return stages)
      - 322
      - 0.64
    * - ``cr_regs_dsp``, reset synchronizers and reset distribution
@@ -204,9 +204,9 @@ gives about 9%.
 If the measured figure comes close to the limit, two changes save about
 4 mW together:
 
-* gate each slice's counters in ``cr_stats`` with its ``clock_on``, opened
-  also for a register write, because a stopped slice raises no event;
-* gate each slice's lanes of the south strip with the idle flag that already
+* Gate each slice's counters in ``cr_stats`` with its ``clock_on``, opened
+  also for a register write. A stopped slice raises no event.
+* Gate each slice's lanes of the south strip with the idle flag that already
   clamps them.
 
 IR drop budget
@@ -240,14 +240,36 @@ The ir check runs at TT and judges the TT column. We design to the SS column
 with the TT power divided by 0.63 V. The current is then 11% high and the
 allowed drop 10% low, which is margin for the check.
 
-On the plan's 104 um slice the currents per rail are:
+The currents below are for the 54,000-cell slice on the plan's 104 um
+outline.
 
-* slice: 57.7 mW, 91.6 mA, 8.5 uA/um2 on average;
-* context cluster: 24.6 mW, 39.0 mA on 12.16 by 33.6 um, 95 uA/um2;
-* queue macros: 13.1 mW, 20.8 mA on 1,445 um2, 14 uA/um2;
-* logic: 20.0 mW, 31.8 mA, 3.5 uA/um2 on average, taken as 7.1 uA/um2 at a
-  hot spot;
-* instance: 477 mW, 0.76 A.
+.. list-table:: Current per rail at full load (estimate)
+   :header-rows: 1
+
+   * - load
+     - power (mW)
+     - current (mA)
+     - density (uA/um2)
+   * - slice
+     - 57.7
+     - 91.6
+     - 8.5 on average
+   * - context cluster, 12.16 by 33.6 um
+     - 24.6
+     - 39.0
+     - 95
+   * - queue macros, 1,445 um2
+     - 13.1
+     - 20.8
+     - 14
+   * - slice logic
+     - 20.0
+     - 31.8
+     - 3.5 on average, 7.1 at a hot spot
+   * - instance
+     - 477
+     - 757
+     - 6.5 on average
 
 Grid sizing
 -----------
