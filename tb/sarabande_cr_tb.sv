@@ -12,11 +12,12 @@ module sarabande_cr_tb;
   // allow 64 before the port is declared hung.
   localparam int ACCESS_BOUND = 64;
 
-  // Reset episodes are judged by port level. The synchronizers need two edges
-  // to assert and four to release, so those edges are given a margin.
+  // Reset episodes are judged by port level. The top's logic sees a reset two
+  // edges after assertion and four after release, so those edges get a margin.
   localparam int ASSERT_MARGIN = 4;
   localparam int RELEASE_MARGIN = 6;
-  localparam int RESET_HOLD_CYCLES = 24;
+  localparam int MIN_RESET_CYCLES = 16;     // shortest legal reset, of its own clock
+  localparam int RESET_HOLD_CYCLES = 24;    // clk_dsp reset in mid-traffic
 
   localparam int RULE_LOW = 0;
   localparam int RULE_HIGH = 1;
@@ -749,10 +750,10 @@ module sarabande_cr_tb;
     $display("held access acknowledged after release with %08h", rdata);
   endtask
 
-  // A one-cycle cfg_clk reset in the middle of a long context read. The access
-  // presented in the first cycle after release clears the BLOCKS counter of a
-  // loaded slice. The counter read after it must be no larger than the cycles
-  // since that write started, which shows that the write was done and was not
+  // A cfg_clk reset in the middle of a long context read. The access presented
+  // in the first cycle after release clears the BLOCKS counter of a loaded
+  // slice. The counter read after it must be no larger than the cycles since
+  // that write started, which shows that the write was done and was not
   // answered by the dropped read.
   task automatic reset_cfg_in_traffic();
     access_t context_read;
@@ -776,7 +777,7 @@ module sarabande_cr_tb;
     end
     cfg_rst_n = 1'b0;
     $display("cfg_clk reset asserted before cfg edge %0d during a read of %04h", cfg_edge + 1, context_read.addr);
-    @(negedge cfg_clk);
+    repeat (MIN_RESET_CYCLES) @(negedge cfg_clk);
     #1.0;
     access_bound = 2 * ACCESS_BOUND;
     cfg_rst_n = 1'b1;
@@ -943,7 +944,7 @@ module sarabande_cr_tb;
 
     // Both resets are asserted from time zero, so nothing is judged before
     // the reset has acted.
-    repeat (6) @(negedge cfg_clk);
+    repeat (MIN_RESET_CYCLES) @(negedge cfg_clk);
     #1.1;
     cfg_rst_n = 1'b1;
     @(negedge clk_dsp);
