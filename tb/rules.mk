@@ -19,7 +19,7 @@ TB_CELL_FILES := tb/ICGx1_ASAP7_75t_R.sv
 bench-build:
 	@test -n "$(TB_DESIGN_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
 	  --top-module sarabande_cr_tb -Mdir $(TB_BUILD)/obj -o Vsarabande_cr_tb \
 	  $(TB_DESIGN_FILES) $(TB_MODEL_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) \
 	  > $(TB_BUILD)/build.log 2>&1 || { grep -m 20 '%Error' $(TB_BUILD)/build.log; exit 1; }
