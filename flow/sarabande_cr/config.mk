@@ -22,6 +22,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
                        $(PROJECT_DIR)/sim/fakeregfile_32x46.sv $(PROJECT_DIR)/sim/fakeram7_128x64.sv
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = cr_slice ICGx1_ASAP7_75t_R
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackbox.tcl
 export SDC_FILE = $(TOP_DIR)/sarabande_cr.sdc
 export SDC_MODE = implement
 export ABC_CLOCK_PERIOD_IN_PS = 941
@@ -61,7 +62,8 @@ export TOP_SCAN_WEST_LENGTH = 1200
 
 # POWER GRID
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
-export TOP_STRAP_PITCH = 8.64
+export TOP_STRAPS_PER_SLICE = 24
+export TOP_BUMPS_PER_SLICE = 4
 
 # PLACEMENT AND ROUTING
 export MIN_ROUTING_LAYER = M2
