@@ -276,8 +276,8 @@ Grid sizing
 
 Sheet resistances are about 1.27 ohm per square on M1, 0.83 on M2, 0.49 on
 M4, 0.46 on M5 and 0.38 on M6, from the platform's layer resistances at
-minimum width, and about 0.4 on M7 to M9. A cut is 17.2 ohm on V1 to V3, 11.8 on V4 and
-V5, and 8.2 on V6 and V7.
+minimum width, and about 0.4 on M7 to M9. A cut is 17.2 ohm on V1 to V3,
+11.8 on V4 and V5, and 8.2 on V6 and V7.
 
 Slice
 ~~~~~
@@ -299,7 +299,7 @@ Slice
      - M5
      - 0.12
      - 5.4
-     - 1.4
+     - 1.4 in logic, 3.0 at a queue macro
    * - logic and queue macros
      - M6, the slice's power pins
      - 0.288
@@ -318,9 +318,10 @@ Slice
 
 In the logic at a hot spot, a rail carries 3.8 uA/um and drops 0.4 mV between
 M5 straps, the via stack from M2 to M5 (two cuts a layer) 0.5 mV, and an M5
-strap 0.5 mV between M6 pins. The queue macros need nothing extra. Their
-1.3 mA enters 25 M4 pin stripes per net, which drop 0.04 mV between M5
-straps.
+strap 0.5 mV between M6 pins. A queue macro takes 5.2 mA through 25 M4 pin
+stripes per net, and the general grid gives it about 3.0 mV (0.2 on M4, 0.4
+in the V4 cuts, 1.1 on M5 and 1.3 in the V5 cuts). That is within the share,
+so the queue macros get no straps of their own.
 
 The context cluster sets the slice grid. Each ``fakeregfile_32x46`` takes
 9.8 mA through eleven M4 pin stripes per net. With 0.12 um M5 straps at
@@ -342,21 +343,29 @@ Top
      - note
    * - M7
      - 0.544
-     - 9.5, halved over each context cluster
+     - 6.0
      - under the M9 straps, joined to the slice M6 pins
    * - M8
-     - 1.6
-     - 9.5, halved over each context cluster
+     - 2.0
+     - 6.0
      -
    * - M9
-     - 1.6
-     - 9.5, halved over each context cluster
+     - 2.0
+     - 6.0
      - carries the bumps
    * - bumps
      -
      - 28.5 per rail
-     - one bump of each rail over every context cluster, and a row along
-       each die edge
+     - a VDD bump a quarter pitch below and a VSS bump a quarter pitch above
+       the centre of every context cluster
+
+The strap and bump pitches are fractions of the slice pitch (slice width plus
+channel, 114 um in the plan), a nineteenth and a quarter, so that every slice
+and its context cluster see the same grid. The pitches above are for the
+plan's 104 um slice and follow its outline once it is fixed. The strap pitch
+must not fall under 6.0 um, because M8 and M9 wires over 1 um wide need 1.0 um
+of spacing along a parallel run. Straps of 1.6 um at 4.75 um, for example,
+leave 0.775 um.
 
 The bump pitch follows from the drop of a mesh fed at points. For a load of
 J per unit area fed by a square array of pitch p, each bump carries
@@ -367,30 +376,32 @@ I = J p^2, and the worst drop is about::
 where s is the strap pitch per net and Rs = 0.4 s / w the sheet resistance of
 the mesh (one layer in each direction, strap width w). At 8.5 uA/um2:
 
-* s = 8.64 um and p = 34.56 um (four straps) give 6.9 mV;
-* s = 9.5 um and p = 28.5 um give 4.3 mV;
-* s = 9.5 um and p = 38 um give 8.9 mV.
+* 1.6 um straps at 8.64 um with p = 34.56 um give 6.7 mV.
+* 2.0 um straps at 6.0 um with p = 28.5 um give 2.8 mV.
+* 2.0 um straps at 6.0 um with p = 38 um give 5.6 mV.
 
 For uniform load, bumps at 35 um would do. The context clusters change that.
 Each draws 39 mA on about 400 um2, and at the distance from a cluster to the
 nearest bump of a 34.56 um array that is not aligned with the slices, the
-concentrated current adds about 10 mV, for about 17 mV in total. A resistor
-model of the M8 and M9 mesh, with a node at every strap crossing, bumps as
-points and each slice's current drawn where the plan places it, gives
-21 mV at the worst cluster. Both are over the 11.34 mV share.
+concentrated current adds about 10 mV to the 6.7 mV. A resistor model of the
+M8 and M9 mesh, with a node at every strap crossing, single feed points and
+each slice's current drawn where the plan places it, gives 21 mV at the worst
+cluster. Both are over the 11.34 mV share.
 
-We therefore tie the arrays to the slice pitch (slice width plus channel,
-114 um in the plan). The bump pitch is a quarter of it (28.5 um) and the
-strap pitch a twelfth (9.5 um), so a bump of each rail lands on a strap
-crossing over every cluster. The resistor model then gives 11.8 mV at the
-worst cluster, and 6.8 mV with the straps at half pitch over each cluster.
-The path from M8 down into the cluster (M7 at 4.75 um, V6 cuts and M6 pins at
-2.7 um) adds about 3 mV, for about 9.8 mV in all. Away from the clusters the
-top's drop is about 4.3 mV in the mesh and 1.0 mV in the stacks and M6. The
-pitches follow the slice outline once it is fixed, and the numbers here are
-for the plan's 104 um slice.
+With the bumps tied to the clusters as in the table, and each bump feeding
+the straps under a 16 um pad, the same model gives 2.9 mV in the mesh at the
+worst cluster and 2.4 mV elsewhere. The path from M8 down into a cluster adds
+about 5.3 mV:
 
-With 150 bumps per rail, each bump carries about 5 mA.
+* 1.9 mV along the two M7 straps over it, fed by M8 every 6.0 um.
+* 1.6 mV in the V6 cuts of about 25 crossings with the slice M6 pins at
+  2.7 um.
+* 1.5 mV along those M6 pins between M7 straps.
+* 0.3 mV in the V7 cuts.
+
+The worst top drop is then about 8.2 mV at a cluster, 72% of the share.
+Elsewhere the stacks, M7 and M6 add about 0.4 mV to the mesh. There are about
+130 bumps per rail, and each carries about 6 mA.
 
 What the checks see
 ~~~~~~~~~~~~~~~~~~~
@@ -398,11 +409,11 @@ What the checks see
 The slice check feeds the slice over all of its M6 pins, and the top check
 sees each slice as an abstract with its total power. Neither is bound to see
 the context cluster's current come through the top's stacks and M6, which is
-where most of the 9.8 mV arises. We size for it anyway. The slice
+where 5.3 mV of the 8.2 mV arises. We size for it anyway. The slice
 configuration should also name as its sources the points where the top's M7
 straps cross its M6 pins, so that the slice check includes the M6 pins' own
-drop. Current density is not checked, because the ASAP7
-technology LEF has no current limits.
+drop. Current density is not checked, because the ASAP7 technology LEF has no
+current limits.
 
 Estimates and runs
 ------------------
