@@ -67,9 +67,9 @@ Clocks and resets
        synchronizers and opens every clock gate.
 
 The block's clock tree is built for an insertion delay of at most 595 ps and
-a skew of at most 100 ps. The Liberty model gives the latency from the ``clk_dsp`` and
-``cfg_clk`` pins to the port registers, and the chip's tree must balance the
-launching and capturing registers outside against it.
+a skew of at most 100 ps. The Liberty model gives the latency from the
+``clk_dsp`` and ``cfg_clk`` pins to the port registers, and the chip's tree
+must balance the launching and capturing registers outside against it.
 
 After the synchronizer a reset passes two more flops, up to four column
 stages along the middle channel and the opening of the slice clock gate,
