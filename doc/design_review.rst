@@ -93,7 +93,8 @@ Findings
      - Grid, context-cluster straps and bump pitch are sized for the Liberty
        figure, with no macro power added on top (Power plan, *Macro power*
        and *Grid sizing*).
-     - ``signoff`` ir at the slice and the top
+     - the slice and top placement runs, which build the grids, and
+       ``signoff`` ir at both levels
    * - R8
      - The channels had no standard-cell rows. The ``clk_dsp`` trunk to the
        third column is about 290 ps unbuffered, with an edge far beyond the
@@ -103,7 +104,8 @@ Findings
      - Every channel has rows with rails and taps, which hold the trunk
        repeaters, the command-bus stages and the reset and status repeaters
        (Floorplan, *Channels*).
-     - ``signoff`` clocks at the top, and the flat skew and insertion script
+     - the top placement run, ``signoff`` clocks at the top, and the flat
+       skew and insertion script
    * - R9
      - At 3 or 5 lanes the slice field is not 128 bits, the instance no
        longer moves 32 symbols a cycle, and 32 symbols are not a whole number
@@ -171,7 +173,7 @@ State
 
 No finding is closed by a run yet. The bench runs above are written, but the
 slice RTL is not complete, so none has run. No layout exists, so the
-``signoff`` ir and clocks checks, the flat skew and insertion script and the
-first synthesis count have not run either. The assertion in
+placement runs, the ``signoff`` ir and clocks checks, the flat skew and
+insertion script and the first synthesis count have not run either. The assertion in
 ``cr_ctx_store`` will be written with that module. This section and
 runs/ will name each run as it passes.
