@@ -174,6 +174,6 @@ State
 No finding is closed by a run yet. The bench runs above are written, but the
 slice RTL is not complete, so none has run. No layout exists, so the
 placement runs, the ``signoff`` ir and clocks checks, the flat skew and
-insertion script and the first synthesis count have not run either. The assertion in
-``cr_ctx_store`` will be written with that module. This section and
-runs/ will name each run as it passes.
+insertion script and the first synthesis count have not run either. The
+assertion in ``cr_ctx_store`` will be written with that module. This section
+and runs/ will name each run as it passes.
