@@ -5,7 +5,7 @@ Sarabande-CR sits between the equalizer bank on its north edge and the soft
 demapper on its south edge, and is configured through a request/acknowledge
 register port on its west edge. This note gives what is seen at the ports and
 registers, with the outcome wherever two requests can meet on one address or
-resource. The arithmetic and the schedule are in ``spec.rst``.
+resource. The arithmetic and the schedule are in the Sarabande-CR specification.
 
 Ports
 -----
@@ -101,7 +101,7 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - static
+     - test
      - scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
@@ -127,7 +127,7 @@ each slice. A break sets the slice's rotation flag and is otherwise processed
 normally. A block that arrives fewer than 8 cycles after the previous loop
 block of the same subcarrier is a collision block. Pilots are expected every 8
 blocks of a subcarrier. The outcome of missing, early and disagreeing pilots
-is in ``spec.rst`` (Pilot check and symbol queue).
+is in the Sarabande-CR specification (Pilot check and symbol queue).
 
 Register port
 ~~~~~~~~~~~~~
@@ -139,10 +139,11 @@ with ``reg_rdata`` valid in that cycle for a read. ``reg_req`` is not sampled in
 the cycle of ``reg_ack``, so the master lowers it there or presents the next
 access from the following cycle. One access is outstanding at a time.
 
-Every address is acknowledged. Unmapped addresses read as zero and ignore
-writes. Reserved bits read as zero. An access to the DSP side takes about 40
-``cfg_clk`` cycles at most when the slice is idle, and completes within 32
-``clk_dsp`` cycles of reaching a slice at any load.
+Every address is acknowledged, within 64 ``cfg_clk`` cycles of the start of
+the access at any load and with the slice clock running or stopped. An access
+completes within 32 ``clk_dsp`` cycles of reaching a slice. Unmapped addresses
+read as zero and ignore writes. Reserved bits read as zero. Each reset must be
+held for at least 16 cycles of its own clock with the clock running.
 
 Register map
 ------------
@@ -164,19 +165,19 @@ Register map
      - bit ``s`` is 1 while the clock of slice ``s`` runs
    * - 0x0100 + 0x20s
      - ``BLOCKS``
-     - RC
+     - RO, WC
      - loop blocks of slice ``s``
    * - 0x0104 + 0x20s
      - ``PILOTS``
-     - RC
+     - RO, WC
      - pilot blocks among them
    * - 0x0108 + 0x20s
      - ``SLIPS``
-     - RC
+     - RO, WC
      - pilot decisions with ``q`` other than 0
    * - 0x010C + 0x20s
      - ``LOCK_LOSSES``
-     - RC
+     - RO, WC
      - lock losses
    * - 0x0110 + 0x20s
      - ``FLAGS``
@@ -199,8 +200,10 @@ Register map
      - RW
      - bits ``32d+31 .. 32d`` of context word ``w`` (0 to 15) of slice ``s``, for ``d`` from 0 to 5
 
-Counters (RC) are 32 bits, wrap, and clear on any write. Reads do not clear
-them. ``CONTEXT`` parts with ``d`` of 6 and 7 read as zero. Part 5 holds bits
+Counters (RO, WC) are 32 bits, wrap, and clear on any write. Reads do not
+clear them. An event in the cycle of a clearing write is kept, so the counter
+reads 1 afterwards. ``CONTEXT`` parts with ``d`` of 6 and 7 read as zero and
+ignore writes. Part 5 holds bits
 183:160 in its low 24 bits.
 
 .. list-table:: ``FLAGS`` bits
@@ -249,9 +252,9 @@ Enable in mid-traffic
   crossing, so the order of an enable and a given block is free.
 Disable in mid-traffic
   Blocks in flight finish with their write-back. Later blocks leave as disabled
-  blocks. When the last subcarrier of a slice is disabled, its lanes carry
-  zeros from the block after the last enabled one onward, and the slice clock
-  stops 64 cycles later.
+  blocks. When the last subcarrier of a slice is disabled, its input gate
+  closes and every later block of the slice leaves with zero data, index and
+  pilot. The slice clock stops 64 cycles later.
 ``clk_dsp`` reset
   Clears the datapath, the enable and reacquisition bits, the counters and the
   flags. Context words keep their contents. No block is accepted and

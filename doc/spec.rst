@@ -12,8 +12,14 @@ back-pressure.
 
 This document fixes the arithmetic, the pipeline schedule, the memories, the
 latency and the behaviour at resets and unusual inputs. The ports and registers
-are specified in ``interface.rst``. The floorplan, power grid and clock tree are
-derived in ``floorplan.rst``.
+are specified in the Sarabande-CR interface note. The floorplan and clock tree
+are derived in the Sarabande-CR floorplan note, and the power grid and power
+budgets in the Sarabande-CR power plan.
+
+``LANES`` is the number of symbols in a block and of rotators. The 1,024-bit
+interface, the throughput of 32 symbols per cycle and the pilot interval of 8
+blocks hold only at 4, so the slice keeps ``LANES`` as a parameter and is built
+at 4.
 
 Data formats
 ------------
@@ -221,24 +227,31 @@ Every valid block at stage 0 is one of three kinds:
 * A loop block is any other block of an enabled subcarrier. It reads the
   active word, or the shadow word when a reload is pending for its subcarrier.
 
+Only loop blocks write the correction table, the decision table and the
+pilot tracking, and only loop blocks are counted in the statistics. A pilot
+block is a loop block with the pilot marker set.
+
 The rotation check compares the index of every valid block with the index of
 the previous valid block plus 1, modulo 8. A mismatch sets the rotation flag.
 The block is still processed with the state of its own subcarrier. The first
-valid block after a reset or after the slice clock restarts is not checked.
+valid block after a reset or after the slice's input gate opens is not
+checked.
 Because corrections are kept by subcarrier, a rotation break or an ``in_valid``
 gap only delays that subcarrier's own update.
 
 Enable and reload
 ~~~~~~~~~~~~~~~~~
 
-Setting a subcarrier's enable bit sets its reload, clears its correction table
+Setting a subcarrier's enable bit (a write that changes it from 0 to 1) sets
+its reload, clears its correction table
 entry, its pilot tracking and its decision table entry. Clearing the bit stops
 new loop blocks of the subcarrier. Blocks already in flight finish, and their
 write-back is done.
 
 A lock loss with the subcarrier's reacquisition bit set also sets its reload.
 The next loop block of the subcarrier reads the shadow word in place of the
-active word, takes no correction (its table entry is cleared), writes its
+active word, takes no correction (neither the table entry, which is cleared,
+nor the filter output through the bypass), writes its
 result to the active word as usual, and clears the reload. A reload costs no
 port bandwidth. A reload is held while the steal register holds a word of the
 same subcarrier, and no new steal starts for a subcarrier with a reload
@@ -251,8 +264,8 @@ A software access to context word ``w`` (subcarrier ``w mod 8``) reads or writes
 one 32-bit part of the word. It is done in one of two ways:
 
 * Direct: in a cycle in which the port that it needs is not used by the loop
-  and no loop block of the subcarrier is between its stage 0 and its stage 5,
-  the access uses the port. A write uses the macros' bit mask.
+  and no loop block of the subcarrier is at any of its stages 0 to 5, the
+  access uses the port. A write uses the macros' bit mask.
 * Steal: while a loop block of the subcarrier is in flight, the access waits
   for that block's write-back at stage 5. The written word is captured in the
   slice's 184-bit steal register. A write to the active word is merged into the
@@ -262,7 +275,9 @@ one 32-bit part of the word. It is done in one of two ways:
   shadow word takes the read port in the subcarrier's next loop read cycle.
   The loop's next read of that subcarrier takes the steal register in place of
   the macro data. If that block does not come, the steal register is written to
-  its word in the first cycle in which the write port is idle, and is freed.
+  its word in the first cycle in which the write port is idle, and is freed. A
+  read of the shadow word that is still waiting then goes ahead as a direct
+  access.
 
 No loop update is lost or delayed by an access. Because a subcarrier makes at
 most one loop access in any 8 cycles, either a port cycle is idle or the
@@ -294,7 +309,9 @@ block's own tag, the block is rotated by ``-q`` quarter turns: ``(I, Q)`` become
 block leaves unrotated and sets the early-exit flag. In cycles this means that
 a block sees the decision of the latest pilot of its subcarrier that arrived
 at most 49 cycles after it. In continuous traffic pilot ``P`` arrives 48 cycles
-after block ``P-6``. After an ``in_valid`` gap, or when a pilot marker is
+after block ``P-6``. After an enable, the blocks that come more than 6 blocks
+before the first pilot have no interval decision, so they leave unturned and
+set the early-exit flag. After an ``in_valid`` gap, or when a pilot marker is
 missing, the blocks whose decision has not been made leave unturned with the
 flag, rather than being turned by the previous interval's decision.
 
@@ -322,7 +339,9 @@ be turned no earlier than its own stage 57.
   stage 57, one cycle earlier than before. We add the read register as the pad
   stage, so the correction falls at stage 58 in both designs.
 
-The slice output register is stage 59. Port to port, a block sampled from
+The slice output register is stage 59. It holds zero data, index and pilot
+in every cycle without a valid block, so an ``in_valid`` gap and a stopped
+slice clock both leave zeros on the slice's south pins. Port to port, a block sampled from
 ``in_*`` at clock edge ``n`` is in the north strip register after edge ``n``,
 at slice stage 0 after edge ``n+1``, in the slice output register after edge
 ``n+60`` and launched on ``out_*`` from the south strip register at edge
@@ -359,7 +378,8 @@ configuration continue. An access in flight is completed on the DSP side and
 its response is dropped, and the port raises no new request until the DSP
 side's busy and acknowledge both read low.
 
-Both resets are asserted asynchronously and released through two-flop
+Each reset must be held for at least 16 cycles of its own clock with the
+clock running. Both resets are asserted asynchronously and released through two-flop
 synchronizers. Each synchronizer output then passes two more flops without
 asynchronous reset before any synchronous-reset logic uses it, so the
 assertion reaches every register on a clock edge. ``test_mode`` bypasses the
