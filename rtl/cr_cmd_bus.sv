@@ -10,7 +10,7 @@ module cr_cmd_bus (
   output logic [31:0]  rsp_read_data,
   output logic         top_valid,          // fields are cmd_write, cmd_address and cmd_write_data
   input  logic         top_rsp_valid,
-  input  logic [31:0]  top_rsp_read_data,  // zero when top_rsp_valid is low
+  input  logic [31:0]  top_rsp_read_data,
   output logic [7:0]   slice_cmd_valid,
   output logic [7:0]   slice_cmd_write,
   output logic [79:0]  slice_cmd_addr,
@@ -18,6 +18,9 @@ module cr_cmd_bus (
   input  logic [7:0]   slice_rsp_valid,
   input  logic [255:0] slice_rsp_rdata
 );
+
+  // Every target drives zero read data outside its response and for a
+  // write, so responses are merged by OR and a write answers with zero.
 
   localparam int COLUMNS = 4;
 
@@ -111,22 +114,13 @@ module cr_cmd_bus (
   end
 
   // RETURN STAGES
-  // At most one command is outstanding, so the responses are merged by OR.
+  // Stage c merges the two slices of column c with the stage east of it.
   logic        return_valid_q [COLUMNS];
   logic [31:0] return_data_q [COLUMNS];
-  logic        north_valid [COLUMNS];
-  logic        south_valid [COLUMNS];
-  logic [31:0] north_data [COLUMNS];
-  logic [31:0] south_data [COLUMNS];
   logic        east_valid [COLUMNS];
   logic [31:0] east_data [COLUMNS];
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_return
-    assign north_valid[c] = slice_rsp_valid[c];
-    assign south_valid[c] = slice_rsp_valid[c + COLUMNS];
-    assign north_data[c] = slice_rsp_rdata[32*c +: 32] & {32{north_valid[c]}};
-    assign south_data[c] = slice_rsp_rdata[32*(c + COLUMNS) +: 32] & {32{south_valid[c]}};
-
     if (c == COLUMNS - 1) begin : g_east_end
       assign east_valid[c] = 1'b0;
       assign east_data[c] = '0;
@@ -139,12 +133,12 @@ module cr_cmd_bus (
       if (!rst_n) begin
         return_valid_q[c] <= 1'b0;
       end else begin
-        return_valid_q[c] <= north_valid[c] | south_valid[c] | east_valid[c];
+        return_valid_q[c] <= slice_rsp_valid[c] | slice_rsp_valid[c + COLUMNS] | east_valid[c];
       end
     end
 
     always_ff @(posedge clk) begin
-      return_data_q[c] <= north_data[c] | south_data[c] | east_data[c];
+      return_data_q[c] <= slice_rsp_rdata[32*c +: 32] | slice_rsp_rdata[32*(c + COLUMNS) +: 32] | east_data[c];
     end
   end
 

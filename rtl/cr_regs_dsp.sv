@@ -80,12 +80,11 @@ module cr_regs_dsp (
   assign cmd_write_data = write_data_q;
 
   // RESPONSE
-  // A write answers with zero data.
   logic [31:0] response_q;
 
   always_ff @(posedge clk) begin
     if (answer && rst_n) begin
-      response_q <= write_q ? '0 : rsp_read_data;
+      response_q <= rsp_read_data;
     end
   end
 
