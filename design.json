@@ -58,7 +58,8 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 8,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=collision",

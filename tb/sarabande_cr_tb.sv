@@ -6,11 +6,7 @@ module sarabande_cr_tb;
   localparam int MAX_LINES = 8192;
   localparam int MAX_OPS = 4096;
   localparam int SHOWN_ERRORS = 40;
-
-  // The specification allows about 40 cfg_clk cycles for an access to an idle
-  // slice plus 32 clk_dsp cycles (about 4 cfg_clk cycles) in a loaded one. We
-  // allow 64 before the port is declared hung.
-  localparam int ACCESS_BOUND = 64;
+  localparam int ACCESS_BOUND = 64;         // cfg_clk cycles from start to reg_ack
 
   // Reset episodes are judged by port level. The top's logic sees a reset two
   // edges after assertion and four after release, so those edges get a margin.
@@ -779,6 +775,9 @@ module sarabande_cr_tb;
     $display("cfg_clk reset asserted before cfg edge %0d during a read of %04h", cfg_edge + 1, context_read.addr);
     repeat (MIN_RESET_CYCLES) @(negedge cfg_clk);
     #1.0;
+
+    // The first access after release may wait for the dropped one to finish
+    // on the DSP side before it starts, so it gets two bounds.
     access_bound = 2 * ACCESS_BOUND;
     cfg_rst_n = 1'b1;
     clear_write = new_access(1'b1, blocks_addr, '0);
