@@ -275,7 +275,7 @@ def passes_through(inst):
 def scan_successors(block, net, seen):
     found = []
     for term in net.getBTerms():
-        if term.getIoType() == "OUTPUT":
+        if term.getName().startswith("scan_out"):
             found.append(("port", term.getName()))
     for iterm in net.getITerms():
         if not iterm.isInputSignal():

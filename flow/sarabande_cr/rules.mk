@@ -1,7 +1,8 @@
 TOP_WORK = $(CURDIR)/build/sarabande_cr
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/base
 TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
-TOP_SLICE_LEF ?= $(TOP_SLICE_WORK)/views/cr_slice.lef
+TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
 
 # The platform makefile overwrites DONT_USE_CELLS, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
@@ -10,11 +11,12 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sarabande_cr/config.mk \
 	WORK_HOME=$(TOP_WORK) \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	SLICE_LEF=$(TOP_SLICE_LEF) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-planned-abstract top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-planned-abstract top-slice-views top-check-floorplan
 
 top-synth: platform
 	mkdir -p $(TOP_WORK)
@@ -34,6 +36,25 @@ top-planned-abstract:
 	ABSTRACT_LEF=$(TOP_WORK)/planned/cr_slice.lef \
 	openroad -exit -no_init -threads 4 flow/sarabande_cr/planned_abstract.tcl > $(TOP_WORK)/planned/abstract.log 2>&1 \
 	  || (tail -20 $(TOP_WORK)/planned/abstract.log; exit 1)
+
+# Views of the placed slice, for the top to place against before the slice
+# owner's final views exist. Give them with TOP_SLICE_VIEWS=build/sarabande_cr/slice_views.
+TOP_LIB_DIR = $(CURDIR)/build/platform/asap7/lib/NLDM
+TOP_VIEW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(TOP_LIB_DIR)/fakeregfile_32x46.lib $(TOP_LIB_DIR)/fakeram7_128x64.lib
+
+top-slice-views:
+	mkdir -p $(TOP_WORK)/slice_views
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_WORK)/slice_views PLATFORM_DIR=$(CURDIR)/build/platform/asap7 \
+	  VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(call TOP_VIEW_LIBS,SS)'; else echo '$(call TOP_VIEW_LIBS,FF)'; fi)" \
+	  SLICE_ODB=$(TOP_SLICE_WORK)/results/asap7/cr_slice/base/3_place.odb \
+	  SLICE_SDC=$(CURDIR)/flow/cr_slice/cr_slice.sdc \
+	  openroad -exit -no_init -threads 4 flow/sarabande_cr/slice_views.tcl > $(TOP_WORK)/slice_views/$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_WORK)/slice_views/$$corner.log; exit 1; }; \
+	done
 
 top-check-floorplan:
 	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \

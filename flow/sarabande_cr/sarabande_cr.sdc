@@ -58,29 +58,37 @@ set_input_delay {*}$dsp_outside -min 0 [get_ports in_*]
 set_output_delay {*}$dsp_outside -max 470 [get_ports out_*]
 set_output_delay {*}$dsp_outside -min 0 [get_ports out_*]
 
-# Chain 33 holds the cfg_clk flops, every other chain clk_dsp flops
-set dsp_scan_in [lsearch -all -inline -not [get_ports scan_in*] [get_ports {scan_in[33]}]]
-set dsp_scan_out [lsearch -all -inline -not [get_ports scan_out*] [get_ports {scan_out[33]}]]
-set_input_delay {*}$dsp_outside -max 375 $dsp_scan_in
-set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
-set_output_delay {*}$dsp_outside -max 470 $dsp_scan_out
-set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
-
-if {$sdc_mode eq "implement"} {
-    set_input_delay {*}$dsp_outside -max 375 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$dsp_outside -min 0 [get_ports {scan_en test_mode}]
-}
-
 # CFG_CLK INTERFACE
 set cfg_outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$cfg_outside -max 4000 [get_ports -filter "direction == input" reg_*]
 set_input_delay {*}$cfg_outside -min 0 [get_ports -filter "direction == input" reg_*]
 set_output_delay {*}$cfg_outside -max 4000 [get_ports -filter "direction == output" reg_*]
 set_output_delay {*}$cfg_outside -min 0 [get_ports -filter "direction == output" reg_*]
-set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[33]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[33]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[33]}]
+
+# SCAN PORTS
+# The chains shift only in shift mode, where the tester gives each scan port
+# a tenth of the period outside. Functional mode keeps the same share, since
+# the scan inputs still reach SI pins whose checks do not depend on scan_en.
+# Chain 33 holds the cfg_clk flops, every other chain clk_dsp flops.
+set cfg_scan_in [get_ports {scan_in[33]}]
+set cfg_scan_out [get_ports {scan_out[33]}]
+set dsp_scan_in [lsearch -all -inline -not [get_ports scan_in*] $cfg_scan_in]
+set dsp_scan_out [lsearch -all -inline -not [get_ports scan_out*] $cfg_scan_out]
+set_input_delay {*}$dsp_outside -max [expr {0.1 * $dsp_period}] $dsp_scan_in
+set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
+set_output_delay {*}$dsp_outside -max [expr {0.1 * $dsp_period}] $dsp_scan_out
+set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
+set_input_delay {*}$cfg_outside -max [expr {0.1 * $cfg_period}] $cfg_scan_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+set_output_delay {*}$cfg_outside -max [expr {0.1 * $cfg_period}] $cfg_scan_out
+set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
+
+# scan_en and test_mode are constant in both sign-off modes. The flow's own
+# mode bounds them to one shift cycle instead, so that they are neither left
+# unconstrained nor given a fast tree that no mode needs.
+if {$sdc_mode eq "implement"} {
+    set_max_delay 9000 -from [get_ports {scan_en test_mode}]
+}
 
 # RESETS
 # Both resets are asserted asynchronously into the clear of their two-flop
