@@ -10,8 +10,8 @@ module cr_stats (
   input  logic [7:0]  evt_lock_loss,
   input  logic [39:0] evt_flags,
   input  logic        cmd_valid,
-  input  logic        cmd_write,
-  input  logic [11:2] cmd_address,
+  input  logic        cmd_write,          // held from the cycle before cmd_valid
+  input  logic [11:2] cmd_address,        // held from the cycle before cmd_valid
   input  logic [4:0]  cmd_write_data,     // only FLAGS takes write data
   output logic        rsp_valid,
   output logic [31:0] rsp_read_data
@@ -54,16 +54,23 @@ module cr_stats (
 
   // ADDRESS DECODE
   // Slice s has eight words from 0x100 + 0x20s. Words 0 to 3 are the
-  // counters, 4 the flags and 5 the lock state.
-  logic       slice_space;
-  logic [2:0] slice;
-  logic [2:0] word;
+  // counters, 4 the flags and 5 the lock state. The command fields are held
+  // from the cycle before cmd_valid, so the decode is registered at no cost
+  // in latency and the read mux sees one-hot selects.
+  logic       id_select_q;
+  logic       clock_on_select_q;
+  logic [7:0] slice_select_q;
+  logic [7:0] word_select_q;
   logic       write;
 
-  assign slice_space = (cmd_address[11:8] == 4'h1);
-  assign slice = cmd_address[7:5];
-  assign word = cmd_address[4:2];
-  assign write = cmd_valid & cmd_write & slice_space;
+  always_ff @(posedge clk) begin
+    id_select_q <= (cmd_address == 10'h000);
+    clock_on_select_q <= (cmd_address == 10'h001);
+    slice_select_q <= (cmd_address[11:8] == 4'h1) ? 8'b1 << cmd_address[7:5] : 8'b0;
+    word_select_q <= 8'b1 << cmd_address[4:2];
+  end
+
+  assign write = cmd_valid & cmd_write;
 
   // COUNTERS AND FLAGS
   // Any write clears a counter. An event in the cycle of the write is kept,
@@ -75,7 +82,7 @@ module cr_stats (
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
       logic clear;
 
-      assign clear = write & (slice == 3'(s)) & (word == 3'(k));
+      assign clear = write & slice_select_q[s] & word_select_q[k];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -90,7 +97,7 @@ module cr_stats (
 
     logic [FLAGS-1:0] flag_clear;
 
-    assign flag_clear = cmd_write_data & {FLAGS{write & (slice == 3'(s)) & (word == 3'd4)}};
+    assign flag_clear = cmd_write_data & {FLAGS{write & slice_select_q[s] & word_select_q[4]}};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -107,18 +114,14 @@ module cr_stats (
   logic [31:0] read_data_q;
 
   always_comb begin
-    read_data = '0;
-    if (cmd_address[11:2] == 10'h000) begin
-      read_data = ID;
-    end else if (cmd_address[11:2] == 10'h001) begin
-      read_data = {24'b0, running_q};
-    end else if (slice_space) begin
-      case (word)
-        3'd0, 3'd1, 3'd2, 3'd3: read_data = count_q[slice][word[1:0]];
-        3'd4: read_data = {{(32-FLAGS){1'b0}}, flags_q[slice]};
-        3'd5: read_data = {24'b0, locked_q[8*slice +: 8]};
-        default: read_data = '0;
-      endcase
+    read_data = ID & {32{id_select_q}};
+    read_data = read_data | ({24'b0, running_q} & {32{clock_on_select_q}});
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        read_data = read_data | (count_q[s][k] & {32{slice_select_q[s] & word_select_q[k]}});
+      end
+      read_data = read_data | (32'(flags_q[s]) & {32{slice_select_q[s] & word_select_q[4]}});
+      read_data = read_data | (32'(locked_q[8*s +: 8]) & {32{slice_select_q[s] & word_select_q[5]}});
     end
   end
 
