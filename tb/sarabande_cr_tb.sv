@@ -8,12 +8,15 @@ module sarabande_cr_tb;
   localparam int SHOWN_ERRORS = 40;
   localparam int ACCESS_BOUND = 64;         // cfg_clk cycles from start to reg_ack
 
-  // Reset episodes are judged by port level. The top's logic sees a reset two
-  // edges after assertion and four after release, so those edges get a margin.
-  localparam int ASSERT_MARGIN = 4;
+  // Reset episodes are judged by port level. A clk_dsp reset takes about nine
+  // edges to reach the slices through the column stages, and a release takes
+  // four edges to reach the top's logic, so those edges get a margin. The
+  // register port sees its own reset two edges after assertion.
+  localparam int ASSERT_MARGIN = 12;
   localparam int RELEASE_MARGIN = 6;
+  localparam int CFG_ASSERT_MARGIN = 4;
   localparam int MIN_RESET_CYCLES = 16;     // shortest legal reset, of its own clock
-  localparam int RESET_HOLD_CYCLES = 24;    // clk_dsp reset in mid-traffic
+  localparam int RESET_HOLD_CYCLES = 40;    // clk_dsp reset in mid-traffic
 
   localparam int RULE_LOW = 0;
   localparam int RULE_HIGH = 1;
@@ -558,7 +561,7 @@ module sarabande_cr_tb;
 
   always @(negedge cfg_clk) begin : port_agent
     bit judged;
-    judged = !(cfg_edge >= cfg_assert_edge && cfg_edge < cfg_assert_edge + ASSERT_MARGIN && cfg_edge < cfg_release_edge);
+    judged = !(cfg_edge >= cfg_assert_edge && cfg_edge < cfg_assert_edge + CFG_ASSERT_MARGIN && cfg_edge < cfg_release_edge);
 
     if (judged) begin
       if (reg_ack && ack_previous) begin
