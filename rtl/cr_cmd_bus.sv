@@ -146,4 +146,8 @@ module cr_cmd_bus (
   assign rsp_valid = return_valid_q[0] | top_rsp_valid | unmapped_q;
   assign rsp_read_data = return_data_q[0] | top_rsp_read_data;
 
+  // ASSERTIONS
+  single_response: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({return_valid_q[0], top_rsp_valid, unmapped_q}));
+
 endmodule

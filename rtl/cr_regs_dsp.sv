@@ -92,4 +92,8 @@ module cr_regs_dsp (
   assign busy = busy_q;
   assign response_data = response_q;
 
+  // ASSERTIONS
+  response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    rsp_valid |-> active_q);
+
 endmodule

@@ -138,4 +138,8 @@ module cr_stats (
   assign rsp_valid = valid_q;
   assign rsp_read_data = read_data_q;
 
+  // ASSERTIONS
+  command_fields_held: assert property (@(posedge clk) disable iff (!rst_n)
+    cmd_valid |-> $stable(cmd_address) && $stable(cmd_write));
+
 endmodule
