@@ -1,0 +1,52 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FIND THE GATE
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 1} {
+  error "clock_gate: expected one clock gate, found [llength $gates]"
+}
+set gate [lindex $gates 0]
+set width [[$gate getMaster] getWidth]
+
+set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# PLACE BESIDE THE CLOCK PIN
+# The gate is fixed in the row at the pin, in the first free sites after the
+# row's end cap, so that the whole slice tree starts at the west edge.
+set placed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} continue
+  set site [[$row getSite] getWidth]
+  set x [$box xMin]
+  while {!$placed && $x + $width <= [$box xMax]} {
+    set free 1
+    foreach inst [$block getInsts] {
+      if {$inst eq $gate || ![$inst isPlaced]} continue
+      set other [$inst getBBox]
+      if {[$other xMin] < $x + $width && [$other xMax] > $x && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        set free 0
+        set x [expr {(([$other xMax] - [$box xMin] + $site - 1) / $site) * $site + [$box xMin]}]
+        break
+      }
+    }
+    if {$free} {
+      $gate setOrient [$row getOrient]
+      $gate setLocation $x [$box yMin]
+      $gate setPlacementStatus FIRM
+      set placed 1
+    }
+  }
+  break
+}
+if {!$placed} {
+  error "clock_gate: no free site in the row of clk_dsp"
+}
+puts [format "clock_gate: %s at %.3f %.3f" [$gate getName] [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
