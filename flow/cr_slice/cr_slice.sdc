@@ -1,7 +1,7 @@
 # MODE
 # signoff sets SIGNOFF_MODE to func or shift. The implementation flow sets
-# nothing and gets the flow mode: the functional clock with scan_en and
-# test_mode left free, so that shift paths also get hold repair.
+# nothing and gets the flow mode, which is the functional clock with scan_en
+# and test_mode left free, so that shift paths also get hold repair.
 set cr_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set cr_mode $::env(SIGNOFF_MODE)
@@ -33,10 +33,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
 # TEST CONTROLS
 if {$cr_mode eq "func"} {
-  # Functional mode: the tester holds scan_en and test_mode low.
+  # The tester holds scan_en and test_mode low in functional mode.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$cr_mode eq "shift"} {
-  # Shift mode: scan_en selects the scan inputs and test_mode opens the slice clock gate.
+  # In shift mode scan_en selects the scan inputs and test_mode opens the slice clock gate.
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 

@@ -18,8 +18,8 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 
 # CONTEXT CLUSTER
 # Each fakeregfile_32x46 draws about 8 mA with both ports clocked every cycle,
-# four times the current of a queue macro on a third of its width. Its M4
-# supply pins get an M5 strap pair every 1.08 um instead of every 5.4 um.
+# twice the current of a queue macro on a third of its width. Its M4 supply
+# pins get an M5 strap pair every 1.08 um instead of every 5.4 um.
 define_pdn_grid -name {context} -voltage_domains {CORE} -macro -cells {fakeregfile_32x46} \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid {context} -layer {M5} -width {0.12} -spacing {0.42} -pitch {1.08} -offset {0.3}

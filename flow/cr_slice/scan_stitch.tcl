@@ -69,7 +69,7 @@ foreach order $orders {
     error "scan_stitch: no scan_in\[$c\] or scan_out\[$c\] port"
   }
 
-  # Head: scan_in drives a port buffer beside its pin, which drives SI.
+  # scan_in drives a port buffer beside its pin, which drives the first SI.
   set in_net [$scan_in getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block "scan_in\[$c\]"]
@@ -92,7 +92,7 @@ foreach order $orders {
   }
   [[lindex $order 0] findITerm SI] connect $head_net
 
-  # Links: each QN feeds the next SI.
+  # Links from each QN to the next SI
   for {set k 1} {$k < [llength $order]} {incr k} {
     set previous [lindex $order [expr {$k - 1}]]
     set net [[$previous findITerm QN] getNet]
@@ -103,8 +103,8 @@ foreach order $orders {
     [[lindex $order $k] findITerm SI] connect $net
   }
 
-  # Tail: the last QN drives a port buffer, which drives scan_out. The RTL
-  # ties scan_out low, so the tie cell is removed once nothing else uses it.
+  # The last QN drives a port buffer, which drives scan_out. The RTL ties
+  # scan_out low, so the tie cell is removed once nothing else uses it.
   set tail_net [[[lindex $order end] findITerm QN] getNet]
   if {$tail_net eq "NULL"} {
     set tail_net [odb::dbNet_create $block "scan_chain_${c}_tail"]
