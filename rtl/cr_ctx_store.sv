@@ -1,27 +1,27 @@
 // Context store of a slice with the loop ports, reloads and software access.
 module cr_ctx_store (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic [7:0]     enable_rise,
-  input  logic [7:0]     reacq,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0]       enable_rise,
+  input  logic [7:0]       reacq,
   // loop read
-  input  logic           stage0_loop,
-  input  logic [2:0]     stage0_sc,
-  input  logic [5:1]     stage_loop,          // loop blocks in flight
-  input  logic [5:1][2:0] stage_sc,
-  output logic           stage2_reload,       // the block read its shadow word
-  output logic [183:0]   stage2_word,
+  input  logic             stage0_loop,
+  input  logic [2:0]       stage0_sc,
+  input  logic [5:1]       stage_loop,      // loop blocks in flight
+  input  logic [5:1][2:0]  stage_sc,
+  output logic             stage2_reload,   // the block read its shadow word
+  output logic [183:0]     stage2_word,
   // loop write-back
-  input  logic [183:0]   stage5_word,
-  input  logic           stage5_lock_loss,
+  input  logic [183:0]     stage5_word,
+  input  logic             stage5_lock_loss,
   // software access
-  input  logic           ctx_request,
-  input  logic           ctx_write,
-  input  logic [3:0]     ctx_word,
-  input  logic [2:0]     ctx_part,
-  input  logic [31:0]    ctx_write_data,
-  output logic           ctx_done,
-  output logic [31:0]    ctx_read_data
+  input  logic             ctx_request,
+  input  logic             ctx_write,
+  input  logic [3:0]       ctx_word,
+  input  logic [2:0]       ctx_part,
+  input  logic [31:0]      ctx_write_data,
+  output logic             ctx_done,
+  output logic [31:0]      ctx_read_data
 );
 
   logic         steal_valid_q;
@@ -71,7 +71,6 @@ module cr_ctx_store (
   logic         direct_allowed;
   logic         direct_read;
   logic         direct_write;
-  logic         shadow_read_now;
   logic         steal_flush;
 
   assign access_sc = ctx_word[2:0];
@@ -93,10 +92,14 @@ module cr_ctx_store (
   assign direct_allowed = request_live && !access_in_flight
                           && !(steal_valid_q && steal_sc_q == access_sc);
   assign direct_read = direct_allowed && !ctx_write && !loop_read;
-  assign shadow_read_now = shadow_read_q && !loop_read;
 
-  // The register is not written back while its own shadow read waits,
-  // because that read relies on the next loop read taking the register.
+  // A captured shadow read takes the first read cycle that the loop leaves
+  // free, at the latest the one that the subcarrier's next block frees by
+  // taking the register. The register is not written back before that read,
+  // because a write-back that frees it first can starve the read at full load.
+  logic shadow_read_now;
+
+  assign shadow_read_now = shadow_read_q && !loop_read;
   assign steal_flush = steal_valid_q && !stage_loop[5] && !take_steal && !shadow_read_q;
   assign direct_write = direct_allowed && ctx_write && !stage_loop[5] && !steal_flush;
 
@@ -105,8 +108,12 @@ module cr_ctx_store (
   logic [183:0] part_data;
   logic [183:0] merged_word;
 
-  assign part_mask = 184'(256'(32'hFFFF_FFFF) << (32 * ctx_part));
-  assign part_data = 184'(256'(ctx_write_data) << (32 * ctx_part));
+  for (genvar part = 0; part < 6; part++) begin : g_part
+    localparam int WIDTH = (part == 5) ? 24 : 32;
+
+    assign part_mask[32*part +: WIDTH] = {WIDTH{ctx_part == 3'(part)}};
+    assign part_data[32*part +: WIDTH] = ctx_write_data[WIDTH-1:0];
+  end
   assign merged_word = (stage5_word & ~part_mask) | (part_data & part_mask);
 
   // READ PORT

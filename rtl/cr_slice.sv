@@ -78,19 +78,6 @@ module cr_slice #(
     .ctx_read_data  (ctx_read_data)
   );
 
-  // CLOCK RESTART
-  // The gated logic never samples clock_on low, so this ungated flop holds
-  // the gate state of the previous cycle for the first edge after a restart.
-  logic restart_q;
-
-  always_ff @(posedge clk_dsp) begin
-    if (!rst_n) begin
-      restart_q <= 1'b1;
-    end else begin
-      restart_q <= !clock_on;
-    end
-  end
-
   // STAGE 0 INPUT REGISTER
   logic                 stage0_valid;
   logic [DATA_BITS-1:0] stage0_data;
@@ -138,6 +125,10 @@ module cr_slice #(
   assign collision = stage0_valid && enabled && in_flight;
 
   // ROTATION CHECK
+  // The top opens its input gate for this slice one cycle after in_enable,
+  // so gate_q follows the gate as seen by the block at stage 0. While it is
+  // closed the check forgets the previous block.
+  logic       gate_q;
   logic       previous_seen_q;
   logic [2:0] previous_sc_q;
   logic       rotation_error;
@@ -145,7 +136,15 @@ module cr_slice #(
   assign rotation_error = stage0_valid && previous_seen_q && stage0_sc != previous_sc_q + 3'd1;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n || restart_q) begin
+    if (!rst_n) begin
+      gate_q <= 1'b0;
+    end else begin
+      gate_q <= in_enable;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n || !gate_q) begin
       previous_seen_q <= 1'b0;
     end else if (stage0_valid) begin
       previous_seen_q <= 1'b1;
@@ -207,25 +206,25 @@ module cr_slice #(
   logic         stage5_lock_loss;
 
   cr_ctx_store u_ctx_store (
-    .clk            (gclk),
-    .rst_n          (rst_n),
-    .enable_rise    (enable_rise),
-    .reacq          (reacq),
-    .stage0_loop    (stage0_loop),
-    .stage0_sc      (stage0_sc),
-    .stage_loop     (stage_loop[5:1]),
-    .stage_sc       (stage_sc[5:1]),
-    .stage2_reload  (stage2_reload),
-    .stage2_word    (stage2_word),
-    .stage5_word    (stage5_word),
+    .clk              (gclk),
+    .rst_n            (rst_n),
+    .enable_rise      (enable_rise),
+    .reacq            (reacq),
+    .stage0_loop      (stage0_loop),
+    .stage0_sc        (stage0_sc),
+    .stage_loop       (stage_loop[5:1]),
+    .stage_sc         (stage_sc[5:1]),
+    .stage2_reload    (stage2_reload),
+    .stage2_word      (stage2_word),
+    .stage5_word      (stage5_word),
     .stage5_lock_loss (stage5_lock_loss),
-    .ctx_request    (ctx_request),
-    .ctx_write      (ctx_write),
-    .ctx_word       (ctx_word),
-    .ctx_part       (ctx_part),
-    .ctx_write_data (ctx_write_data),
-    .ctx_done       (ctx_done),
-    .ctx_read_data  (ctx_read_data)
+    .ctx_request      (ctx_request),
+    .ctx_write        (ctx_write),
+    .ctx_word         (ctx_word),
+    .ctx_part         (ctx_part),
+    .ctx_write_data   (ctx_write_data),
+    .ctx_done         (ctx_done),
+    .ctx_read_data    (ctx_read_data)
   );
 
   // PHASE GENERATOR
