@@ -275,6 +275,7 @@ module cr_slice #(
     .stage2_reload         (stage2_reload),
     .stage2_word           (stage2_word[183:24]),
     .stage3_loop           (stage_loop[3]),
+    .stage3_sc             (stage_sc[3]),
     .stage3_phase_advanced (stage3_phase_advanced),
     .stage4_loop           (stage_loop[4]),
     .stage4_sc             (stage_sc[4]),

@@ -10,6 +10,7 @@ module cr_slicer_pd #(
   input  logic                  stage2_reload,
   input  logic [183:24]         stage2_word,
   input  logic                  stage3_loop,
+  input  logic [2:0]            stage3_sc,
   input  logic [23:0]           stage3_phase_advanced,
   input  logic                  stage4_loop,
   input  logic [2:0]            stage4_sc,
@@ -42,16 +43,20 @@ module cr_slicer_pd #(
 
   // STAGE 4 CONTEXT
   logic [183:0] stage4_word;
-  logic         stage4_reload;
 
   always_ff @(posedge clk) begin
     if (stage3_loop) begin
       stage4_word <= {stage3_word, stage3_phase_advanced};
-      stage4_reload <= stage3_reload;
     end
   end
 
-  // FILTER OUTPUT REGISTER (STAGE 12)
+  // FILTER OUTPUT
+  logic        stage11_loop;
+  logic [2:0]  stage11_sc;
+  logic [1:0]  stage11_slip;
+  logic [23:0] stage11_prop;
+  logic [31:0] stage11_integ;
+  logic [14:0] stage11_power;
   logic        stage12_loop;
   logic [2:0]  stage12_sc;
   logic [23:0] stage12_prop;
@@ -60,35 +65,44 @@ module cr_slicer_pd #(
   logic [1:0]  stage12_slip;
 
   // CORRECTION SELECT
-  // A correction that reaches stage 12 in the cycle of its write-back is
-  // taken from the filter register, before it is written to the table.
-  logic [7:0]        pending_q;
-  logic [7:0][23:0]  table_prop_q;
-  logic [7:0][31:0]  table_integ_q;
-  logic [7:0][14:0]  table_power_q;
-  logic [7:0][1:0]   table_slip_q;
-  logic              bypass;
-  logic              from_table;
-  logic [23:0]       prop;
-  logic [31:0]       integ;
-  logic [14:0]       power;
-  logic [1:0]        slip;
+  // Whether the write-back takes the filter register, its table entry or
+  // nothing is decided from stage 3 a cycle ahead, so that stage 4 only
+  // steers data. A correction that reaches stage 12 in the cycle of its
+  // write-back is taken from the filter register and never enters the table.
+  logic [7:0]       pending_q;
+  logic [7:0][23:0] table_prop_q;
+  logic [7:0][31:0] table_integ_q;
+  logic [7:0][14:0] table_power_q;
+  logic [7:0][1:0]  table_slip_q;
+  logic             bypass_next;
+  logic             taken_next;
+  logic             pending_next;
+  logic             stage4_from_filter;
+  logic             stage4_from_table;
+  logic [23:0]      prop;
+  logic [31:0]      integ;
+  logic [14:0]      power;
+  logic [1:0]       slip;
 
-  assign bypass = stage12_loop && stage12_sc == stage4_sc;
-  assign from_table = pending_q[stage4_sc] && !bypass;
+  assign bypass_next = stage11_loop && stage11_sc == stage3_sc;
+  assign taken_next = stage4_loop && stage4_sc == stage3_sc;
+  assign pending_next = !enable_rise[stage3_sc] && !taken_next
+                        && (pending_q[stage3_sc] || (stage12_loop && stage12_sc == stage3_sc));
+
+  always_ff @(posedge clk) begin
+    if (stage3_loop) begin
+      stage4_from_filter <= bypass_next && !stage3_reload;
+      stage4_from_table <= pending_next && !bypass_next && !stage3_reload;
+    end
+  end
 
   always_comb begin
-    if (stage4_reload) begin
-      prop = '0;
-      integ = '0;
-      power = '0;
-      slip = '0;
-    end else if (bypass) begin
+    if (stage4_from_filter) begin
       prop = stage12_prop;
       integ = stage12_integ;
       power = stage12_power;
       slip = stage12_slip;
-    end else if (from_table) begin
+    end else if (stage4_from_table) begin
       prop = table_prop_q[stage4_sc];
       integ = table_integ_q[stage4_sc];
       power = table_power_q[stage4_sc];
@@ -289,12 +303,6 @@ module cr_slicer_pd #(
   end
 
   // STAGE 11 PROPORTIONAL AND INTEGRAL TERMS
-  logic        stage11_loop;
-  logic [2:0]  stage11_sc;
-  logic [1:0]  stage11_slip;
-  logic [23:0] stage11_prop;
-  logic [31:0] stage11_integ;
-  logic [14:0] stage11_power;
   logic [23:0] err_wide;
   logic [31:0] err_wider;
 
