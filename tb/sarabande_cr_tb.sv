@@ -685,6 +685,22 @@ module sarabande_cr_tb;
     return written.exists(addr) ? written[addr] : '0;
   endfunction
 
+  function automatic logic [15:0] enable_addr(int slice);
+    return 16'(32'h1000 + 32'h0400 * slice);
+  endfunction
+
+  function automatic logic [15:0] reacq_addr(int slice);
+    return 16'(32'h1004 + 32'h0400 * slice);
+  endfunction
+
+  function automatic logic [15:0] blocks_addr(int slice);
+    return 16'(32'h0100 + 32'h0020 * slice);
+  endfunction
+
+  function automatic logic [15:0] context_addr(int slice, int word, int part);
+    return 16'(32'h1200 + 32'h0400 * slice + 32'h0020 * word + 32'h0004 * part);
+  endfunction
+
   // RESET SEQUENCES
 
   task automatic wait_access(input access_t access, output logic [31:0] rdata, output bit dropped);
@@ -709,12 +725,12 @@ module sarabande_cr_tb;
     @(negedge cfg_clk);
     #1.0;
     rst_dsp_n = 1'b1;
-    access = new_access(1'b1, 16'h1004 + 16'h0400 * 16'd3, 32'h0000_005a);
+    access = new_access(1'b1, reacq_addr(3), 32'h0000_005a);
     present_access(access);
     $display("clk_dsp reset released before edge %0d, REACQ write presented in the same cfg_clk cycle", dsp_edge + 1);
     wait_access(access, rdata, dropped);
-    port_read_check(16'h1004 + 16'h0400 * 16'd3, 32'h0000_005a, "first access after clk_dsp reset: REACQ of slice 3");
-    port_read_check(16'h1000 + 16'h0400 * 16'd3, '0, "after clk_dsp reset: ENABLE of slice 3");
+    port_read_check(reacq_addr(3), 32'h0000_005a, "first access after clk_dsp reset: REACQ of slice 3");
+    port_read_check(enable_addr(3), '0, "after clk_dsp reset: ENABLE of slice 3");
   endtask
 
   // A clk_dsp reset while an access reaches the DSP side. The access must
@@ -731,7 +747,7 @@ module sarabande_cr_tb;
     repeat (4) @(negedge clk_dsp);
     access_bound = ACCESS_BOUND + hold_cfg_cycles;
     ack_forbidden = 1'b1;
-    access = new_access(1'b0, 16'h1000 + 16'h0400 * 16'd5, '0);
+    access = new_access(1'b0, enable_addr(5), '0);
     access_queue.push_back(access);
     repeat (hold_cfg_cycles) @(negedge cfg_clk);
     if (!port_busy) begin
@@ -757,17 +773,13 @@ module sarabande_cr_tb;
   task automatic reset_cfg_in_traffic();
     access_t context_read;
     access_t clear_write;
-    logic [15:0] blocks_addr;
-    logic [15:0] enable_addr;
     logic [31:0] rdata;
     bit dropped;
     int clear_edge;
-    blocks_addr = 16'h0100 + 16'h0020 * 16'd6;
-    enable_addr = 16'h1000 + 16'h0400 * 16'd6;
 
     wait (!port_busy && access_queue.size() == 0);
     @(negedge cfg_clk);
-    context_read = new_access(1'b0, 16'h1200 + 16'h0400 * 16'd6 + 16'h0020 * 16'd8 + 16'h0004 * 16'd2, '0);
+    context_read = new_access(1'b0, context_addr(6, 8, 2), '0);
     access_queue.push_back(context_read);
     repeat (3) @(negedge cfg_clk);
     #1.3;
@@ -783,7 +795,7 @@ module sarabande_cr_tb;
     // on the DSP side before it starts, so it gets two bounds.
     access_bound = 2 * ACCESS_BOUND;
     cfg_rst_n = 1'b1;
-    clear_write = new_access(1'b1, blocks_addr, '0);
+    clear_write = new_access(1'b1, blocks_addr(6), '0);
     present_access(clear_write);
     clear_edge = dsp_edge;
     wait_access(clear_write, rdata, dropped);
@@ -791,25 +803,82 @@ module sarabande_cr_tb;
     if (dropped) begin
       fail("cfg_clk reset: the access after release was abandoned");
     end
-    port_access(1'b0, blocks_addr, '0, rdata);
+    port_access(1'b0, blocks_addr(6), '0, rdata);
     if (rdata == '0 || rdata > 32'(dsp_edge - clear_edge)) begin
       fail($sformatf("cfg_clk reset: BLOCKS of slice 6 read %0d after the clearing write, expected 1 to %0d", rdata, dsp_edge - clear_edge));
     end
     else begin
       $display("cfg_clk reset released, BLOCKS of slice 6 reads %0d within %0d cycles of its clearing write", rdata, dsp_edge - clear_edge);
     end
-    port_read_check(enable_addr, written_value(enable_addr), "cfg_clk reset: ENABLE of slice 6");
+    port_read_check(enable_addr(6), written_value(enable_addr(6)), "cfg_clk reset: ENABLE of slice 6");
   endtask
 
   // RUNS
   bit measure_workload = 1'b0;
 
+  // BACKGROUND ACCESSES
+  int background_running = 0;
+
   // A background op is done while the traffic runs, without a pause.
   task automatic run_background_op();
+    background_running++;
     $display("background op at line %0d: kind %0d, address %04h", line_now + 1, figure("background_kind"), figure("background_addr"));
     perform_op(figure("background_kind"), 16'(figure("background_addr")), 32'(figure("background_data")),
                $sformatf("background op at line %0d", figure("background_line")));
     $display("background op acknowledged at line %0d", line_now);
+    background_running--;
+  endtask
+
+  // Context accesses at full load, where the loop takes every port cycle and
+  // each access goes through the steal register. Part 2 (gains and lock
+  // thresholds) is never changed by the loop, so the active word holds what
+  // was written to the shadow word before the enable. The rewrite of that
+  // value must leave every output block as the case expects.
+  task automatic steal_accesses();
+    logic [15:0] active;
+    logic [15:0] shadow;
+    logic [31:0] value;
+    int sc;
+    background_running++;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sc = (3 * slice + 1) % 8;
+      active = context_addr(slice, sc, 2);
+      shadow = context_addr(slice, 8 + sc, 2);
+      if (!written.exists(shadow)) begin
+        fail($sformatf("steal accesses: the case never writes %04h", shadow));
+        continue;
+      end
+      value = written[shadow];
+      port_read_check(active, value, $sformatf("steal read of slice %0d sc %0d at line %0d", slice, sc, line_now));
+      perform_op(KIND_WRITE, active, value, "steal write");
+      port_read_check(shadow, value, $sformatf("shadow read of slice %0d sc %0d at line %0d", slice, sc, line_now));
+    end
+    $display("steal accesses done at line %0d", line_now);
+    background_running--;
+  endtask
+
+  // Provisioning registers after the traffic, with patterns. Each REACQ is
+  // read back after the ENABLE writes, so a write that lands on the wrong
+  // register or takes the wrong data shows. CLOCK_ON must follow ENABLE.
+  task automatic register_sweep();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      perform_op(KIND_WRITE, reacq_addr(slice), 32'(8'ha5 ^ 8'(slice * 'h11)), "sweep");
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      perform_op(KIND_WRITE, enable_addr(slice), slice == 3 ? '0 : 32'(8'h5a ^ 8'(slice * 'h11)), "sweep");
+    end
+    repeat (200) @(negedge clk_dsp);
+    port_read_check(ADDR_CLOCK_ON, 32'h0000_00f7, "sweep: CLOCK_ON with every slice but 3 enabled");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      port_read_check(reacq_addr(slice), written_value(reacq_addr(slice)), $sformatf("sweep: REACQ of slice %0d", slice));
+      port_read_check(enable_addr(slice), written_value(enable_addr(slice)), $sformatf("sweep: ENABLE of slice %0d", slice));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      perform_op(KIND_WRITE, enable_addr(slice), '0, "sweep");
+      perform_op(KIND_WRITE, reacq_addr(slice), '0, "sweep");
+    end
+    repeat (200) @(negedge clk_dsp);
+    port_read_check(ADDR_CLOCK_ON, '0, "sweep: CLOCK_ON after every slice is disabled");
   endtask
 
   task automatic start_traffic_hooks(int line);
@@ -828,6 +897,11 @@ module sarabande_cr_tb;
         reset_cfg_in_traffic();
       join_none
     end
+    if (test_name == "workload" && line == 300) begin
+      fork
+        steal_accesses();
+      join_none
+    end
     if (test_name == "idle" && line == line_count / 2) begin
       fork
         port_read_check(ADDR_CLOCK_ON, '0, "idle: CLOCK_ON with no subcarrier provisioned");
@@ -844,7 +918,7 @@ module sarabande_cr_tb;
     @(negedge clk_dsp);
     clear_inputs();
     run_ops(32'h7fff_ffff);
-    wait (!port_busy && access_queue.size() == 0);
+    wait (background_running == 0 && !port_busy && access_queue.size() == 0);
     repeat (LATENCY + 8) @(negedge clk_dsp);
   endtask
 
@@ -960,6 +1034,7 @@ module sarabande_cr_tb;
       reset_dsp_with_held_access();
       repeat (LATENCY + 8) @(negedge clk_dsp);
     end
+    if (test_name == "idle") register_sweep();
 
     if (pending.size() != 0) fail($sformatf("%0d expected blocks never came due", pending.size()));
     $display("judged %0d blocks exactly, %0d matched; %0d register accesses, longest %0d cfg_clk cycles",
