@@ -3,8 +3,13 @@
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: all
+.PHONY: all check
 all: check
+
+# The checks of every landing: model, cases, bench, the slice through global
+# placement and the early sign-off of both levels.
+check:
+	bash scripts/check.sh
 
 -include flow/platform/rules.mk
 -include flow/cr_slice/rules.mk

@@ -7,6 +7,32 @@ synth = "build/cr_slice/results/asap7/cr_slice/base/1_2_yosys.v"
 odb = "build/cr_slice/results/asap7/cr_slice/base/6_final.odb"
 gds = "build/cr_slice/results/asap7/cr_slice/base/6_final.gds"
 
+# Slice port budgets, as shares of the clk_dsp period. The top's strips and
+# channel registers take the rest (derivation in flow/cr_slice/cr_slice.sdc).
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "in_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "out_*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "cmd_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["rsp_*", "clock_on", "locked*", "evt_*"]
+output_pct = [0, 50]
+
 [[mode]]
 name = "func"
 sdc = ["flow/cr_slice/cr_slice.sdc"]

@@ -154,3 +154,7 @@ foreach order $orders {
   puts "scan_stitch: chain $c has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
   incr c
 }
+
+# Buffers from timing-driven placement and port buffering join the rails here,
+# so that the placed database can be checked for unconnected supplies.
+global_connect
