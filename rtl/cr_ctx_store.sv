@@ -164,8 +164,10 @@ module cr_ctx_store (
     end
   end
 
+  // A software write enables only the banks that hold its part.
   for (genvar bank = 0; bank < 4; bank++) begin : g_write_enable
-    assign write_enable[bank] = write_any && |write_mask[46*bank +: 46];
+    assign write_enable[bank] = loop_write || steal_flush
+                                || ((steal_shadow_write || direct_write) && |part_mask[46*bank +: 46]);
   end
 
   // MACROS
