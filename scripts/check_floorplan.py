@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -50,6 +51,9 @@ def number(settings, name):
 
 
 def load(path):
+    if not os.path.isfile(path):
+        report(False, f"{path}: no such database")
+        return None
     db = odb.dbDatabase.create()
     try:
         odb.read_db(db, path)

@@ -13,7 +13,6 @@ SLICE_LEF ?= $(SLICE_VIEWS)/cr_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/cr_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/cr_slice_fast.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(wildcard $(SLICE_LIB_SLOW))
 
 # SYNTHESIS
 # The slice is a black box here. Its body is still elaborated, so the macro
@@ -32,6 +31,9 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 1
 
 # TIMING CORNERS
+# The slice views enter only here. As ADDITIONAL_LIBS they would also reach
+# synthesis, where a Liberty cell cannot take the parameters that the slice
+# instances carry from the RTL.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_SLOW))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_FAST))

@@ -87,6 +87,8 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 # mode bounds them to one shift cycle instead, so that they are neither left
 # unconstrained nor given a fast tree that no mode needs.
 if {$sdc_mode eq "implement"} {
+    set_input_delay {*}$dsp_outside -max [expr {0.1 * $dsp_period}] [get_ports {scan_en test_mode}]
+    set_input_delay {*}$dsp_outside -min 0 [get_ports {scan_en test_mode}]
     set_max_delay 9000 -from [get_ports {scan_en test_mode}]
 }
 
