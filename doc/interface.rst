@@ -186,7 +186,7 @@ Register map
    * - 0x0114 + 0x20s
      - ``LOCKED``
      - RO
-     - bit ``n`` is the lock state of subcarrier ``n`` of slice ``s``
+     - bit ``n`` is the ``locked`` bit of the latest write-back of subcarrier ``n`` of slice ``s``
    * - 0x1000 + 0x400s
      - ``ENABLE``
      - RW

@@ -255,7 +255,8 @@ nor the filter output through the bypass), writes its
 result to the active word as usual, and clears the reload. A reload costs no
 port bandwidth. A reload is held while the steal register holds a word of the
 same subcarrier, and no new steal starts for a subcarrier with a reload
-pending, so the reload happens at the first loop block after the steal ends.
+pending, so the reload happens at the first loop block after the steal ends. The reload
+is then one block later than it would be without the access.
 
 Software access
 ~~~~~~~~~~~~~~~
@@ -276,8 +277,11 @@ one 32-bit part of the word. It is done in one of two ways:
   The loop's next read of that subcarrier takes the steal register in place of
   the macro data. If that block does not come, the steal register is written to
   its word in the first cycle in which the write port is idle, and is freed. A
-  read of the shadow word that is still waiting then goes ahead as a direct
-  access.
+  read of the shadow word keeps the steal register until it has taken the
+  first free read cycle, which comes within 3 cycles of the capture because the
+  subcarrier's own slot is free, and only then is the register written back.
+  Writing it back first would leave the read waiting for a free read cycle
+  behind a write-back that recurs every 8 cycles.
 
 No loop update is lost or delayed by an access. Because a subcarrier makes at
 most one loop access in any 8 cycles, either a port cycle is idle or the
@@ -370,7 +374,9 @@ the top, so it never depends on a slice clock. The lanes of a slice whose
 clock is stopped are forced to zero data, index and pilot in the south strip.
 
 A ``clk_dsp`` reset clears the datapath, the enable and reacquisition bits, the
-statistics and the sticky flags. Context words keep their contents. While the
+statistics and the sticky flags. Context words keep their contents, except
+that a write-back waiting in the steal register after a software write to a
+shadow word is lost. While the
 reset is asserted no input block is accepted, ``out_valid`` is low, and a
 register access to the DSP side is held without acknowledge until the reset
 ends. A ``cfg_clk`` reset clears only the register port. Traffic and
