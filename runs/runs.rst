@@ -37,3 +37,23 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - not measured
      - stock tree, 274 ps skew, only to try the post-tree hook
+   * - first top placement, planned slice abstract
+     - sarabande_cr-place-1
+     - placement
+     - -338.5
+     - -421,875
+     - not recorded
+     - not run
+     - not run
+     - 2,838
+     - ideal clocks, no slice Liberty, ``scan_en`` tree on a 375 ps budget
+   * - top placement against the placed slice
+     - sarabande_cr-place-2
+     - placement
+     - 0
+     - 0
+     - -12.4
+     - not run
+     - not run
+     - 2,744
+     - ideal clocks, worst slack 31.5 ps, 15,530 cells after synthesis, die 563.3 x 290.8 um

@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-planned-abstract top-slice-views top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
 top-synth: platform
 	mkdir -p $(TOP_WORK)
@@ -55,6 +55,17 @@ top-slice-views:
 	  openroad -exit -no_init -threads 4 flow/sarabande_cr/slice_views.tcl > $(TOP_WORK)/slice_views/$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_WORK)/slice_views/$$corner.log; exit 1; }; \
 	done
+
+# Bumps of one rail per slice pitch, pad side and spacing of the feed points, in um
+TOP_BUMPS = --per-slice 4 --pad 16 --step 4
+
+top-bumps:
+	openroad -python -exit -no_init -threads 4 flow/sarabande_cr/bumps.py $(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_SLICE_WORK)/results/asap7/cr_slice/base/2_floorplan.odb $(TOP_BUMPS) --output flow/sarabande_cr/bumps.toml
+
+top-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_WORK)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 4 flow/sarabande_cr/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 
 top-check-floorplan:
 	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \

@@ -49,6 +49,10 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# DRIVERS AND LOADS
+# The equalizer bank, the demapper and the register master drive and load
+# the pins like a mid-size buffer and about 15 um of wire.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # CLK_DSP INTERFACE

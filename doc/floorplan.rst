@@ -1,0 +1,363 @@
+Sarabande-CR floorplan
+======================
+
+The top level, ``sarabande_cr``, is a frame around eight hardened slices. The
+slices sit in two rows of four, all R0, with slices 0 to 3 in the north row and
+4 to 7 in the south row, west to east. A column on the west edge holds the
+register port, the statistics and the reset synchronizers, and takes the
+clocks in. A register strip along the north edge takes the 1,057 input bits,
+and one along the south edge drives the 1,057 output bits. Channels of 10 um
+run between the slices. Data flows from north to south through every slice,
+and the inputs of the south row and the outputs of the north row cross the
+other row on M7.
+
+All sizes follow from the slice outline, which the slice flow fixes from its
+synthesized area. The figures in these notes are those of run
+``sarabande_cr-place-2`` (see ``runs/``), which placed the top against views of
+the placed slice.
+
+Slice outline
+-------------
+
+The slice flow sizes a square core at 52% utilization. Standard cells are
+counted at their synthesized size, except that every flop is counted as the
+scan flop that replaces it (``SDFHx1``, 0.36 um2). Utilization here is standard
+cells plus macros over the core. The side is rounded up to 2.16 um, which is a
+whole number of rows (0.27 um), sites (0.054 um) and M4 tracks (0.048 um), and
+a margin of 1.08 um is added on each side.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells at synthesis
+     - 46,352, of which 4,670 flops
+   * - cell area, flops as scan flops
+     - 6,027 um2
+   * - macros, four ``fakeregfile_32x46`` and four ``fakeram7_128x64``
+     - 1,853 um2
+   * - core side at 52%, rounded up to 2.16 um
+     - 123.12 um
+   * - die
+     - 125.28 x 125.28 um
+
+The plan assumed 27,000 cells and a 104 um slice. The synthesized slice has
+1.7 times as many cells, so every slice is 21 um wider and taller than
+planned, and the top grows with it.
+
+Top outline
+-----------
+
+We place the parts from the south-west corner of the core. Each slice origin
+is put on the routing tracks by ``place_macro``, which moves it by less than a
+track pitch.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - part
+     - planned (um)
+     - placed (um)
+     - reason
+   * - die margin, each side
+     - 1.08
+     - 1.08
+     - pins stay clear of the core rails and straps
+   * - west column
+     - 30
+     - 30.02
+     - register port, statistics, reset synchronizers, clock entry
+   * - slice column, four
+     - 125.28
+     - 125.28
+     - slice outline
+   * - channel between slices, three across and one up
+     - 10
+     - 9.98 to 10.03
+     - rows for the clock trunk, command bus and repeaters
+   * - north strip
+     - 14
+     - 14.05
+     - input registers (``cr_in_dist``)
+   * - south strip
+     - 14
+     - 14.04
+     - output registers and the ``out_valid`` line (``cr_out_merge``)
+   * - die
+     - 563.3 x 290.8
+     - 563.328 x 290.790
+     -
+
+Across, the die is the margins, the column, four slices and three channels.
+Up, it is the margins, two strips, two slices and the middle channel. The die
+is 1.94 times as wide as it is tall. The script ``flow/sarabande_cr/outline.py``
+computes the die and core from the slice LEF and the three sizes in
+``flow/sarabande_cr/config.mk``, and ``slices.tcl`` places the slices by the
+same rule and stops if a channel comes out wider than 12 um.
+
+The top's own logic is small next to its area. After the floorplan it has
+15,544 cells and 2,376 um2 with its scan flops, which is 8% of the 28,384 um2
+of rows left outside the slices and their keep-outs. The parts are therefore not sized by area:
+
+* The column needs about 1,100 um2 for ``cr_stats``, ``cr_regs`` and
+  ``cr_regs_dsp``, which is 15% of its rows. We keep the planned 30 um so
+  that the statistics read mux and the register crossing can sit next to the
+  west pins without crowding. At 15 um the die would be 3% smaller.
+* A strip needs about 850 um2 for 1,057 flops, their port buffers and room
+  for hold buffers, which is 11% of its rows. We keep 14 um because each
+  strip also carries eight gated clock branches and the interleaved pins of
+  two slices in every column. At 7 um the die would be 5% smaller.
+* A channel needs rows for a few hundred cells at most. The keep-out of 2 um
+  around every slice leaves 6 um of rows (22 rows) in a 10 um channel, which
+  holds the clock trunk repeaters, the ``cr_cmd_bus`` stages and the reset
+  and status repeaters. The limit of 12 um is the specification's.
+
+Keep-outs
+---------
+
+Rows stop 2 um from every slice edge (``MACRO_ROWS_HALO_X`` and ``_Y``), and
+the slice power grid has a halo of 2 um, so that no top cell or rail meets a
+slice pin. Every row in the column, strips and channels gets taps and end caps
+from the platform's tap rule (25 um apart).
+
+Pin plan
+--------
+
+Pins are placed by ``flow/sarabande_cr/pins.tcl``, which finds the slice
+columns by query and puts every pin on a routing track of its layer.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - order
+   * - north
+     - M5
+     - ``in_data``, ``in_sc``, ``in_pilot`` (1,056)
+     - over each slice column, the bits of its north and south slice
+       interleaved one by one, so that every strip register sits near its
+       pin and its slice pin
+   * - north, west end
+     - M5
+     - ``in_valid``
+     - over the west column, where the ``out_valid`` delay line starts
+   * - south
+     - M5
+     - ``out_data``, ``out_sc``, ``out_pilot`` (1,056)
+     - as on the north edge
+   * - south, west end
+     - M5
+     - ``out_valid``
+     - under the west column
+   * - west, mid-height
+     - M4
+     - ``clk_dsp``
+     - on the middle channel's axis, where the trunk turns east
+   * - west, upper half
+     - M4
+     - ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` (87)
+     - beside ``cr_regs``
+   * - west, lower half
+     - M4
+     - ``rst_dsp_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+       (71)
+     - chain by chain
+
+The slice keeps its own pin plan (``flow/cr_slice/pins.tcl``): ``in_*`` and
+``in_enable`` on the north edge, ``out_*`` on the south edge, and everything
+else on the west edge, with ``clk_dsp`` at mid-height. A north-row slice's
+inputs come straight down from the north strip. A south-row slice's inputs
+cross the north-row slice on M7 and drop into the middle channel to its north
+pins, about 140 um from their strip register. The outputs mirror this.
+
+Routing layers
+--------------
+
+The slices route on M1 to M6 and offer their supply pins on M6. The top routes
+signals on M2 to M7. Over a slice only M7 is free for signals, and it runs
+vertically, which is the direction of the row-crossing data. M8 and M9 carry
+only the top's power.
+
+Power grid
+----------
+
+The grid sizes follow the power plan (*Sarabande-CR power plan*, section
+*Grid sizing*), which sizes the top for the Liberty macro power and the
+context clusters. Each slice's context cluster draws about 40% of the slice's
+current on 4% of its area, so the M7 to M9 straps repeat with the slices and
+every cluster sees the same grid.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch per net (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - 0.54, followpins
+     - rows of the column, strips and channels
+   * - M5
+     - 0.12
+     - 2.16
+     - column, strips and channels
+   * - M6
+     - 0.288
+     - 5.4
+     - column, strips and channels
+   * - M7
+     - 0.544
+     - 5.636, under M9
+     - whole die, joined to the slice M6 pins
+   * - M8
+     - 1.6
+     - 5.636
+     - whole die
+   * - M9
+     - 1.6
+     - 5.636
+     - whole die, carries the bumps
+
+The pitch per net of M7 to M9 is the slice pitch (135.264 um) divided by 24,
+and the straps start at the west and south edges of the slices. The power plan
+asks for a twelfth of the slice pitch, halved over each cluster. We halve it
+everywhere instead, which needs no regional grid. The M7 straps then take 19%
+of the M7 tracks over a slice, which leaves about 1,580 tracks for the 264
+signals that cross each slice column.
+
+The via arrays that ``pdngen`` builds above M6 break the cut spacing of the
+rule deck, so the connections are given a cut pitch: 0.078 um from M6 to M7
+and from M7 to M8 (V6 and V7 need 0.045 um between cuts), and 0.114 um from M8
+to M9 (V8 needs 0.097 um). The platform gives M8 and M9 no resistance, so the
+flow's own drop analysis cannot run on this grid. The ``signoff`` ir check
+uses the kit's resistances.
+
+Bump array
+----------
+
+The top is fed from a bump array on M9. Each rail has a bump every 33.816 um
+in both directions, a quarter of the slice pitch, so that the array repeats
+with the slices. A VDD bump sits a quarter pitch below the centre of every
+context cluster and a VSS bump a quarter pitch above it, so that both rails
+feed each cluster from right above. The power plan derives the pitch: at a
+quarter of its 114 um slice pitch (28.5 um) and bumps over every cluster, its
+resistor model gave 11.8 mV at the worst cluster with the plan's straps, and
+6.8 mV with straps at half pitch, against the top's share of 12.6 mV at TT.
+With the larger slice the pitch grows to 33.8 um while the slice current
+density falls, and the figures must be confirmed by the ``signoff`` ir check,
+which has not run.
+
+``flow/sarabande_cr/bumps.py`` reads the top's power grid and the slice's
+macro placement, and writes ``flow/sarabande_cr/bumps.toml`` for the sign-off
+configuration's ``power.sources``. Each bump has a 16 um pad, and feeds the M9
+straps of its net under the pad at points 4 um apart along each strap.
+
+.. list-table:: Bump array
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bumps per rail
+     - 128
+   * - pitch per rail
+     - 33.816 um
+   * - cluster centre in a slice
+     - (62.62, 93.46) um from the slice origin
+   * - feed points
+     - 1,920 on VDD, 1,872 on VSS
+
+Clock tree plan
+---------------
+
+``clk_dsp`` enters at mid-height of the west edge, on the axis of the middle
+channel. The trunk runs east along the middle channel, with its repeaters in
+the channel rows. At each vertical channel, and in the west column for the
+first column of slices, a branch turns north and one turns south to the clock
+pins of the two slices of that column. A slice's clock pin is at mid-height of
+its west edge, so both branches are 67.6 um long and the two rows are
+symmetric.
+
+Each slice gates its whole tree at one clock gate beside its clock pin, and
+its own insertion delay comes from its timing model. The top's own sinks are
+the strip registers (eight gated groups in the north strip), the command bus
+stages in the channels and the logic of the west column. They are balanced
+against the slice clock pins plus the slices' internal insertion delay, so
+that the strip registers are clocked with the slices' input and output
+registers. The target is the specification's 100 ps of skew and 595 ps of
+insertion delay, measured flat across the hierarchy.
+
+``cfg_clk`` reaches only ``cr_regs`` and the synchronizers in the west column.
+Its tree is local and is not balanced with ``clk_dsp``.
+
+Scan chains
+-----------
+
+The top has 34 chains. Chain 33 holds the ``cfg_clk`` flops, and chain 32 the
+``clk_dsp`` flops of the west column, up to 1,200 of them. Chain ``4s+c`` runs
+through chain ``c`` of slice ``s``. Every other top flop joins the chain of
+the slice in its column and half of the die, ahead of the slice, so that
+no chain goes over the limit of 1,500 flops. Chains never mix the two clocks,
+and none ends on the first stage of a synchronizer.
+
+``flow/cr_slice/scan_swap.tcl`` turns the flops into scan flops after the
+floorplan, and ``flow/sarabande_cr/scan_stitch.tcl`` stitches the top's part
+of every chain by location after global placement.
+
+.. list-table:: Scan chains at placement
+   :header-rows: 1
+
+   * - chains
+     - top flops
+     - slice flops
+     - longest
+   * - 0 to 31
+     - 56 to 127 each
+     - 1,168 each (4,670 over 4)
+     - 1,295
+   * - 32
+     - 1,200
+     - 0
+     - 1,200
+   * - 33
+     - 91
+     - 0
+     - 91
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed database and the flow settings
+to this plan. It runs in CI after placement and fails on a missing database,
+an unset or unparsed setting, or any miss.
+
+.. list-table:: Floorplan check
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - slice utilization (cells, taps and macros over the core)
+     - 50% to 58% after placement, for the 52% planned: 2 points below for
+       the rounding of the core side, 6 above for the taps, tie cells and
+       buffers that placement adds
+   * - keep-outs
+     - no row and no placed cell within the rows halo of any macro, at both
+       levels
+   * - pin sides
+     - as planned at both levels, every signal pin on the die edge, and
+       ``clk_dsp`` within 2.16 um of mid-height of the west edge
+   * - macro orientation
+     - the four context macros as two pairs, R0 with an MY partner back to
+       back on its east side, and all eight slices R0
+   * - channels
+     - at most 12 um in the settings and in the database
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` M6 in the slice and M7 at the top, no signal pin
+       or wire above it, slice supply pins on M6
+   * - scan
+     - 4 chains in the slice and 34 at the top, each traced from its
+       ``scan_in`` to its ``scan_out`` port (through the slices at the top),
+       none longer than 1,500 flops
