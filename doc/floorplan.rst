@@ -49,56 +49,50 @@ planned, and the top grows with it.
 Top outline
 -----------
 
-We place the parts from the south-west corner of the core. Each slice origin
-is put on the routing tracks by ``place_macro``, which moves it by less than a
-track pitch.
+We place the parts from the south-west corner of the core. The plan's top was
+476 x 246 um around its 104 um slice.
 
 .. list-table:: Top outline
    :header-rows: 1
 
    * - part
-     - planned (um)
-     - placed (um)
-     - reason
+     - size (um)
+     - holds
    * - die margin, each side
      - 1.08
-     - 1.08
-     - pins stay clear of the core rails and straps
+     - nothing, so that pins stay clear of the core rails and straps
    * - west column
-     - 30
      - 30.02
      - register port, statistics, reset synchronizers, clock entry
-   * - slice column, four
+   * - slice column, four across
      - 125.28
-     - 125.28
-     - slice outline
-   * - channel between slices, three across and one up
-     - 10
-     - 9.98 to 10.03
+     - one slice of each row
+   * - channel, three across and one up
+     - 9.984 to 10.032
      - rows for the clock trunk, command bus and repeaters
    * - north strip
-     - 14
      - 14.05
      - input registers (``cr_in_dist``)
    * - south strip
-     - 14
      - 14.04
      - output registers and the ``out_valid`` line (``cr_out_merge``)
    * - die
-     - 563.3 x 290.8
      - 563.328 x 290.790
      -
 
-Across, the die is the margins, the column, four slices and three channels.
-Up, it is the margins, two strips, two slices and the middle channel. The die
-is 1.94 times as wide as it is tall. The script ``flow/sarabande_cr/outline.py``
+The column, channel and strip sizes are the plan's (30, 10 and 14 um), and
+``place_macro`` moves each slice by less than a track pitch. Across, the die
+is the margins, the column, four slices and three channels. Up, it is the
+margins, two strips, two slices and the middle channel. The die is 1.94 times
+as wide as it is tall. The script ``flow/sarabande_cr/outline.py``
 computes the die and core from the slice LEF and the three sizes in
 ``flow/sarabande_cr/config.mk``, and ``slices.tcl`` places the slices by the
 same rule and stops if a channel comes out wider than 12 um.
 
 The top's own logic is small next to its area. After the floorplan it has
 15,544 cells and 2,376 um2 with its scan flops, which is 8% of the 28,384 um2
-of rows left outside the slices and their keep-outs. The parts are therefore not sized by area:
+of rows left outside the slices and their keep-outs. The parts are therefore
+not sized by area:
 
 * The column needs about 1,100 um2 for ``cr_stats``, ``cr_regs`` and
   ``cr_regs_dsp``, which is 15% of its rows. We keep the planned 30 um so
@@ -158,7 +152,7 @@ columns by query and puts every pin on a routing track of its layer.
      - on the middle channel's axis, where the trunk turns east
    * - west, upper half
      - M4
-     - ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` (87)
+     - ``cfg_clk``, ``cfg_rst_n`` and ``reg_*`` (85 in all)
      - beside ``cr_regs``
    * - west, lower half
      - M4
