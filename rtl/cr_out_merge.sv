@@ -33,16 +33,17 @@ module cr_out_merge (
   // IDLE FLAGS
   // The slice output register took the last edge only if clock_on was high
   // in the cycle before it. idle_q is that clock_on inverted, so it marks
-  // exactly the cycles in which the slice pins hold a frozen value.
+  // exactly the cycles in which the slice pins hold a frozen value. The lanes
+  // are also cleared during reset, when the slices of the eastern columns
+  // are still a few cycles from their own reset.
   logic [7:0] idle_q;
+  logic [7:0] pass;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_q <= '1;
-    end else begin
-      idle_q <= ~slice_clock_on;
-    end
+    idle_q <= ~slice_clock_on;
   end
+
+  assign pass = ~idle_q & {8{rst_n}};
 
   // OUTPUT REGISTERS
   for (genvar s = 0; s < 8; s++) begin : g_slice
@@ -51,9 +52,9 @@ module cr_out_merge (
     logic         pilot_q;
 
     always_ff @(posedge clk) begin
-      data_q <= slice_data[128*s +: 128] & {128{~idle_q[s]}};
-      sc_q <= slice_sc[3*s +: 3] & {3{~idle_q[s]}};
-      pilot_q <= slice_pilot[s] & ~idle_q[s];
+      data_q <= slice_data[128*s +: 128] & {128{pass[s]}};
+      sc_q <= slice_sc[3*s +: 3] & {3{pass[s]}};
+      pilot_q <= slice_pilot[s] & pass[s];
     end
 
     assign out_data[128*s +: 128] = data_q;

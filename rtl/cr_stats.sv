@@ -31,13 +31,8 @@ module cr_stats (
   logic [FLAGS-1:0]    flag_event_q [8];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running_q <= '0;
-      locked_q <= '0;
-    end else begin
-      running_q <= clock_on;
-      locked_q <= locked;
-    end
+    running_q <= clock_on;
+    locked_q <= locked;
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_event
