@@ -261,6 +261,9 @@ Disable in mid-traffic
   ``out_valid`` is low while it is asserted, and a register access that reaches
   the DSP side is held and acknowledged after the reset ends. An access in the
   first cycle after the reset ends is served normally.
+Power-up
+  Both resets must be asserted together at power-up, so that the two sides of
+  the register port's crossing start idle.
 ``cfg_clk`` reset
   Clears only the register port. ``reg_ack`` is low while it is asserted. An
   access in flight completes on the DSP side and its acknowledge is dropped. An

@@ -33,7 +33,15 @@ signoff_step() {
 
 # MODEL AND CASES
 step model-test python3 -m model.test_model
-step cases-current bash -c 'python3 -m model.gen_cases --out build/check/cases > /dev/null && diff -rq build/check/cases tests/cases'
+cases_current() {
+  rm -rf build/check/cases
+  python3 -m model.gen_cases --out build/check/cases > /dev/null || return 1
+  local case
+  for case in build/check/cases/*/; do
+    diff -rq "$case" "tests/cases/$(basename "$case")" || return 1
+  done
+}
+step cases-current cases_current
 
 # FUNCTION
 signoff_step signoff-slice-function signoff/cr_slice.toml --only lock,design,bench

@@ -35,3 +35,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains and the stitching through the slices' chains are added in the flow"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs_dsp.acknowledge", "u_regs_dsp.busy"]
+reason = "four-phase request and acknowledge of the register port, and the DSP side's busy level, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_write", "u_regs.request_address", "u_regs.request_write_data", "u_regs_dsp.response_data"]
+reason = "command fields are held while the request is up and the read data while the acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the reset synchronizers"
