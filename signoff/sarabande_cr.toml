@@ -52,3 +52,9 @@ scheme = "reset"
 from = ["rst_dsp_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift mode the reset ports reach the registers directly"
