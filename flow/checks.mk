@@ -5,8 +5,16 @@ CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
 
-.PHONY: check-four-state
+.PHONY: check-four-state check-slvt
 
 # FOUR-STATE RESET
 check-four-state:
 	python3 scripts/sim_four_state.py --out $(CHECK_OUT)/four_state
+
+# SLVT SHARE
+# One netlist or database a level. Given the slice and the top, the top is
+# also judged flat with every slice instance counted.
+CHECK_SLVT_NETLISTS = $(CHECK_SLICE_RESULTS)/6_final.odb $(CHECK_TOP_RESULTS)/6_final.odb
+
+check-slvt:
+	python3 scripts/check_slvt.py $(or $(NETLIST),$(CHECK_SLVT_NETLISTS))
