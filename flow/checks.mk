@@ -5,7 +5,7 @@ CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
 
-.PHONY: check-four-state check-slvt
+.PHONY: check-four-state check-slvt check-ir-sum
 
 # FOUR-STATE RESET
 check-four-state:
@@ -18,3 +18,9 @@ CHECK_SLVT_NETLISTS = $(CHECK_SLICE_RESULTS)/6_final.odb $(CHECK_TOP_RESULTS)/6_
 
 check-slvt:
 	python3 scripts/check_slvt.py $(or $(NETLIST),$(CHECK_SLVT_NETLISTS))
+
+# IR DROP OVER THE LEVELS
+CHECK_IR_REPORTS = build/signoff/cr_slice/report.json build/signoff/sarabande_cr/report.json
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py $(CHECK_IR_REPORTS)
