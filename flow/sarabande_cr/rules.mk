@@ -18,9 +18,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-synth top-floorplan top-place top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
+# Synthesis stops at the netlist, which needs no slice views
 top-synth: platform
 	mkdir -p $(TOP_WORK)
-	$(TOP_ORFS) synth > $(TOP_WORK)/synth.log 2>&1 || (tail -30 $(TOP_WORK)/synth.log; exit 1)
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v > $(TOP_WORK)/synth.log 2>&1 || (tail -30 $(TOP_WORK)/synth.log; exit 1)
 
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan > $(TOP_WORK)/floorplan.log 2>&1 || (tail -30 $(TOP_WORK)/floorplan.log; exit 1)
