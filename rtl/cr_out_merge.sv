@@ -40,7 +40,11 @@ module cr_out_merge (
   logic [7:0] pass;
 
   always_ff @(posedge clk) begin
-    idle_q <= ~slice_clock_on;
+    if (!rst_n) begin
+      idle_q <= '1;
+    end else begin
+      idle_q <= ~slice_clock_on;
+    end
   end
 
   assign pass = ~idle_q & {8{rst_n}};

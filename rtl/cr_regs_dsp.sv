@@ -67,7 +67,7 @@ module cr_regs_dsp (
   logic [31:0] write_data_q;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take && rst_n) begin
       write_q <= request_write;
       address_q <= request_address;
       write_data_q <= request_write_data;
@@ -83,7 +83,7 @@ module cr_regs_dsp (
   logic [31:0] response_q;
 
   always_ff @(posedge clk) begin
-    if (answer) begin
+    if (answer && rst_n) begin
       response_q <= rsp_read_data;
     end
   end

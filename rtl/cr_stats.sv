@@ -31,8 +31,13 @@ module cr_stats (
   logic [FLAGS-1:0]    flag_event_q [8];
 
   always_ff @(posedge clk) begin
-    running_q <= clock_on;
-    locked_q <= locked;
+    if (!rst_n) begin
+      running_q <= '0;
+      locked_q <= '0;
+    end else begin
+      running_q <= clock_on;
+      locked_q <= locked;
+    end
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_event
