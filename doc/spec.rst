@@ -21,6 +21,19 @@ interface, the throughput of 32 symbols per cycle and the pilot interval of 8
 blocks hold only at 4, so the slice keeps ``LANES`` as a parameter and is built
 at 4.
 
+Size
+----
+
+The first synthesis at ``LANES`` = 4 counted 46,352 cells in the slice (run
+cr_slice-1) and 15,530 in the top's own logic (run sarabande_cr-place-2),
+against the 27,000 and 14,000 of the original estimate. Following the rule
+for ``LANES``, we correct the planned size and keep the lanes at 4: about
+46,000 cells per slice and 16,000 for the top, or about 384,000 cells for the
+instance as placed. The flops (4,670 per slice) are as estimated. The excess
+is combinational logic, mostly in the four rotators and the slicer. The slice
+outline grows from 104 um to 125.28 um at the same 52% utilization, and the
+top outline with it, as the Sarabande-CR floorplan note derives.
+
 Data formats
 ------------
 
