@@ -241,8 +241,8 @@ feed each cluster from right above. The power plan derives the pitch: at a
 quarter of its 114 um slice pitch (28.5 um) and bumps over every cluster, its
 resistor model gave 11.8 mV at the worst cluster with the plan's straps, and
 6.8 mV with straps at half pitch, against the top's share of 12.6 mV at TT.
-With the larger slice the pitch grows to 33.8 um while the slice current
-density falls, and the figures must be confirmed by the ``signoff`` ir check,
+With the larger slice the pitch grows to 33.8 um and the current density
+changes with it, so the figures must be confirmed by the ``signoff`` ir check,
 which has not run.
 
 ``flow/sarabande_cr/bumps.py`` reads the top's power grid and the slice's
@@ -325,8 +325,10 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
-to this plan. It runs in CI after placement and fails on a missing database,
-an unset or unparsed setting, or any miss.
+to this plan, and fails on a missing database, an unset or unparsed setting,
+or any miss. The landing checks run it on the slice after global placement,
+and ``make top-check-floorplan`` runs it on both placed levels, tracing the
+top's chains through the slice's.
 
 .. list-table:: Floorplan check
    :header-rows: 1
