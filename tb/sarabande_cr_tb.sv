@@ -763,31 +763,37 @@ module sarabande_cr_tb;
       fail($sformatf("held access: ENABLE of slice 5 after clk_dsp reset expected 00000000 seen %08h", rdata));
     end
     $display("held access acknowledged after release with %08h", rdata);
+    check_provisioning_cleared("after the second clk_dsp reset");
   endtask
 
-  // A cfg_clk reset in the middle of a long context read. The access presented
-  // in the first cycle after release clears the BLOCKS counter of a loaded
-  // slice. The counter read after it must be no larger than the cycles since
-  // that write started, which shows that the write was done and was not
-  // answered by the dropped read.
+  // A cfg_clk reset in the middle of a long context write. The write must still
+  // be done on the DSP side, without reg_ack. The access presented in the
+  // first cycle after release clears the BLOCKS counter of a loaded slice. The
+  // counter read after it must be no larger than the cycles since that write
+  // started, which shows that the write was done and was not answered by the
+  // dropped access. The shadow word is restored before the case's reload.
   task automatic reset_cfg_in_traffic();
-    access_t context_read;
+    access_t context_write;
     access_t clear_write;
+    logic [15:0] shadow;
+    logic [31:0] original;
     logic [31:0] rdata;
     bit dropped;
     int clear_edge;
+    shadow = context_addr(6, 8, 2);
+    original = written_value(shadow);
 
     wait (!port_busy && access_queue.size() == 0);
     @(negedge cfg_clk);
-    context_read = new_access(1'b0, context_addr(6, 8, 2), '0);
-    access_queue.push_back(context_read);
+    context_write = new_access(1'b1, shadow, original ^ 32'h0000_0ff0);
+    access_queue.push_back(context_write);
     repeat (3) @(negedge cfg_clk);
     #1.3;
-    if (access_result.exists(context_read.id)) begin
-      fail("cfg_clk reset: the context read was no longer in flight when the reset asserted");
+    if (access_result.exists(context_write.id)) begin
+      fail("cfg_clk reset: the context write was no longer in flight when the reset asserted");
     end
     cfg_rst_n = 1'b0;
-    $display("cfg_clk reset asserted before cfg edge %0d during a read of %04h", cfg_edge + 1, context_read.addr);
+    $display("cfg_clk reset asserted before cfg edge %0d during a write of %04h", cfg_edge + 1, context_write.addr);
     repeat (MIN_RESET_CYCLES) @(negedge cfg_clk);
     #1.0;
 
@@ -811,6 +817,9 @@ module sarabande_cr_tb;
       $display("cfg_clk reset released, BLOCKS of slice 6 reads %0d within %0d cycles of its clearing write", rdata, dsp_edge - clear_edge);
     end
     port_read_check(enable_addr(6), written_value(enable_addr(6)), "cfg_clk reset: ENABLE of slice 6");
+    port_read_check(shadow, original ^ 32'h0000_0ff0, "cfg_clk reset: the context write in flight at the reset");
+    perform_op(KIND_WRITE, shadow, original, "cfg_clk reset: restore");
+    port_read_check(shadow, original, "cfg_clk reset: restored shadow word");
   endtask
 
   // RUNS
@@ -833,7 +842,8 @@ module sarabande_cr_tb;
   // each access goes through the steal register. Part 2 (gains and lock
   // thresholds) is never changed by the loop, so the active word holds what
   // was written to the shadow word before the enable. The rewrite of that
-  // value must leave every output block as the case expects.
+  // value must leave every output block as the case expects. The shadow word
+  // takes a new value, which no reload reads in this run.
   task automatic steal_accesses();
     logic [15:0] active;
     logic [15:0] shadow;
@@ -851,16 +861,25 @@ module sarabande_cr_tb;
       value = written[shadow];
       port_read_check(active, value, $sformatf("steal read of slice %0d sc %0d at line %0d", slice, sc, line_now));
       perform_op(KIND_WRITE, active, value, "steal write");
-      port_read_check(shadow, value, $sformatf("shadow read of slice %0d sc %0d at line %0d", slice, sc, line_now));
+      perform_op(KIND_WRITE, shadow, value ^ 32'h0f0f_0f0f, "shadow write");
+      port_read_check(shadow, value ^ 32'h0f0f_0f0f, $sformatf("shadow read of slice %0d sc %0d at line %0d", slice, sc, line_now));
     end
     $display("steal accesses done at line %0d", line_now);
     background_running--;
+  endtask
+
+  task automatic check_provisioning_cleared(string what);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      port_read_check(enable_addr(slice), '0, $sformatf("%s: ENABLE of slice %0d", what, slice));
+      port_read_check(reacq_addr(slice), '0, $sformatf("%s: REACQ of slice %0d", what, slice));
+    end
   endtask
 
   // Provisioning registers after the traffic, with patterns. Each REACQ is
   // read back after the ENABLE writes, so a write that lands on the wrong
   // register or takes the wrong data shows. CLOCK_ON must follow ENABLE.
   task automatic register_sweep();
+    check_provisioning_cleared("sweep after reset");
     for (int slice = 0; slice < SLICES; slice++) begin
       perform_op(KIND_WRITE, reacq_addr(slice), 32'(8'ha5 ^ 8'(slice * 'h11)), "sweep");
     end
