@@ -28,6 +28,35 @@ module cr_slice_ctrl (
   // reset. A block spends 60 cycles in the slice.
   localparam int DRAIN_CYCLES = 64;
 
+  // COMMAND REGISTER
+  // The command is registered before the decode, because the top takes half
+  // the cycle to bring it here and the fields change with cmd_valid. One
+  // command is open at a time, so these registers also hold the context
+  // access until ctx_done.
+  logic        command_valid_q;
+  logic        command_write_q;
+  logic [9:2]  command_address_q;
+  logic [31:0] command_data_q;
+  logic        unused_byte_offset;        // bits 1:0 of the byte address are ignored
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid_q <= 1'b0;
+    end else begin
+      command_valid_q <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      command_write_q <= cmd_write;
+      command_address_q <= cmd_addr[9:2];
+      command_data_q <= cmd_wdata;
+    end
+  end
+
+  assign unused_byte_offset = ^cmd_addr[1:0];
+
   // COMMAND DECODE
   logic select_enable;
   logic select_reacq;
@@ -36,21 +65,19 @@ module cr_slice_ctrl (
   logic context_start;
   logic context_finish;
   logic register_response;
-  logic unused_byte_offset;               // bits 1:0 of the byte address are ignored
 
-  assign select_enable = cmd_addr[9:2] == 8'h00;
-  assign select_reacq = cmd_addr[9:2] == 8'h01;
-  assign select_context = cmd_addr[9];
-  assign context_part_valid = ~(cmd_addr[4] & cmd_addr[3]);
-  assign context_start = cmd_valid & select_context & context_part_valid;
+  assign select_enable = command_address_q == 8'h00;
+  assign select_reacq = command_address_q == 8'h01;
+  assign select_context = command_address_q[9];
+  assign context_part_valid = ~(command_address_q[4] & command_address_q[3]);
+  assign context_start = command_valid_q & select_context & context_part_valid;
   assign context_finish = ctx_request & ctx_done;
-  assign register_response = cmd_valid & ~context_start;
-  assign unused_byte_offset = ^cmd_addr[1:0];
+  assign register_response = command_valid_q & ~context_start;
 
   // PROVISIONING REGISTERS
   logic [7:0] enable_next;
 
-  assign enable_next = (cmd_valid && cmd_write && select_enable) ? cmd_wdata[7:0] : enable;
+  assign enable_next = (command_valid_q && command_write_q && select_enable) ? command_data_q[7:0] : enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,8 +87,8 @@ module cr_slice_ctrl (
       in_enable <= 1'b0;
     end else begin
       enable <= enable_next;
-      if (cmd_valid && cmd_write && select_reacq) begin
-        reacq <= cmd_wdata[7:0];
+      if (command_valid_q && command_write_q && select_reacq) begin
+        reacq <= command_data_q[7:0];
       end
       enable_rise <= enable_next & ~enable;
       in_enable <= |enable_next;
@@ -82,21 +109,17 @@ module cr_slice_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (context_start) begin
-      ctx_write <= cmd_write;
-      ctx_word <= cmd_addr[8:5];
-      ctx_part <= cmd_addr[4:2];
-      ctx_write_data <= cmd_wdata;
-    end
-  end
+  assign ctx_write = command_write_q;
+  assign ctx_word = command_address_q[8:5];
+  assign ctx_part = command_address_q[4:2];
+  assign ctx_write_data = command_data_q;
 
   // RESPONSE
   logic [31:0] register_read_data;
   logic [31:0] response_data;
 
   always_comb begin
-    if (cmd_write) begin
+    if (command_write_q) begin
       register_read_data = '0;
     end else if (select_enable) begin
       register_read_data = {24'd0, enable};
@@ -159,5 +182,9 @@ module cr_slice_ctrl (
     .test_mode (test_mode),
     .gclk      (gclk)
   );
+
+  // ASSERTIONS
+  single_command: assert property (@(posedge clk) disable iff (!rst_n)
+    cmd_valid |-> !command_valid_q && !ctx_request);
 
 endmodule
