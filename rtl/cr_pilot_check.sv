@@ -18,7 +18,7 @@ module cr_pilot_check (
   output logic [1:0]  stage9_slip,          // q of a pilot block, else 0
   output logic        stage9_slip_event,
   output logic        stage9_disagreement,
-  // stage 58 lookup
+  // stage 57 lookup of the entry that stage 58 will see
   input  logic [2:0]  decision_sc,
   output logic        decision_valid,
   output logic [1:0]  decision_tag,
@@ -151,8 +151,15 @@ module cr_pilot_check (
     end
   end
 
-  assign decision_valid = table_valid_q[decision_sc];
-  assign decision_tag = table_tag_q[decision_sc];
-  assign decision_q = table_q_q[decision_sc];
+  // LOOKUP
+  // The queue looks up a block one cycle before it turns it, so the lookup
+  // takes the pilot decision and the enable that change the entry at this
+  // edge, as a stage 58 lookup of the table would.
+  logic lookup_write;
+
+  assign lookup_write = stage8_pilot && stage8_sc == decision_sc;
+  assign decision_valid = !enable_rise[decision_sc] && (lookup_write || table_valid_q[decision_sc]);
+  assign decision_tag = lookup_write ? stage8_tag : table_tag_q[decision_sc];
+  assign decision_q = lookup_write ? slip : table_q_q[decision_sc];
 
 endmodule

@@ -152,20 +152,35 @@ module cr_symbol_queue #(
   logic       block_loop;
   logic [2:0] block_sc;
   logic       block_pilot;
-  logic [1:0] block_tag;
 
   assign block_valid = valid_line_q[LINE_LENGTH-1];
   assign block_loop = loop_line_q[LINE_LENGTH-1];
-  assign {block_sc, block_pilot, block_tag} = info_line_q[LINE_LENGTH-1];
+  assign block_sc = info_line_q[LINE_LENGTH-1][5:3];
+  assign block_pilot = info_line_q[LINE_LENGTH-1][2];
 
-  // QUADRANT CORRECTION
-  logic                 decision_match;
-  logic [1:0]           turn;
+  // DECISION LOOKUP (STAGE 57)
+  // The decision is looked up a cycle early and registered, which leaves
+  // only the quarter turn between stage 58 and the output register.
+  logic       lookup_valid;
+  logic [1:0] lookup_tag;
+  logic       lookup_match;
+  logic       decision_match_q;
+  logic [1:0] turn_q;
+
+  assign lookup_valid = valid_line_q[LINE_LENGTH-2];
+  assign decision_sc = info_line_q[LINE_LENGTH-2][5:3];
+  assign lookup_tag = info_line_q[LINE_LENGTH-2][1:0];
+  assign lookup_match = decision_valid && decision_tag == lookup_tag;
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      decision_match_q <= lookup_match;
+      turn_q <= lookup_match ? decision_q : 2'd0;
+    end
+  end
+
+  // QUADRANT CORRECTION (STAGE 58)
   logic [DATA_BITS-1:0] turned_data;
-
-  assign decision_sc = block_sc;
-  assign decision_match = decision_valid && decision_tag == block_tag;
-  assign turn = decision_match ? decision_q : 2'd0;
 
   for (genvar pair = 0; pair < 2 * LANES; pair++) begin : g_turn
     logic [7:0] in_phase;
@@ -181,7 +196,7 @@ module cr_symbol_queue #(
     assign negated_quadrature = -quadrature;
 
     always_comb begin
-      case (turn)
+      case (turn_q)
         2'd1: begin
           turned_in_phase = quadrature;
           turned_quadrature = negated_in_phase;
@@ -221,7 +236,7 @@ module cr_symbol_queue #(
     if (!rst_n) begin
       early_exit <= 1'b0;
     end else begin
-      early_exit <= block_loop & ~decision_match;
+      early_exit <= block_loop & ~decision_match_q;
     end
   end
 
