@@ -5,7 +5,7 @@ CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
 
-.PHONY: check-four-state check-slvt check-ir-sum
+.PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing
 
 # FOUR-STATE RESET
 check-four-state:
@@ -24,3 +24,30 @@ CHECK_IR_REPORTS = build/signoff/cr_slice/report.json build/signoff/sarabande_cr
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py $(CHECK_IR_REPORTS)
+
+# SCAN SHIFT
+# The chains are stitched after global placement, so a placed database
+# (3_place.odb) can stand in for the routed one while the flow runs.
+CHECK_SCAN_SLICE = $(CHECK_SLICE_RESULTS)/6_final.odb
+CHECK_SCAN_TOP = $(CHECK_TOP_RESULTS)/6_final.odb
+
+check-scan-shift:
+	python3 scripts/sim_scan_shift.py --slice $(CHECK_SCAN_SLICE) --top $(CHECK_SCAN_TOP) --out $(CHECK_OUT)/scan --timeout 14400
+
+# FLAT TIMING AND CLOCK TREE
+# Each level's final netlist and parasitics, from sign-off's folders where it
+# has written them and from the flow's results otherwise. ASAP7 has one RC
+# set, so one SPEF serves both corners where sign-off has not written two.
+CHECK_SLICE_NETLIST = $(firstword $(wildcard build/signoff/cr_slice/layout/final.v) $(CHECK_SLICE_RESULTS)/6_final.v)
+CHECK_TOP_NETLIST = $(firstword $(wildcard build/signoff/sarabande_cr/layout/final.v) $(CHECK_TOP_RESULTS)/6_final.v)
+CHECK_SLICE_SPEF = $(if $(wildcard build/signoff/cr_slice/parasitics/SS.spef),build/signoff/cr_slice/parasitics/{corner}.spef,$(CHECK_SLICE_RESULTS)/6_final.spef)
+CHECK_TOP_SPEF = $(if $(wildcard build/signoff/sarabande_cr/parasitics/SS.spef),build/signoff/sarabande_cr/parasitics/{corner}.spef,$(CHECK_TOP_RESULTS)/6_final.spef)
+CHECK_TOP_SDC = flow/sarabande_cr/sarabande_cr.sdc
+CHECK_FLAT = python3 scripts/check_flat_sta.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' \
+  --slice-netlist $(CHECK_SLICE_NETLIST) --slice-spef '$(CHECK_SLICE_SPEF)' --sdc $(CHECK_TOP_SDC) --threads 4
+
+check-clock-tree:
+	$(CHECK_FLAT) --check clock-tree --out $(CHECK_OUT)/clock_tree
+
+check-flat-timing:
+	$(CHECK_FLAT) --check timing --out $(CHECK_OUT)/flat_timing
