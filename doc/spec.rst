@@ -208,6 +208,8 @@ driven from stage 0.
      - correction held in the filter output register (E = 12), then in the correction table
    * - 56
      - symbol queue read (macro delay 49)
+   * - 57
+     - decision table lookup, taking a decision written in the same cycle
    * - 58
      - queue read register (pad stage); quadrant correction
    * - 59
