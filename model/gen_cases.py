@@ -3,6 +3,7 @@ import pathlib
 import sys
 from dataclasses import dataclass, field
 
+from model.arithmetic import pack_block, quarter_turn_block, unpack_block
 from model.cr_slice import FLAG_COLLISION, SUBCARRIERS
 from model.sarabande_cr import (
     BLOCKS,
@@ -31,6 +32,7 @@ SETTLE_LINES = 400         # presets lock within about 50 blocks of a subcarrier
 PAUSE_WAIT = 100
 CLOCK_ON = 0x0004
 HIT_TURNS = 20.0 / 360
+PILOT_REACH = 48           # cycles from block P-6 to pilot P in continuous traffic
 
 
 @dataclass
@@ -96,6 +98,33 @@ def block_number(traffic, line):
 
 def flags_of(run, s):
     return run.model.slices[s].flags
+
+
+def interval_start(traffic, s, sc, first_line):
+    """Line and block of the first block P-6 of a subcarrier at or after a line, in strict rotation from here."""
+    leaf = traffic.channel.leaf(s, sc)
+    line = traffic.here + (sc - traffic.next_sc[s]) % SUBCARRIERS
+    block = leaf.next_block
+    while line < first_line or not leaf.is_pilot(block + 6):
+        line += SUBCARRIERS
+        block += 1
+    return line, block
+
+
+def slips_across_gap(traffic, slices, gap, lead=60):
+    """Slip one subcarrier of each slice at block P-6, then stop in_valid for some cycles between P-6 and P."""
+    gap_line = traffic.here + lead
+    targets = []
+    for q, s in enumerate(slices, 1):
+        starts = [interval_start(traffic, s, sc, gap_line - PILOT_REACH) + (sc,) for sc in range(SUBCARRIERS)]
+        line, block, sc = min(starts)
+        if line >= gap_line:
+            raise SystemExit(f"slice {s} has no block P-6 in the {PILOT_REACH} lines before the gap")
+        traffic.channel.leaf(s, sc).slips[block] = q
+        targets.append((line, s, q))
+    traffic.blocks(gap_line - traffic.here)
+    traffic.gap(gap)
+    return gap_line, [(block_number(traffic, line), s, q, gap) for line, s, q in targets]
 
 
 # CASES
@@ -239,7 +268,7 @@ def sw_access():
     return Case("sw_access", "Context and statistics access with traffic stopped, a write as traffic stops, a frequency write.", traffic)
 
 
-def pilot_gap():
+def pilot_gap(edge_gaps=(1, 2)):
     traffic = Traffic("pilot_gap")
     traffic.provision(subcarriers([0, 3, 4, 6]))
     traffic.blocks(SETTLE_LINES)
@@ -252,10 +281,22 @@ def pilot_gap():
         traffic.blocks(1)
     gap_line = traffic.here
     traffic.gap(48)
-    traffic.blocks(400)
+    traffic.blocks(300)
+
+    # Pilot P at 49 and at 50 cycles after block P-6
+    boundary_line, boundary = slips_across_gap(traffic, [0, 4, 6], edge_gaps[0])
+    traffic.blocks(200)
+    late_line, late = slips_across_gap(traffic, [0, 3, 4], edge_gaps[1])
+    traffic.blocks(200)
     closing_reads(traffic, [0, 3, 4, 6])
-    case = Case("pilot_gap", "A 48-cycle gap between blocks P-1 and P of slice 3 subcarrier 2, after a slip at P-6.", traffic)
-    case.figures.update(gap_line=gap_line, slip_slice=s, slip_sc=sc)
+
+    case = Case("pilot_gap", "A 48-cycle gap between blocks P-1 and P of slice 3 subcarrier 2, after a slip at P-6. "
+                "Then slips at block P-6 in three slices with a 1-cycle gap before P, so that P arrives 49 cycles "
+                "after P-6 and still turns it, and in three slices with a 2-cycle gap, so that P-6 leaves unturned.",
+                traffic)
+    case.figures.update(gap_line=gap_line, slip_slice=s, slip_sc=sc, boundary_gap_line=boundary_line,
+                        late_gap_line=late_line)
+    case.targets = boundary + late
     return case
 
 
@@ -447,6 +488,29 @@ def finish_workload():
     return case
 
 
+def finish_pilot_gap():
+    """Block P-6 is turned by a pilot 49 cycles later and not by one 50 cycles later, and nothing else moves."""
+    case = finish(pilot_gap())
+    reference = finish(pilot_gap(edge_gaps=(0, 0))).run.outputs
+    swapped = finish(pilot_gap(edge_gaps=(2, 1)))
+
+    # Against continuous traffic, where every P-6 is turned, exactly the blocks
+    # behind a 2-cycle gap change, and by their own slip.
+    for run in (case, swapped):
+        if [target[:3] for target in run.targets] != [target[:3] for target in case.targets]:
+            raise SystemExit("pilot_gap: the slip targets move with the gap lengths")
+        outputs = run.run.outputs
+        unturned = {(block, s): q for block, s, q, gap in run.targets if gap == 2}
+        changed = {(block, s) for block in range(len(outputs)) for s in range(SLICES)
+                   if outputs[block][s] != reference[block][s]}
+        if changed != set(unturned):
+            raise SystemExit(f"pilot_gap: blocks {sorted(changed)} change, blocks {sorted(unturned)} should")
+        for (block, s), q in unturned.items():
+            if pack_block(quarter_turn_block(unpack_block(outputs[block][s][0]), q)) != reference[block][s][0]:
+                raise SystemExit(f"pilot_gap: block {block} of slice {s} differs from its turned block by more than its slip")
+    return case
+
+
 def finish_reacq():
     """Find the reload blocks, then preset the shadow words for exactly those blocks."""
     first = finish(reacq(), trace=True)
@@ -498,7 +562,7 @@ BUILDERS = {
     "slip_positions": lambda: finish(slip_positions()),
     "idle_slice": lambda: finish(idle_slice()),
     "sw_access": lambda: finish(sw_access()),
-    "pilot_gap": lambda: finish(pilot_gap()),
+    "pilot_gap": finish_pilot_gap,
     "collision": lambda: finish(collision()),
     "reacq": finish_reacq,
     "stuck_index": lambda: finish(stuck_index()),
