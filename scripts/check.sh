@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/check
+NUM_CORES=${NUM_CORES:-8}
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -45,7 +46,7 @@ step cases-current cases_current
 
 # FUNCTION
 signoff_step signoff-slice-function signoff/cr_slice.toml --only lock,design,bench
-signoff_step signoff-top-function signoff/sarabande_cr.toml --only lock,design,bench
+signoff_step signoff-top-function signoff/sarabande_cr.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES"
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice-global-place make --no-print-directory slice-global-place
