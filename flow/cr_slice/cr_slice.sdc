@@ -43,7 +43,11 @@ if {$cr_mode eq "func"} {
 # DRIVERS AND LOADS
 # Every slice input is driven by a top register or repeater within a few um of
 # the pin, and every output sees one repeater input plus about 15 um of wire.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without the driving cell (views.tcl sets
+# cr_slice_views), because write_timing_model would add its delay to every arc.
+if {![info exists ::cr_slice_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
