@@ -287,6 +287,93 @@ insertion delay, measured flat across the hierarchy.
 ``cfg_clk`` reaches only ``cr_regs`` and the synchronizers in the west column.
 Its tree is local and is not balanced with ``clk_dsp``.
 
+Slice clock tree
+----------------
+
+The slice tree starts at ``clk_dsp`` on M4 at mid-height of the west edge. The
+pin drives two cells in the first sites of its row, the slice clock gate and
+the root buffer of the ungated branch, and the rest of the tree hangs below
+these two. The hooks around the tree builder are ``pre_cts.tcl``,
+``clock_macros.tcl``, ``clock_ungated.tcl`` and ``post_cts.tcl`` in
+``flow/cr_slice``.
+
+* The gate ``u_ctrl.u_clock_gate.u_cell`` is sized up from the RTL's
+  ``ICGx1_ASAP7_75t_R`` to ``ICGx4_ASAP7_75t_L`` before the tree is built.
+  With the stock tree the small gate took 99 ps and gave a 215 ps edge. Its
+  output net, ``clk_dsp_gated``, clocks 4,564 registers and the eight macros.
+* The ungated net, ``clk_dsp_ungated``, clocks the 107 registers of
+  ``cr_slice_ctrl`` that run while the slice is gated off: the provisioning
+  bits, the command target and its response, the drain count and
+  ``clock_on``. They exchange data with gated registers and with the context
+  store in both directions, so the branch is delayed to the mean arrival of
+  the gated registers by a line of ``BUFx4f_ASAP7_75t_L`` in front of its
+  root. Cells are added one at a time until the next would overshoot by more
+  than it closes (about 15 ps a cell at SS).
+* The tree builder gets both nets as roots and builds an H-tree over each
+  sink region, with clusters of about 17 registers. It uses ``BUFx12f``,
+  ``BUFx16f`` and ``BUFx24`` in SLVT. In the trials of run ``cr_slice-2``,
+  SLVT took 30 ps off the insertion delay of the same tree in LVT, for about
+  330 cells or 0.7% of the slice.
+* The macros' clock pins are taken off the gated net before the tree is
+  built, because the tree builder would otherwise give them a tree of their
+  own. Afterwards each macro gets one ``BUFx12f_ASAP7_75t_SL`` beside its
+  clock pins, driven from the nearest net one level above the leaves, so that
+  the macro is clocked as one more leaf. A ``fakeregfile_32x46`` shares its
+  buffer between ``rclk`` and ``wclk``, which lie 0.1 um apart and load 25 fF
+  each.
+
+Clock nets are routed on M4 to M6 (``MIN_CLK_ROUTING_LAYER``). The tree is
+built and repaired with the RC of M5 (19.3 ohm/um, 0.17 fF/um) in place of the
+platform's clock estimate of 51 ohm/um, which is that of M2 and M3. The upper
+half of the tree takes the tree builder's non-default rule, which doubles the
+spacing. We keep the minimum width, because the rule deck forbids M4 and M5
+widths that are an even multiple of the minimum (M5.W.3) and wants every via
+as wide as its wire (V4.M5.AUX.2).
+
+The flat limits of the specification are 100 ps of skew and 595 ps of
+insertion delay, and the top's trunk adds to both. We hold the slice's own
+insertion below 300 ps and its skew below 60 ps at the slow corner, counted
+from the ``clk_dsp`` pin with the SDC's driving cell.
+
+``make slice-clock-report`` prints the arrivals by branch from the latest
+database with a tree (``flow/cr_slice/clock_report.tcl``), with the extracted
+parasitics of the final database or else placement estimates. With both
+corners loaded, the late arrival at a pin is that of the slow corner and the
+early arrival that of the fast corner, each with the 5% derates. Skew below is
+the spread of those arrivals over every register and macro clock pin.
+
+.. list-table:: Slice clock tree at SS, late arrivals (ps)
+   :header-rows: 1
+
+   * - branch
+     - pins
+     - stock tree (cr_slice-1)
+     - built tree (cr_slice-2)
+   * - gate clock pin
+     - 1
+     - 63
+     - 17
+   * - ungated registers
+     - 107
+     - 432 to 445
+     - 235 to 239
+   * - gated registers
+     - 4,564
+     - 430 to 490
+     - 224 to 250
+   * - macro clock pins
+     - 12
+     - 432 to 441
+     - 230 to 252
+   * - insertion, skew
+     -
+     - 490, 60
+     - 252, 28
+
+Both columns use placement estimates, the first with the platform's clock
+RC on the placement of ``cr_slice-1``. At the fast corner the built tree
+reads 146 ps of insertion and 22 ps of skew.
+
 Scan chains
 -----------
 
