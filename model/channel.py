@@ -34,6 +34,7 @@ class Leaf:
         self.slips = {}                           # block -> quarter turns added from that block on
         self.hits = {}                            # block -> extra turn on that block only
         self.bursts = {}                          # block -> noise sigma on that block
+        self.gains = {}                           # block -> amplitude factor on that block
 
     def is_pilot(self, block):
         return (block + self.pilot_offset) % PILOT_SPACING == 0
@@ -52,6 +53,7 @@ class Leaf:
         self.next_block += 1
         pilot = self.is_pilot(block)
         sigma = self.bursts.get(block, self.noise)
+        gain = self.gains.get(block, 1.0)
         lanes = []
         levels = []
         for j in range(4):
@@ -64,8 +66,8 @@ class Leaf:
                 else:
                     d_i, d_q = self.data_rng.choice(LEVELS), self.data_rng.choice(LEVELS)
                 levels += [d_i, d_q]
-                lane.append(clamp8(d_i * c - d_q * s + self.noise_rng.gauss(0.0, sigma)))
-                lane.append(clamp8(d_i * s + d_q * c + self.noise_rng.gauss(0.0, sigma)))
+                lane.append(clamp8(gain * (d_i * c - d_q * s) + self.noise_rng.gauss(0.0, sigma)))
+                lane.append(clamp8(gain * (d_i * s + d_q * c) + self.noise_rng.gauss(0.0, sigma)))
             lanes.append(tuple(lane))
         self.sent.append(levels)
         return pack_block(lanes), int(pilot)
