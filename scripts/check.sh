@@ -48,12 +48,12 @@ step cases-current cases_current
 signoff_step signoff-slice-function signoff/cr_slice.toml --only lock,design,bench
 signoff_step signoff-top-function signoff/sarabande_cr.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES"
 
-# SLICE THROUGH GLOBAL PLACEMENT
-step slice-global-place make --no-print-directory slice-global-place
+# SLICE THROUGH PLACEMENT
+step slice-place make --no-print-directory slice-place
 step slice-withdrawn python3 scripts/check_withdrawn.py \
   build/cr_slice/results/asap7/cr_slice/base/1_2_yosys.v \
-  build/cr_slice/results/asap7/cr_slice/base/3_3_place_gp.odb
-signoff_step signoff-slice-early signoff/cr_slice.toml --early build/cr_slice/results/asap7/cr_slice/base/3_3_place_gp.odb
+  build/cr_slice/results/asap7/cr_slice/base/3_place.odb
+signoff_step signoff-slice-early signoff/cr_slice.toml --early build/cr_slice/results/asap7/cr_slice/base/3_place.odb
 step slice-check-placed make --no-print-directory slice-check-placed
 step slice-floorplan-check make --no-print-directory slice-check-floorplan
 

@@ -7,6 +7,36 @@ synth = "build/sarabande_cr/results/asap7/sarabande_cr/base/1_2_yosys.v"
 odb = "build/sarabande_cr/results/asap7/sarabande_cr/base/6_final.odb"
 gds = "build/sarabande_cr/results/asap7/sarabande_cr/base/6_final.gds"
 
+# PORTS
+# The locked budgets cover the functional mode. Drivers and loads, the scan
+# ports (a tenth of their clock's period) and the shift mode's budgets follow
+# the SDC.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sarabande_cr/sarabande_cr.sdc"]

@@ -60,6 +60,7 @@ export PDN_TCL = $(CR_FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(CR_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CR_FLOW_DIR)/post_detail_place.tcl
 export CR_SCAN_CHAINS = 4
 export CR_SCAN_MAX_LENGTH = 1500
 

@@ -71,15 +71,15 @@ slice-image:
 	  $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeram7_128x64.lef)
 
-# CI STOPS AFTER GLOBAL PLACEMENT
+# CI CHECKS OF THE PLACED SLICE
 .PHONY: slice-global-place slice-check-placed slice-check-floorplan
 
 slice-global-place: slice-floorplan
 	$(SLICE_ORFS) $(SLICE_RESULTS)/3_3_place_gp.odb
 
 slice-check-placed:
-	ODB=$(SLICE_RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads 4 scripts/check_placed.tcl
+	ODB=$(SLICE_RESULTS)/3_place.odb LEGALIZED=1 openroad -exit -no_init -threads 4 scripts/check_placed.tcl
 
 slice-check-floorplan:
 	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \
-	  --slice $(SLICE_RESULTS)/3_3_place_gp.odb --slice-config flow/cr_slice/config.mk
+	  --slice $(SLICE_RESULTS)/3_place.odb --slice-config flow/cr_slice/config.mk

@@ -1,0 +1,2 @@
+# Buffers from the resizer join the rails before the placed database is saved.
+global_connect
