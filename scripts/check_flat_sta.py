@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import re
 import subprocess
 import sys
@@ -10,7 +9,9 @@ from pathlib import Path
 SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 595.0
 SLICE_INSTANCES = 8
-LIB_PARTS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+# The releases that the flow's platform lists; the kit also ships a later SIMPLE RVT FF.
+LIB_PARTS = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz", "SEQ": "220123.lib",
+             "SIMPLE": "211120.lib.gz"}
 MACRO_LIBS = ("fakeregfile_32x46.lib", "fakeram7_128x64.lib")
 SCRIPTS = Path(__file__).resolve().parent
 
@@ -26,12 +27,12 @@ class CheckError(Exception):
 
 def libraries(platform, corner):
     found = []
-    for part in LIB_PARTS:
+    for part, release in LIB_PARTS.items():
         for vt in ("LVT", "RVT", "SLVT"):
-            matches = glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_{part}_{vt}_{corner}_nldm_*.lib*")
-            if len(matches) != 1:
-                raise CheckError(f"expected one {part} {vt} {corner} Liberty file in {platform}/lib/NLDM, found {len(matches)}")
-            found += matches
+            path = f"{platform}/lib/NLDM/asap7sc7p5t_{part}_{vt}_{corner}_nldm_{release}"
+            if not Path(path).is_file():
+                raise CheckError(f"no Liberty file {path}")
+            found.append(path)
     for name in MACRO_LIBS:
         path = f"{platform}/lib/NLDM/{name}"
         if not Path(path).is_file():
@@ -79,7 +80,7 @@ def run_session(args, script, corner, mode, out):
     prelude = [
         f"set check_libs {tcl_list(libraries(args.platform, corner))}",
         f"set check_netlists {tcl_list(netlists)}",
-        f"set check_top {top}",
+        f"set check_top {{{top}}}",
         f"set check_spefs {{{' '.join('{' + entry + '}' for entry in spefs)}}}",
         f"set check_sdc {{{need(args.sdc, 'SDC')}}}",
         f"set check_mode {mode}",

@@ -1,0 +1,8 @@
+create_clock -name clk_dsp -period 941 [get_ports clk_dsp]
+set_clock_uncertainty -setup 28 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 10 [get_clocks clk_dsp]
+set_input_delay -clock clk_dsp -max 300 [get_ports d]
+set_input_delay -clock clk_dsp -min 0 [get_ports d]
+set_output_delay -clock clk_dsp -max 300 [get_ports q]
+set_output_delay -clock clk_dsp -min 0 [get_ports q]
+set_load 5 [get_ports q]

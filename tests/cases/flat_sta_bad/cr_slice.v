@@ -1,0 +1,31 @@
+module cr_slice (clk_dsp, d, q);
+  input clk_dsp;
+  input d;
+  output q;
+  wire clock_0;
+  wire clock_1;
+  wire clock_2;
+  wire clock_3;
+  wire clock_4;
+  wire clock_5;
+  wire clock_6;
+  wire clock_7;
+  wire clock_8;
+  wire clock_9;
+  wire early_q;
+  wire late_q;
+
+  BUFx2_ASAP7_75t_R u_clock_buffer_0 (.A(clk_dsp), .Y(clock_0));
+  BUFx2_ASAP7_75t_R u_clock_buffer_1 (.A(clock_0), .Y(clock_1));
+  BUFx2_ASAP7_75t_R u_clock_buffer_2 (.A(clock_1), .Y(clock_2));
+  BUFx2_ASAP7_75t_R u_clock_buffer_3 (.A(clock_2), .Y(clock_3));
+  BUFx2_ASAP7_75t_R u_clock_buffer_4 (.A(clock_3), .Y(clock_4));
+  BUFx2_ASAP7_75t_R u_clock_buffer_5 (.A(clock_4), .Y(clock_5));
+  BUFx2_ASAP7_75t_R u_clock_buffer_6 (.A(clock_5), .Y(clock_6));
+  BUFx2_ASAP7_75t_R u_clock_buffer_7 (.A(clock_6), .Y(clock_7));
+  BUFx2_ASAP7_75t_R u_clock_buffer_8 (.A(clock_7), .Y(clock_8));
+  BUFx2_ASAP7_75t_R u_clock_buffer_9 (.A(clock_8), .Y(clock_9));
+  DFFHQNx1_ASAP7_75t_R u_early (.CLK(clk_dsp), .D(d), .QN(early_q));
+  DFFHQNx1_ASAP7_75t_R u_late (.CLK(clock_9), .D(early_q), .QN(late_q));
+  INVx2_ASAP7_75t_R u_out (.A(late_q), .Y(q));
+endmodule
