@@ -14,5 +14,6 @@ check:
 -include flow/platform/rules.mk
 -include flow/cr_slice/rules.mk
 -include flow/sarabande_cr/rules.mk
+-include flow/checks.mk
 -include model/rules.mk
 -include tb/rules.mk
