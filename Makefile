@@ -6,7 +6,7 @@ export NUM_CORES
 .PHONY: all check
 all: check
 
-# The checks of every landing: model, cases, bench, the slice through global
+# The checks of every landing: model, cases, bench, the slice through
 # placement and the early sign-off of both levels.
 check:
 	bash scripts/check.sh
