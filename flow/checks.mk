@@ -1,11 +1,9 @@
-# PROJECT CHECKS
-# Targets of the specification that signoff does not measure. Each reads its
-# inputs from the variables below and writes under build/checks.
+# INPUTS
 CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
 
-.PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing
+.PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing check-idle-power
 
 # FOUR-STATE RESET
 check-four-state:
@@ -51,3 +49,12 @@ check-clock-tree:
 
 check-flat-timing:
 	$(CHECK_FLAT) --check timing --out $(CHECK_OUT)/flat_timing
+
+# IDLE POWER
+# Power is taken at the typical corner, as sign-off takes it.
+CHECK_SLICE_SPEF_TT = $(subst {corner},TT,$(CHECK_SLICE_SPEF))
+CHECK_TOP_SPEF_TT = $(subst {corner},TT,$(CHECK_TOP_SPEF))
+
+check-idle-power:
+	python3 scripts/check_idle_power.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) \
+	  --slice-spef $(CHECK_SLICE_SPEF_TT) --top-spef $(CHECK_TOP_SPEF_TT) --threads 4 --out $(CHECK_OUT)/idle_power

@@ -1,5 +1,4 @@
-# The driver sets check_libs, check_netlists, check_top, check_spefs,
-# check_sdc, check_mode, and check_odb with check_rc for an estimate.
+# UNITS
 set_cmd_units -time ps -capacitance fF
 
 # LIBERTY

@@ -204,7 +204,11 @@ def simulate(binary, test, out, timeout, stop_ns=None):
 
 
 # SAIF WINDOW
+# Verilator writes the activity of nets, and OpenSTA takes the activity of
+# pins. Each cell of a netlist is therefore written as an instance of its own
+# whose pins carry the activity of the nets on them.
 TOKEN = re.compile(r"\(|\)|\"[^\"]*\"|[^\s()]+")
+KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
 def parse_saif(path):
@@ -214,7 +218,8 @@ def parse_saif(path):
 
     def node():
         nonlocal position
-        assert tokens[position] == "("
+        if tokens[position] != "(":
+            raise CheckError(f"{path}: unparsed SAIF at token {position}: {tokens[position]}")
         position += 1
         items = []
         while tokens[position] != ")":
@@ -226,14 +231,49 @@ def parse_saif(path):
         position += 1
         return items
 
-    return node()
+    try:
+        return node()
+    except IndexError:
+        raise CheckError(f"{path}: the SAIF file ends early")
 
 
-def window(early, late, path):
-    """A SAIF file for the time between two runs' stops: each count of the later less the earlier."""
+def saif_net(name):
+    if name.startswith("\\"):
+        return name[1:].strip()
+    bit = re.fullmatch(r"([A-Za-z_][\w$]*)\[(\d+)\]", name)
+    return f"{bit.group(1)}\\[{bit.group(2)}\\]" if bit else name
+
+
+def saif_instance(name):
+    if name.startswith("\\"):
+        return name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+def netlist_cells(paths):
+    """The instances of each netlist module: master, SAIF name, and the SAIF name of the net on each pin."""
+    modules = {}
+    for path in paths:
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", Path(path).read_text(), flags=re.S)
+        for module in re.finditer(r"\bmodule\s+(\S+?)\s*\(.*?\)\s*;(.*?)\bendmodule\b", text, re.S):
+            cells = []
+            for statement in module.group(2).split(";"):
+                found = re.match(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", statement, re.S)
+                if found is None or found.group(1) in KEYWORDS:
+                    continue
+                pins = re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)", found.group(3))
+                cells.append((found.group(1), saif_instance(found.group(2)), [(pin, saif_net(net)) for pin, net in pins]))
+            modules[module.group(1)] = cells
+    return modules
+
+
+def window(early, late, path, levels, modules):
+    """A SAIF file for the time between two runs' stops: each count of the later less the earlier.
+
+    levels maps a SAIF instance path to the netlist module there. Only those
+    instances are written; the wrapper's own settings differ between the runs."""
     first = parse_saif(early)
     second = parse_saif(late)
-    before = {}
 
     def walk(tree, scope, found):
         for item in tree:
@@ -246,7 +286,7 @@ def window(early, late, path):
                     found[tuple(scope + [net[0]])] = {entry[0]: int(entry[1]) for entry in net[1:]}
         return found
 
-    walk(first, [], before)
+    before = walk(first, [], {})
     after = walk(second, [], {})
     if set(before) != set(after):
         raise CheckError(f"{early} and {late} name different nets")
@@ -254,33 +294,38 @@ def window(early, late, path):
         - int(next(item[1] for item in first if isinstance(item, list) and item[0] == "DURATION"))
     if duration <= 0:
         raise CheckError("the traced runs give no window")
-    header = [item for item in second if isinstance(item, list) and item[0] in ("SAIFVERSION", "DIRECTION", "DIVIDER", "TIMESCALE")]
+
+    def counts(key):
+        if key not in after:
+            return None
+        found = {name: after[key][name] - before[key].get(name, 0) for name in after[key]}
+        if min(found.values()) < 0:
+            raise CheckError(f"net {'/'.join(key)} counts down between the runs")
+        return " ".join(f"({name} {value})" for name, value in found.items())
+
     lines = ["(SAIFILE"]
-    for item in header:
-        lines.append("(" + " ".join(item) + ")")
+    for item in second:
+        if isinstance(item, list) and item[0] in ("SAIFVERSION", "DIRECTION", "DIVIDER", "TIMESCALE"):
+            lines.append("(" + " ".join(item) + ")")
     lines.append(f"(DURATION {duration})")
-
-    # Nets are written back in the later file's tree.
-    def emit(tree, scope, depth):
-        for item in tree:
-            if not isinstance(item, list) or not item:
+    written = 0
+    for level, module in sorted(levels.items()):
+        lines += [f"(INSTANCE {name}" for name in level]
+        lines.append("(NET")
+        lines += [f"({key[-1]} {counts(key)})" for key in after if key[:-1] == level]
+        lines.append(")")
+        for master, instance, pins in modules[module]:
+            if master in modules:
                 continue
-            if item[0] == "INSTANCE":
-                lines.append(" " * depth + f"(INSTANCE {item[1]}")
-                emit(item[2:], scope + [item[1]], depth + 1)
-                lines.append(" " * depth + ")")
-            elif item[0] == "NET":
-                lines.append(" " * depth + "(NET")
-                for net in item[1:]:
-                    key = tuple(scope + [net[0]])
-                    counts = {name: after[key][name] - before[key].get(name, 0) for name in after[key]}
-                    if min(counts.values()) < 0:
-                        raise CheckError(f"net {'/'.join(key)} counts down between the runs")
-                    lines.append(" " * depth + f" ({net[0]} " + " ".join(f"({name} {value})" for name, value in counts.items()) + ")")
-                lines.append(" " * depth + ")")
-
-    emit(second, [], 1)
+            annotated = [(pin, counts(level + (net,))) for pin, net in pins]
+            annotated = [(pin, value) for pin, value in annotated if value is not None]
+            if annotated:
+                lines.append(f"(INSTANCE {instance} (NET " + " ".join(f"({pin} {value})" for pin, value in annotated) + "))")
+                written += len(annotated)
+        lines += [")"] * len(level)
     lines.append(")")
+    if written == 0:
+        raise CheckError(f"{late} gives no activity to any cell pin")
     Path(path).write_text("\n".join(lines) + "\n")
     return duration
 
@@ -335,15 +380,13 @@ def power(args, session_name, saif, scope, netlists, design, out):
 
 
 def annotation(text, label):
-    """Share of annotated pins, from report_activity_annotation's table."""
-    rows = re.findall(r"^(\w[\w ]*?)\s+(\d+)\s+(\d+)\s+(\d+)\s*$", text, re.M)
-    totals = [row for row in rows if row[0].strip().lower() == "total"]
-    if not totals:
+    """Share of pins with activity, from report_activity_annotation: one row a source, then the unannotated."""
+    table = text[text.find("Annotated "):text.find("Group ")]
+    rows = dict((name, int(count)) for name, count in re.findall(r"^(\w+)\s+(\d+)\s*$", table, re.M))
+    if "unannotated" not in rows or len(rows) < 2:
         raise CheckError(f"{label}: cannot read report_activity_annotation")
-    _, pins, annotated, _ = totals[-1]
-    if int(pins) == 0:
-        raise CheckError(f"{label}: no pins counted for activity")
-    return 100.0 * int(annotated) / int(pins)
+    total = sum(rows.values())
+    return 100.0 * (total - rows["unannotated"]) / total
 
 
 def main():
@@ -359,6 +402,7 @@ def main():
     parser.add_argument("--out", default="build/checks/idle_power")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--reuse", action="store_true", help="keep a gate-level bench already built in --out")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -383,7 +427,14 @@ def main():
             scope = "check_power_top/bench/dut/u_slice_0"
             args.sdc = args.sdc or "flow/cr_slice/cr_slice.sdc"
             args.spefs = [] if args.estimate else [(need(args.slice_spef, "slice SPEF"), "")]
-        binary = build(args, netlists, modules, out)
+        cells = netlist_cells(netlists)
+        levels = {tuple(scope.split("/")): design}
+        if args.top:
+            levels.update({tuple(scope.split("/")) + (instance,): master for master, instance, _ in cells[design]
+                           if master in cells})
+        binary = out / "obj" / "power_sim"
+        if not (args.reuse and binary.is_file()):
+            binary = build(args, netlists, modules, out)
 
         figures = {}
         for test in RUNS:
@@ -391,7 +442,7 @@ def main():
             early = simulate(binary, test, out, args.timeout, start)
             late = simulate(binary, test, out, args.timeout, end)
             saif = out / f"{test}_window.saif"
-            duration = window(early, late, saif)
+            duration = window(early, late, saif, levels, cells)
             standard, macro, annotated = power(args, test, saif, scope, netlists, design, out)
             print(f"note  {test}: window {start} to {end} ns ({duration / 1000:.0f} ns), standard cells {standard:.3f} mW, "
                   f"macros {macro:.3f} mW, {annotated:.1f}% of pins annotated")
