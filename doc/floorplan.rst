@@ -13,7 +13,7 @@ other row on M7.
 
 All sizes follow from the slice outline, which the slice flow fixes from its
 synthesized area. The figures in these notes are those of run
-``sarabande_cr-place-2`` (see ``runs/``), which placed the top against views of
+``sarabande_cr-place-8`` (see ``runs/``), which placed the top against views of
 the placed slice.
 
 Slice outline
@@ -90,7 +90,7 @@ computes the die and core from the slice LEF and the three sizes in
 same rule and stops if a channel comes out wider than 12 um.
 
 The top's own logic is small next to its area. After the floorplan it has
-15,544 cells and 2,376 um2 with its scan flops, which is 8% of the 28,384 um2
+15,669 cells and 2,381 um2 with its scan flops, which is 8% of the 28,384 um2
 of rows left outside the slices and their keep-outs. The parts are therefore
 not sized by area:
 
@@ -166,6 +166,40 @@ else on the west edge, with ``clk_dsp`` at mid-height. A north-row slice's
 inputs come straight down from the north strip. A south-row slice's inputs
 cross the north-row slice on M7 and drop into the middle channel to its north
 pins, about 140 um from their strip register. The outputs mirror this.
+
+Placement
+---------
+
+Four steps around global placement keep each unit in its part of the
+floorplan and the result within its cycle:
+
+* Every data register of ``cr_in_dist`` and ``cr_out_merge`` is put beside
+  its pin by ``strip_registers.tcl``, found by tracing the port through
+  buffers and inverters. The registers of neighbouring pins take the four
+  strip rows nearest the die edge in turn, so that a row holds every fourth
+  register of a slice column. They stay FIRM during global placement and are
+  legalized afterwards.
+* ``middle_channel.tcl`` puts a soft blockage over the middle channel. The
+  global placer leaves it to the command bus, the clock trunk and the
+  repeaters that legalization, the clock tree and repair put there.
+* ``scan_stitch.tcl`` stitches the top's part of every chain once all cells
+  have places.
+* ``place_repair.tcl`` repairs setup once before legalization. One register
+  drives the synchronous reset of the strips and the statistics across the
+  whole die, and the buffer tree that ``repair_design`` gives it cost up to
+  300 ps.
+
+Left to itself, the placer pulled 1,205 strip and statistics registers into
+the middle channel beside the slice pins, and the channel overflowed
+(``sarabande_cr-place-3``). With the channel blocked but the registers free,
+the output registers of the north row stayed 100 um from their pins and
+missed the 443 ps that the output budget leaves them
+(``sarabande_cr-place-8``).
+
+The placer runs without its routability mode. That mode calls FastRoute,
+which in this version blocks every layer over a slice, M7 included, and so
+finds congestion that the router would not. Global routing is given CUGR
+(``-use_cugr``), which keeps M7 open over the slices.
 
 Routing layers
 --------------
@@ -396,9 +430,9 @@ of every chain by location after global placement.
      - slice flops
      - longest
    * - 0 to 31
-     - 56 to 127 each
-     - 1,168 each (4,670 over 4)
-     - 1,295
+     - 65 to 162 each
+     - 1,168 each (4,671 over 4)
+     - 1,330
    * - 32
      - 1,200
      - 0

@@ -57,3 +57,63 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - 2,744
      - ideal clocks, worst slack 31.5 ps, 15,530 cells after synthesis, die 563.3 x 290.8 um
+   * - top placement, inputs driven by BUFx4
+     - sarabande_cr-place-3
+     - placement
+     - -164.6
+     - -1,880
+     - not recorded
+     - 16,970 (CUGR trial)
+     - not run
+     - not measured
+     - routability mode on, worst class the statistics read mux
+   * - top placement, routability mode off
+     - sarabande_cr-place-4
+     - placement
+     - -60.2
+     - -2,202
+     - not recorded
+     - 19,874 (CUGR trial)
+     - not run
+     - not measured
+     - 1,205 strip and statistics registers in the middle channel
+   * - top placement, regions for the top units
+     - sarabande_cr-place-5
+     - global placement, stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - HPWL twentyfold, 51,734 buffers in the timing-driven round
+   * - top placement, soft blockage on the middle channel
+     - sarabande_cr-place-6
+     - placement
+     - -75.9
+     - -323
+     - not recorded
+     - 1,887 (CUGR trial)
+     - not run
+     - not measured
+     - north-row output registers 100 um from their pins
+   * - top placement, strip registers beside their pins
+     - sarabande_cr-place-7
+     - placement
+     - -316.7
+     - -31,693
+     - not recorded
+     - 1,337 (CUGR trial)
+     - not run
+     - not measured
+     - reset tree of column_reset_n_q[0] over both strips
+   * - top placement with setup repair before legalization
+     - sarabande_cr-place-8
+     - placement
+     - -23.8
+     - -292
+     - -4.4
+     - 1,408 (CUGR trial)
+     - not run
+     - 2,782
+     - ideal clocks, hold not repaired, 12 slew misses

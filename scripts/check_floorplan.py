@@ -32,6 +32,10 @@ def read_settings(path, names):
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
+    # one level of $(NAME), where NAME has a plain value in the same file
+    for name, value in values.items():
+        values[name] = re.sub(r"\$\(([A-Z0-9_]+)\)",
+                              lambda match: values.get(match.group(1), match.group(0)), value)
     settings = {}
     for name in names:
         value = values.get(name, "")

@@ -1,5 +1,5 @@
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-TOP_DIR := $(PROJECT_DIR)/flow/sarabande_cr
+export TOP_DIR := $(PROJECT_DIR)/flow/sarabande_cr
 
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
@@ -50,15 +50,15 @@ export DIE_AREA := $(shell $(OUTLINE) --print die)
 export CORE_AREA := $(shell $(OUTLINE) --print core)
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
-export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export TOP_KEEPOUT = 2
+export MACRO_PLACE_HALO = $(TOP_KEEPOUT) $(TOP_KEEPOUT)
+export MACRO_ROWS_HALO_X = $(TOP_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(TOP_KEEPOUT)
 
 # SCAN
 # Flops become scan flops after the floorplan, with the slice's own rule, and
 # are stitched by location after global placement.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/cr_slice/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export TOP_SCAN_MAX_LENGTH = 1500
 export TOP_SCAN_WEST_LENGTH = 1200
 
@@ -67,7 +67,20 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_STRAPS_PER_SLICE = 24
 
 # PLACEMENT AND ROUTING
+# Before global placement the middle channel gets a soft blockage and the
+# strip registers their places beside the pins. After it they are released
+# and the top's part of every scan chain is stitched.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/place_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_finish.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
+export TOP_STRIP_REGISTER_ROWS = 4
+
+# FastRoute, which the placer's routability mode calls, blocks every layer
+# over a slice although M7 is free there, so it finds congestion that the
+# router would not. The placer runs without it, and global routing uses CUGR,
+# which keeps M7 open over the slices (run sarabande_cr-place-3).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
-export SKIP_REPORT_METRICS = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose

@@ -1,0 +1,128 @@
+sarabande_cr-place-8: units held to their parts of the floorplan
+================================================================
+
+Four runs of the placement stage on the floorplan and netlist of
+``sarabande_cr-place-3``, each answering what the one before it showed. The
+last, ``place-8``, is the current top placement.
+
+.. image:: sarabande_cr-place-8.png
+
+Runs
+----
+
+* ``place-5`` put ``cr_in_dist``, ``cr_out_merge`` and the west-column units
+  into inclusive regions. The global placer placed each region on its own
+  and the rest around them, its HPWL rose twentyfold (7.8e6 um against
+  3.7e5), and its timing-driven round added 51,734 buffers. We stopped it in
+  global placement.
+* ``place-6`` instead gave the middle channel a soft blockage, so that the
+  global placer leaves it free and legalization, the tree and repair may
+  still use it. The channel then held 169 of those registers in place of
+  1,205. The output registers of the north row stayed in the vertical
+  channels, 100 um from their pins, and missed the output budget::
+
+      Startpoint: u_out_merge.g_slice[2].data_q[63]$_DFF_P_
+      Endpoint: out_data[319] (output port clocked by clk_dsp)
+      -53.0   slack (VIOLATED)
+
+* ``place-7`` added ``strip_registers.tcl``, which puts every data register
+  of the strips beside its pin and holds it there through global placement.
+  The ports then met their budgets, and the reset tree of
+  ``column_reset_n_q[0]``, now spread over the full 530 um of both strips,
+  became the worst path at -316.7 ps through eleven buffers.
+* ``place-8`` repairs setup once before legalization (``place_repair.tcl``).
+  A trial of the flow's own post-placement repair on ``place-7`` had reached
+  -5.6 ps.
+
+Results
+-------
+
+Timing is at the slow corner with placement parasitics and ideal clocks. The
+CUGR overflow comes from a trial global route of each placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-4
+     - place-6
+     - place-7
+     - place-8
+   * - setup WNS (ps)
+     - -60.2
+     - -75.9
+     - -316.7
+     - -23.8
+   * - setup TNS (ps)
+     - -2,202
+     - -323
+     - -31,693
+     - -292
+   * - strip and statistics registers in the middle channel
+     - 1,205
+     - 169
+     - 1
+     - 1
+   * - CUGR wire overflow
+     - 19,874
+     - 1,887
+     - 1,337
+     - 1,408
+   * - nets with overflow
+     - 4,237
+     - 1,102
+     - 1,032
+     - 1,058
+
+``place-8`` has 19,048 cells besides taps and 2,782 um2 of them. The die is
+79% used with the slices, and the top's own rows are 10% used. The longest
+scan chain holds 1,330 flops: chain 1, with 162 top flops ahead of the
+slice's 1,168.
+
+.. list-table:: Worst setup paths of place-8 by class
+   :header-rows: 1
+
+   * - class
+     - worst slack (ps)
+     - endpoints in the 400 worst
+   * - ``cr_stats`` counters
+     - -23.8
+     - 95
+   * - command bus to ``u_slice_7``
+     - -18.5
+     - 10
+   * - ``cr_stats`` sticky flags
+     - -9.8
+     - 12
+   * - ``cr_stats`` read data
+     - -2.2
+     - 7
+   * - south strip registers
+     - 2.8
+     - 196
+
+The stage took 217 s for detailed placement with the repair, after 422 s of
+global placement.
+
+``make top-check-floorplan`` passed every item on this database and the
+slice's placed database of 18:10::
+
+    ok    top: 34 chains traced, 41315 flops, longest 1330 (1500)
+    check_floorplan: 0 failed
+
+Open
+----
+
+* One register, ``column_reset_n_q[0]``, drives the synchronous reset of
+  about 2,400 registers at both ends of the die in one cycle. The repair
+  hides it at placement, but a copy for each strip column and one for the
+  statistics would give each tree a region of its own. That is an RTL
+  change.
+* 12 pins exceed the 320 ps slew limit, the worst at 586 ps on
+  ``u_stats.count_event_q[0][14]/D``.
+* Hold is not repaired, since the clock tree is not built. With ideal clocks
+  the input paths miss by up to 4.4 ps at the fast corner.
+* CUGR still overflows by 1,408 on 1,058 nets, worst on M6 where the middle
+  channel meets the first vertical channel. The routing stage has not run.
+* The slice views were written from the slice placement of 16:58. The slice
+  has since been placed again with one flop more.
