@@ -13,7 +13,7 @@ other row on M7.
 
 All sizes follow from the slice outline, which the slice flow fixes from its
 synthesized area. The figures in these notes are those of run
-``sarabande_cr-place-8`` (see ``runs/``), which placed the top against views of
+``sarabande_cr-place-9`` (see ``runs/``), which placed the top against views of
 the placed slice.
 
 Slice outline
@@ -184,10 +184,10 @@ floorplan and the result within its cycle:
   repeaters that legalization, the clock tree and repair put there.
 * ``scan_stitch.tcl`` stitches the top's part of every chain once all cells
   have places.
-* ``place_repair.tcl`` repairs setup once before legalization. One register
-  drives the synchronous reset of the strips and the statistics across the
-  whole die, and the buffer tree that ``repair_design`` gives it cost up to
-  300 ps.
+* ``place_repair.tcl`` repairs setup once before legalization, and then the
+  slews that the repair leaves. One register drives the synchronous reset of
+  the strips and the statistics across the whole die, and the buffer tree
+  that ``repair_design`` gives it cost up to 300 ps.
 
 Left to itself, the placer pulled 1,205 strip and statistics registers into
 the middle channel beside the slice pins, and the channel overflowed

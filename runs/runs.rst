@@ -117,3 +117,13 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - 2,782
      - ideal clocks, hold not repaired, 12 slew misses
+   * - top placement, slews mended after the repair
+     - sarabande_cr-place-9
+     - placement
+     - -22.8
+     - -285
+     - -4.4
+     - 1,313 (CUGR trial)
+     - not run
+     - 2,782
+     - ideal clocks, hold not repaired, 10 slew misses

@@ -1,9 +1,9 @@
 sarabande_cr-place-8: units held to their parts of the floorplan
 ================================================================
 
-Four runs of the placement stage on the floorplan and netlist of
+Five runs of the placement stage on the floorplan and netlist of
 ``sarabande_cr-place-3``, each answering what the one before it showed. The
-last, ``place-8``, is the current top placement.
+last, ``place-9``, is the current top placement.
 
 .. image:: sarabande_cr-place-8.png
 
@@ -33,6 +33,9 @@ Runs
 * ``place-8`` repairs setup once before legalization (``place_repair.tcl``).
   A trial of the flow's own post-placement repair on ``place-7`` had reached
   -5.6 ps.
+* ``place-9`` runs ``repair_design`` after that repair, since ``place-8``
+  left 12 pins over the 320 ps slew limit, the worst at 586 ps on
+  ``u_stats.count_event_q[0][14]/D``. It leaves 10, the worst at 360 ps.
 
 Results
 -------
@@ -48,19 +51,23 @@ CUGR overflow comes from a trial global route of each placed database.
      - place-6
      - place-7
      - place-8
+     - place-9
    * - setup WNS (ps)
      - -60.2
      - -75.9
      - -316.7
      - -23.8
+     - -22.8
    * - setup TNS (ps)
      - -2,202
      - -323
      - -31,693
      - -292
+     - -285
    * - strip and statistics registers in the middle channel
      - 1,205
      - 169
+     - 1
      - 1
      - 1
    * - CUGR wire overflow
@@ -68,41 +75,49 @@ CUGR overflow comes from a trial global route of each placed database.
      - 1,887
      - 1,337
      - 1,408
+     - 1,313
    * - nets with overflow
      - 4,237
      - 1,102
      - 1,032
      - 1,058
+     - 1,132
+   * - pins over the slew limit
+     - not counted
+     - not counted
+     - not counted
+     - 12
+     - 10
 
-``place-8`` has 19,048 cells besides taps and 2,782 um2 of them. The die is
+``place-9`` has 19,049 cells besides taps and 2,782 um2 of them. The die is
 79% used with the slices, and the top's own rows are 10% used. The longest
 scan chain holds 1,330 flops: chain 1, with 162 top flops ahead of the
 slice's 1,168.
 
-.. list-table:: Worst setup paths of place-8 by class
+.. list-table:: Worst setup paths of place-9 by class
    :header-rows: 1
 
    * - class
      - worst slack (ps)
      - endpoints in the 400 worst
-   * - ``cr_stats`` counters
-     - -23.8
-     - 95
+   * - reset and events to ``cr_stats`` counters
+     - -22.8
+     - 85
    * - command bus to ``u_slice_7``
-     - -18.5
-     - 10
+     - -18.9
+     - 11
    * - ``cr_stats`` sticky flags
-     - -9.8
-     - 12
+     - -12.7
+     - 13
    * - ``cr_stats`` read data
-     - -2.2
+     - -3.5
      - 7
    * - south strip registers
-     - 2.8
-     - 196
+     - 5.5
+     - 200
 
-The stage took 217 s for detailed placement with the repair, after 422 s of
-global placement.
+The stage took 72 s for its two setup steps, 422 s for global placement,
+155 s for resizing and 262 s for the repair and detailed placement.
 
 ``make top-check-floorplan`` passed every item on this database and the
 slice's placed database of 18:10::
@@ -118,11 +133,10 @@ Open
   hides it at placement, but a copy for each strip column and one for the
   statistics would give each tree a region of its own. That is an RTL
   change.
-* 12 pins exceed the 320 ps slew limit, the worst at 586 ps on
-  ``u_stats.count_event_q[0][14]/D``.
+* 10 pins exceed the 320 ps slew limit, the worst at 360 ps.
 * Hold is not repaired, since the clock tree is not built. With ideal clocks
   the input paths miss by up to 4.4 ps at the fast corner.
-* CUGR still overflows by 1,408 on 1,058 nets, worst on M6 where the middle
-  channel meets the first vertical channel. The routing stage has not run.
+* CUGR still overflows by 1,313 on 1,132 nets, worst on M4 in the middle
+  channel over the first slice column. The routing stage has not run.
 * The slice views were written from the slice placement of 16:58. The slice
   has since been placed again with one flop more.
