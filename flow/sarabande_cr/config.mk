@@ -39,7 +39,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_SLOW))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_FAST))
 
 # FLOORPLAN
-# Sizes are derived in doc/floorplan.rst; the outline follows the slice LEF
+# The outline follows the slice LEF, with the sizes derived in doc/floorplan.rst
 export TOP_COLUMN_WIDTH = 30
 export TOP_CHANNEL_WIDTH = 10
 export TOP_STRIP_HEIGHT = 14

@@ -39,7 +39,7 @@ top-planned-abstract:
 	  || (tail -20 $(TOP_WORK)/planned/abstract.log; exit 1)
 
 # Views of the placed slice, for the top to place against before the slice
-# owner's final views exist. Give them with TOP_SLICE_VIEWS=build/sarabande_cr/slice_views.
+# flow writes its final views. Give them with TOP_SLICE_VIEWS=build/sarabande_cr/slice_views.
 TOP_LIB_DIR = $(CURDIR)/build/platform/asap7/lib/NLDM
 TOP_VIEW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_, \
 	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
