@@ -1,5 +1,5 @@
-# One corner per session: with several loaded, write_timing_model gives the
-# fast view the slow clock-to-output and hides hold misses at the top.
+# Only one corner's Liberty is read. With several loaded, write_timing_model
+# gives the fast view the slow clock-to-output and hides hold misses at the top.
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
