@@ -12,7 +12,16 @@ if {[llength $gates] != 1} {
   error "clock_gate: expected one clock gate, found [llength $gates]"
 }
 set gate [lindex $gates 0]
-set width [[$gate getMaster] getWidth]
+
+# SIZE
+# The RTL's ICGx1_ASAP7_75t_R would drive the root of the whole tree: with the
+# stock tree it took 99 ps and gave a 215 ps edge.
+set gate_master [[ord::get_db] findMaster $::env(CR_CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  error "clock_gate: no master $::env(CR_CLOCK_GATE_CELL)"
+}
+$gate swapMaster $gate_master
+set width [$gate_master getWidth]
 
 set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -49,4 +58,5 @@ foreach row [$block getRows] {
 if {!$placed} {
   error "clock_gate: no free site in the row of clk_dsp"
 }
-puts [format "clock_gate: %s at %.3f %.3f" [$gate getName] [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+puts [format "clock_gate: %s (%s) at %.3f %.3f" [$gate getName] [$gate_master getName] \
+  [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]

@@ -55,6 +55,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = $(CR_FLOW_DIR)/clock_gate.tcl
+export CR_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export PDN_TCL = $(CR_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
@@ -65,20 +66,24 @@ export CR_SCAN_CHAINS = 4
 export CR_SCAN_MAX_LENGTH = 1500
 
 # CLOCK TREE
-# pre_cts.tcl sizes the gate, roots the ungated branch and takes the macros
-# off the gated net. The tree builder gets both root nets, and post_cts.tcl
-# hangs the macros, delays the ungated branch and repairs timing.
+# pre_cts.tcl roots the ungated branch and takes the macros off the gated
+# net. The tree builder gets both root nets, and post_cts.tcl hangs the
+# macros, delays the ungated branch and repairs timing.
 export PRE_CTS_TCL = $(CR_FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
                   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                   -root_buf BUFx24_ASAP7_75t_SL
-export CR_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CR_CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CR_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CR_UNGATED_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export CR_UNGATED_DELAY_MAX = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CR_FLOW_DIR)/post_cts.tcl
+
+# REPAIR MARGINS
+# Setup lost about 11 ps from global route to the extracted layout, and the
+# top reads hold inside the slice 4 to 6 ps worse than the slice alone.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING

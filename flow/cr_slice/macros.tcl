@@ -49,11 +49,16 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set right [expr {floor(($core_x1 - $width) / 0.054) * 0.054}]
 
+# The upper macro of a stack sits ten M4 tracks above the lower one. Its
+# rd_out[0] pin is 0.048 um above its edge, and with the two abutted the
+# router could not keep that pin's wire clear of the macro below.
+set stack_gap 0.48
+
 place_macro -macro_name [[lindex $queue 2] getName] -location [list $core_x0 $core_y0] -orientation MY
 place_macro -macro_name [[lindex $queue 3] getName] -location [list $right $core_y0] -orientation R0
-set bottom [expr {[[[lindex $queue 2] getBBox] yMin] / double($dbu)}]
-place_macro -macro_name [[lindex $queue 0] getName] -location [list $core_x0 [expr {$bottom + $height}]] -orientation MY
-place_macro -macro_name [[lindex $queue 1] getName] -location [list $right [expr {$bottom + $height}]] -orientation R0
+set upper [expr {[[[lindex $queue 2] getBBox] yMin] / double($dbu) + $height + $stack_gap}]
+place_macro -macro_name [[lindex $queue 0] getName] -location [list $core_x0 $upper] -orientation MY
+place_macro -macro_name [[lindex $queue 1] getName] -location [list $right $upper] -orientation R0
 
 # CHECK
 foreach inst [concat $context $queue] {

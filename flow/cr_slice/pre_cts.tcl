@@ -8,9 +8,7 @@ set db [ord::get_db]
 set_wire_rc -clock -layer M5
 
 # CLOCK GATE
-# The RTL's ICGx1_ASAP7_75t_R gave the root of the tree a 215 ps edge and 99 ps
-# of delay in the stock tree. It is sized up here, and the row at the clock
-# pin is legalized again around it.
+# clock_gate.tcl sized and fixed the gate beside the clock pin.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -21,15 +19,9 @@ if {[llength $gates] != 1} {
   error "pre_cts: expected one clock gate, found [llength $gates]"
 }
 set ::cr_clock_gate [lindex $gates 0]
-set gate_master [$db findMaster $::env(CR_CLOCK_GATE_CELL)]
-if {$gate_master eq "NULL"} {
-  error "pre_cts: no master $::env(CR_CLOCK_GATE_CELL)"
-}
-if {[$::cr_clock_gate getMaster] ne $gate_master} {
-  $::cr_clock_gate swapMaster $gate_master
-  $::cr_clock_gate setPlacementStatus PLACED
-  detailed_placement
-  $::cr_clock_gate setPlacementStatus FIRM
+set gate_master [$::cr_clock_gate getMaster]
+if {[$gate_master getName] ne $::env(CR_CLOCK_GATE_CELL)} {
+  error "pre_cts: the clock gate is [$gate_master getName], not $::env(CR_CLOCK_GATE_CELL)"
 }
 lassign [$::cr_clock_gate getLocation] gate_x gate_y
 set dbu [$block getDbUnitsPerMicron]
