@@ -10,16 +10,18 @@ withdraws the `fakeram7_64x256` shape.
 
 ![cr_slice after placement (run cr_slice-1)](runs/cr_slice-1.png)
 
-The design is **not signed off**. It has been placed at both levels. The
-clock trees, routing, GDS and the full sign-off runs are the next work, and
-every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at full size on
+their floorplans. The slice has a clock tree and a first detailed route; the
+top's tree and routing, the views, GDS and the full sign-off runs are the next
+work. Every open item stands in `signoff/pending`, and the run records in
+`runs/` say what each run showed.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_dsp, slice, placed, SS, ideal clocks | 941 ps | WNS 0 ps (worst slack +8.9 ps) | cr_slice-1 |
-| clk_dsp, top, placed, SS, ideal clocks | 941 ps | WNS 0 ps (worst slack +31.5 ps) | sarabande_cr-place-2 |
+| clk_dsp, top, placed, SS, ideal clocks | 941 ps | WNS -22.8 ps, TNS -285 ps, with strip registers held beside their pins | sarabande_cr-place-9 |
 | cfg_clk | 8 ns | not timed after routing yet | |
 | SLVT share of cells | at most 25% | 15.4% of the placed slice | cr_slice-1 |
 | clk_dsp skew | at most 100 ps | no tree built yet | |
@@ -32,6 +34,7 @@ every open item stands in `signoff/pending`.
 | withdrawn macro | none in any netlist or database | none in the slice netlist and placed database | cr_slice-1 |
 | slice cells | 27,000 planned | 46,352 after synthesis | cr_slice-1 |
 | top cells | 14,000 planned | 15,530 after synthesis | sarabande_cr-place-2 |
+| landing checks | all pass | 12 passed, 0 failed in 62 minutes on a clean clone | `make check` at 09addb1 |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
