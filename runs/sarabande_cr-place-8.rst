@@ -125,6 +125,20 @@ slice's placed database of 18:10::
     ok    top: 34 chains traced, 41315 flops, longest 1330 (1500)
     check_floorplan: 0 failed
 
+Early sign-off
+--------------
+
+With its ``include`` extended by ``flow/sarabande_cr/ports.toml`` and
+``flow/sarabande_cr/bumps.toml``, the top's sign-off configuration passes
+every check that an early run judges on this database::
+
+    PASS  exceptions   3 of 3 items passed, 82 s
+    PASS  constrained  12 of 12 items passed, 83 s
+    PASS  sdc          21 of 21 items passed, 85 s
+
+The committed configuration does not include the two files yet, so its own
+early run still fails sdc as in ``sarabande_cr-place-2``.
+
 Open
 ----
 
