@@ -1,4 +1,4 @@
-include = "signoff/sarabande_cr.limits.toml"
+include = ["signoff/sarabande_cr.limits.toml", "flow/sarabande_cr/bumps.toml"]
 design = "design.json"
 patience = 8
 
