@@ -152,20 +152,8 @@ def judge_clock_tree(lines, label):
 
 
 # FLAT TIMING
-def annotation(path, label):
-    try:
-        text = Path(path).read_text()
-    except OSError as error:
-        raise CheckError(f"{label}: no annotation report: {error}")
-    counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers\.", text, re.M)
-    if len(counts) != 2:
-        raise CheckError(f"{label}: cannot read the annotation report {path}")
-    names = [line.strip() for line in text.splitlines() if line.startswith(" ")]
-    return sum(int(count) for count, _ in counts), names
-
-
-def judge_timing(lines, label, report, estimate):
-    results = {"unclocked": set()}
+def judge_timing(lines, label, estimate):
+    results = {"unclocked": set(), "unannotated": [], "counts": [], "unloaded": None}
     for line in lines:
         if QUIET.match(line) or line == "END":
             continue
@@ -175,6 +163,12 @@ def judge_timing(lines, label, report, estimate):
             results[(match.group(1), match.group(2))] = float(match.group(3))
         elif words[0] == "UNCLOCKED" and len(words) == 2:
             results["unclocked"].add(words[1])
+        elif words[0] == "UNANNOTATED" and len(words) == 2:
+            results["unannotated"].append(words[1])
+        elif words[0] == "ANNOTATION_COUNT" and len(words) == 2:
+            results["counts"].append(int(words[1]))
+        elif words[0] == "UNLOADED" and len(words) == 2:
+            results["unloaded"] = int(words[1])
         elif words[0] == "SPEF":
             continue
         elif words[0] == "NOTE":
@@ -197,12 +191,15 @@ def judge_timing(lines, label, report, estimate):
               f"such as {sorted(results['unclocked'])[0]}")
     if estimate:
         print(f"note  {label}: parasitics estimated from placement, annotation not judged")
-    else:
-        count, names = annotation(f"{report}.annotation", label)
-        ok = count == 0
-        passed &= ok
-        print(f"{'PASS' if ok else 'FAIL'}  {label}: {count} drivers without parasitics"
-              + (f", such as {names[0]}" if names else ""))
+        return passed
+    if len(results["counts"]) != 2 or results["unloaded"] is None \
+            or sum(results["counts"]) != len(results["unannotated"]) + results["unloaded"]:
+        raise CheckError(f"{label}: cannot read the annotation report")
+    names = results["unannotated"]
+    ok = not names
+    passed &= ok
+    print(f"{'PASS' if ok else 'FAIL'}  {label}: {len(names)} loaded drivers without parasitics"
+          + (f", such as {names[0]}" if names else "") + f" ({results['unloaded']} drivers with no load)")
     return passed
 
 
@@ -241,7 +238,7 @@ def main():
                     passed &= judge_clock_tree(lines, label)
                 else:
                     lines = run_session(args, "check_flat_timing.tcl", corner, mode, out)
-                    passed &= judge_timing(lines, label, out / f"{args.check}_{mode}_{corner}", bool(args.odb))
+                    passed &= judge_timing(lines, label, bool(args.odb))
                 if args.top_netlist:
                     instances = [line for line in lines if line.startswith("SPEF ") and line.endswith(" cr_slice")]
                     if not args.no_parasitics and (len(instances) != 1 or int(instances[0].split()[-2]) != SLICE_INSTANCES):

@@ -1,7 +1,36 @@
 source [file join [file dirname [info script]] check_flat_load.tcl]
 
 # ANNOTATION
+# A driver whose net has no load has nothing to annotate, such as an unread
+# input port, so only loaded drivers count.
 report_parasitic_annotation -report_unannotated > $check_report.annotation
+set handle [open $check_report.annotation]
+set unloaded 0
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count]} {
+    puts "ANNOTATION_COUNT $count"
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_ports -quiet $name]
+  if {[llength $driver] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    set driver [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $driver]
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $driver] == 1 && [llength $net] == 1 && [llength $loads] == 0} {
+    incr unloaded
+  } else {
+    puts "UNANNOTATED $name"
+  }
+}
+close $handle
+puts "UNLOADED $unloaded"
 
 # SLACK
 report_worst_slack -max -digits 2

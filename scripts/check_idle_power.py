@@ -129,7 +129,7 @@ def netlist_of(path, out, timeout):
 # CELL MODELS
 # Functions come from Liberty through Yosys, as sign-off simulates them.
 # Yosys leaves the clock gates out, so they get a latch model of their own.
-def cell_models(platform, out, timeout):
+def cell_models(platform, out, timeout, replaced):
     path = out / "cells.v"
     libs = libraries(platform)
     script = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in libs) + f"; write_verilog -noattr {path}"
@@ -144,7 +144,7 @@ def cell_models(platform, out, timeout):
     if not gates:
         raise CheckError("no clock-gate cell in the Liberty files")
     with open(path, "a") as handle:
-        for name in sorted(gates):
+        for name in sorted(gates - replaced):
             handle.write(ICG_MODEL.format(name=name))
     return path
 
@@ -161,7 +161,12 @@ def build(args, netlists, modules, out):
     models = sorted(str(path) for path in (ROOT / "sim").glob("*.sv"))
     wrapper = out / "check_power_top.sv"
     wrapper.write_text(WRAPPER)
-    cells = cell_models(args.platform, out, args.timeout)
+    replaced = set()
+    for name in args.cell_model:
+        replaced |= set(re.findall(r"^\s*module\s+(ICG\w+)", Path(name).read_text(), re.M))
+    if len(replaced) != len(args.cell_model):
+        raise CheckError("each --cell-model file must define one clock-gate cell")
+    cells = cell_models(args.platform, out, args.timeout, replaced)
 
     # Tracing stops below any file that turns it off, so it is turned off only
     # in leaves: the cell and macro models and the RTL that holds no netlist.
@@ -173,7 +178,7 @@ def build(args, netlists, modules, out):
                "--x-initial", "unique", "--x-assign", "unique", "--trace-saif", "--trace-underscore",
                "--output-split-cfuncs", "2000", "--output-groups", "64",
                "--top-module", "check_power_top", "-Mdir", str(out / "obj"), "-o", "power_sim",
-               str(control), *rtl, *netlists, *models, str(cells), *bench, str(wrapper)]
+               str(control), *rtl, *netlists, *models, str(cells), *map(str, args.cell_model), *bench, str(wrapper)]
     result = run(command, args.timeout, "verilator build", log=out / "build.log")
     binary = out / "obj" / "power_sim"
     if result.returncode != 0 or not binary.is_file():
@@ -403,6 +408,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--reuse", action="store_true", help="keep a gate-level bench already built in --out")
+    parser.add_argument("--cell-model", action="append", default=[], help="a clock-gate model in place of the generated one")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
