@@ -88,3 +88,11 @@ scheme = "other"
 from = ["rst_dsp_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift mode the reset ports reach the registers directly"
+
+# POWER
+# The workload spends most of its time in register pauses, so power is taken
+# over its window of continuous full-load traffic.
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
