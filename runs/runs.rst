@@ -37,6 +37,16 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - not measured
      - stock tree, 274 ps skew, only to try the post-tree hook
+   * - clock tree, first route
+     - cr_slice-2
+     - GDS, sign-off timing
+     - -10.6
+     - -29.9
+     - 7.7
+     - 0
+     - 2 (router), 0 (deck, 36 windows)
+     - 8,169
+     - sign-off extraction; 252 ps insertion and 28 ps skew at SS on the built tree; grid too weak at full load
    * - first top placement, planned slice abstract
      - sarabande_cr-place-1
      - placement

@@ -54,3 +54,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the four chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_addr[0]", "cmd_addr[1]"]
+reason = "cmd_addr is the byte address of 32-bit words, and the interface note ignores its bits 1:0"
