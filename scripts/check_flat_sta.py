@@ -9,7 +9,7 @@ from pathlib import Path
 SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 595.0
 SLICE_INSTANCES = 8
-# The releases that the flow's platform lists; the kit also ships a later SIMPLE RVT FF.
+# The releases that the flow's platform lists. The kit also ships a later SIMPLE RVT FF.
 LIB_PARTS = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz", "SEQ": "220123.lib",
              "SIMPLE": "211120.lib.gz"}
 MACRO_LIBS = ("fakeregfile_32x46.lib", "fakeram7_128x64.lib")
@@ -59,11 +59,9 @@ def tcl_list(items):
 def run_session(args, script, corner, mode, out):
     name = f"{args.check}_{mode}_{corner}"
     spefs = []
-    if args.odb:
-        netlists = []
-        top = ""
-    else:
-        netlists = []
+    netlists = []
+    top = ""
+    if not args.odb:
         if args.slice_netlist:
             netlists.append(need(args.slice_netlist, "slice netlist"))
         if args.top_netlist:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import json
 import re
 import subprocess
@@ -10,7 +11,7 @@ from pathlib import Path
 LIMIT_PCT = 15.0
 ANNOTATED_PCT = 95.0
 CORNER = "TT"
-# The releases that the flow's platform lists; the kit also ships a later SIMPLE RVT FF.
+# The releases that the flow's platform lists. The kit also ships a later SIMPLE RVT FF.
 LIB_PARTS = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz", "SEQ": "220123.lib",
              "SIMPLE": "211120.lib.gz"}
 MACRO_LIBS = ("fakeregfile_32x46.lib", "fakeram7_128x64.lib")
@@ -138,7 +139,7 @@ def cell_models(platform, out, timeout, replaced):
         raise CheckError(f"yosys could not read the Liberty files; see {out / 'cells.log'}")
     gates = set()
     for lib in libs:
-        opener = __import__("gzip").open if lib.endswith(".gz") else open
+        opener = gzip.open if lib.endswith(".gz") else open
         with opener(lib, "rt") as handle:
             gates |= set(re.findall(r"cell\s*\(\s*\"?(ICG\w+)\"?\s*\)", handle.read()))
     if not gates:
@@ -163,9 +164,10 @@ def build(args, netlists, modules, out):
     wrapper.write_text(WRAPPER)
     replaced = set()
     for name in args.cell_model:
-        replaced |= set(re.findall(r"^\s*module\s+(ICG\w+)", Path(name).read_text(), re.M))
-    if len(replaced) != len(args.cell_model):
-        raise CheckError("each --cell-model file must define one clock-gate cell")
+        found = set(re.findall(r"^\s*module\s+(ICG\w+)", Path(name).read_text(), re.M))
+        if not found:
+            raise CheckError(f"{name} defines no clock-gate cell")
+        replaced |= found
     cells = cell_models(args.platform, out, args.timeout, replaced)
 
     # Tracing stops below any file that turns it off, so it is turned off only
@@ -408,7 +410,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--reuse", action="store_true", help="keep a gate-level bench already built in --out")
-    parser.add_argument("--cell-model", action="append", default=[], help="a clock-gate model in place of the generated one")
+    parser.add_argument("--cell-model", action="append", default=[], help="clock-gate models in place of the generated ones")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()

@@ -1,9 +1,0 @@
-// Clock gate that never closes, so every gated register keeps its clock.
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA;
-  input SE;
-  input CLK;
-
-  assign GCLK = CLK;
-endmodule
