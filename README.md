@@ -11,34 +11,38 @@ withdraws the `fakeram7_64x256` shape.
 ![cr_slice after placement (run cr_slice-1)](runs/cr_slice-1.png)
 
 The design is **not signed off**. Both levels are placed at full size on
-their floorplans. The slice has a clock tree and a first detailed route; the
-top's tree and routing, the views, GDS and the full sign-off runs are the next
-work. Every open item stands in `signoff/pending`, and the run records in
+their floorplans. The slice has been through its clock tree, a first detailed
+route, GDS and part of the sign-off (run cr_slice-2). The top's clock tree and
+routing, the final slice views and the full sign-off runs at both levels are
+the next work. Every open item stands in `signoff/pending`, and the run records in
 `runs/` say what each run showed.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_dsp, slice, placed, SS, ideal clocks | 941 ps | WNS 0 ps (worst slack +8.9 ps) | cr_slice-1 |
-| clk_dsp, top, placed, SS, ideal clocks | 941 ps | WNS -22.8 ps, TNS -285 ps, with strip registers held beside their pins | sarabande_cr-place-9 |
+| clk_dsp setup, slice, routed, SS, extracted | 941 ps | -10.6 ps on 5 of 10,039 endpoints (repair margin raised since) | cr_slice-2, sign-off timing check |
+| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +7.7 ps | cr_slice-2, sign-off timing check |
+| clk_dsp setup, top, placed, SS, ideal clocks | 941 ps | -22.8 ps, TNS -285 ps | sarabande_cr-place-9 |
 | cfg_clk | 8 ns | not timed after routing yet | |
-| SLVT share of cells | at most 25% | 15.4% of the placed slice | cr_slice-1 |
-| clk_dsp skew | at most 100 ps | no tree built yet | |
-| clk_dsp insertion delay | at most 595 ps | no tree built yet | |
-| static IR drop | at most 2.5% | not run yet | |
-| idle standard-cell power | at most 15% of full load | 6.5%, an estimate from flop counts (doc/power.rst) | |
+| SLVT share of cells | at most 25% | 18.8% of the routed slice | cr_slice-2 |
+| clk_dsp skew | at most 100 ps, flat | 26.5 ps inside the slice; the top's tree is not built | cr_slice-2 |
+| clk_dsp insertion delay | at most 595 ps, flat | 197.7 ps mean inside the slice at SS; the top's tree is not built | cr_slice-2 |
+| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.26% in the slice at the workload's average power; the top is not routed | cr_slice-2 |
+| idle standard-cell power | at most 15% of full load | 1.8% for the routed slice alone (0.605 of 33.8 mW) | cr_slice-2, `make check-idle-power` |
 | throughput | 32 symbols per cycle | 32 | bench workload |
 | loop update | within 16 cycles | 16 | bench workload |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62, the same as derived for the withdrawn queue | bench workload |
-| withdrawn macro | none in any netlist or database | none in the slice netlist and placed database | cr_slice-1 |
+| withdrawn macro | none in any netlist or database | none in the slice and top netlists and the slice databases | `make check` |
 | slice cells | 27,000 planned | 46,352 after synthesis | cr_slice-1 |
 | top cells | 14,000 planned | 15,530 after synthesis | sarabande_cr-place-2 |
 | landing checks | all pass | 12 passed, 0 failed in 62 minutes on a clean clone | `make check` at 09addb1 |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
-macros' typical-only views and is an estimate.
+macros' typical-only views and is an estimate. The slice figures of
+cr_slice-2 come from sign-off's timing, power and ir checks on a layout that
+still had two router violations, so they are not a sign-off of the slice.
 
 ## Layout of the repository
 
