@@ -36,7 +36,7 @@ the next work. Every open item stands in `signoff/pending`, and the run records 
 | withdrawn macro | none in any netlist or database | none in the slice and top netlists and the slice databases | `make check` |
 | slice cells | 27,000 planned | 46,352 after synthesis | cr_slice-1 |
 | top cells | 14,000 planned | 15,530 after synthesis | sarabande_cr-place-2 |
-| landing checks | all pass | 12 passed, 0 failed in 62 minutes on a clean clone | `make check` at 09addb1 |
+| landing checks | all pass | 12 passed, 0 failed in 51 minutes on a clean clone | `make check` at 2cee859 |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
