@@ -23,5 +23,9 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
+# The timing graph must exist before pin arrivals are read.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 source $::env(CR_FLOW_DIR)/clock_groups.tcl
 cr_clock_summary $stage
