@@ -1,0 +1,384 @@
+Sarabande-CR project checks
+===========================
+
+``signoff`` judges each level on its own: function, logic, timing in every
+mode and corner, layout, power and IR drop. The specification's targets that
+it does not measure are checked by the scripts below, which ``flow/checks.mk``
+runs as make targets. Each one reads the files that the flow and ``signoff``
+leave under ``build/``, takes every input from a make variable, and writes its
+own files under ``build/checks/``. A script fails with a non-zero exit and a
+line starting with ``FAIL`` when an input is missing or unreadable, when a
+tool crashes, stops or runs past its time-out, or when a line of a report
+cannot be read. None of them can pass without having measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - limit
+     - reads
+   * - ``check-four-state``
+     - ``scripts/sim_four_state.py``, ``tests/four_state_tb.sv``
+     - no unknown output after reset has acted
+     - the top RTL of ``design.json``, the macro models, the kit's ICG model
+   * - ``check-slvt``
+     - ``scripts/check_slvt.py``
+     - SLVT at most 25% of standard cells
+     - ``NETLIST``: a netlist or database of each level
+   * - ``check-clock-tree``
+     - ``scripts/check_flat_sta.py``, ``check_clock_tree.tcl``
+     - ``clk_dsp`` skew at most 100 ps, insertion delay at most 595 ps
+     - final netlist and SPEF of each level, the top SDC
+   * - ``check-flat-timing``
+     - ``scripts/check_flat_sta.py``, ``check_flat_timing.tcl``
+     - no negative setup or hold slack, every driver annotated
+     - final netlist and SPEF of each level, the top SDC
+   * - ``check-ir-sum``
+     - ``scripts/check_ir_sum.py``
+     - slice drop plus top drop at most 2.5% on each rail
+     - ``report.json`` of both levels' sign-off runs
+   * - ``check-idle-power``
+     - ``scripts/check_idle_power.py``
+     - idle standard-cell power at most 15% of full load
+     - final netlist and SPEF of each level, the bench's idle and workload runs
+   * - ``check-scan-shift``
+     - ``scripts/sim_scan_shift.py``
+     - every chain shifts a pattern in exactly its traced length
+     - placed or routed database of each level, the kit's cell models
+
+Slice utilization is not checked here. ``scripts/check_floorplan.py`` already
+holds the placed slice to 52% (cells, taps and macros over the core, 2 points
+below and 6 above) in the landing checks, so a second script would only repeat
+it.
+
+The figures below come from the databases that existed when the scripts were
+written: the slice of the current flow run after global placement
+(``3_3_place_gp.odb``), placement (``3_place.odb``), clock tree synthesis
+(``4_cts.odb``) and routing (``6_final.odb`` with the flow's ``6_final.v`` and
+``6_final.spef``), and the top placement ``place-3``, which stands against
+views of the placed slice. The top has no final database yet, and ``signoff``
+has written no report for either level, so the hierarchy has not been judged
+by the clock-tree, flat-timing, IR and power checks.
+
+Four-state reset
+----------------
+
+Icarus runs the whole top RTL with its own bench. Both resets are asserted
+from time zero and held for 32 ``cfg_clk`` cycles with both clocks running.
+From the 16th edge of each clock after reset asserts, which is the shortest
+legal reset, every output of that clock is sampled at each falling edge and
+must be 0 or 1: ``out_valid``, ``out_sc``, ``out_pilot``, ``out_data`` and all
+34 ``scan_out`` bits on ``clk_dsp``, ``reg_ack`` and ``reg_rdata`` on
+``cfg_clk``. After release the inputs carry known traffic, and the bench reads
+``ID``, ``CLOCK_ON`` and the eight status and provisioning registers of every
+slice twice: with no subcarrier provisioned, and with subcarrier 0 of slice 0
+enabled from a written shadow word. Every read must complete within 64
+``cfg_clk`` cycles and return no unknown bit.
+
+Icarus 13 cannot parse the implication operator of a concurrent assertion
+(``syntax error`` at ``rtl/cr_regs_dsp.sv`` line 97 and ``rtl/cr_stats.sv``
+line 143). The script therefore blanks every ``assert property`` statement in
+run-time copies of the RTL, keeping the line numbers, and compiles those. The
+assertions stay in force in the Verilator bench. Icarus also notes that an
+``always_comb`` with a constant part select becomes sensitive to the whole
+vector, which changes no result, so that note is accepted. Any other message
+of the compiler fails the check.
+
+On the RTL of commit ``4f2e2d0`` the check passed: 9,336 ``clk_dsp`` edges,
+1,085 ``cfg_clk`` edges and 133 register reads were judged, with slice 0
+counting 44 blocks and 7 pilots while its subcarrier ran.
+
+It was seen to fail with ``tests/cases/four_state_bad/cr_reset_sync.sv``, a
+reset synchronizer without its asynchronous clear, put in place of the real
+one by ``--replace``::
+
+    UNKNOWN clk_dsp edge 16 at 15056 ps: out_valid = x
+    HUNG access to 0000: no reg_ack within 64 cfg_clk cycles
+    FAIL four-state: 249911 unknown or missing values
+
+The check does not cover resets in mid-traffic, a reset of one domain alone,
+or the other subcarriers and register collisions, which the bench tests
+without four-state values. It simulates RTL, so an unknown that only the
+netlist produces is left to ``signoff``'s gate-level runs.
+
+SLVT share
+----------
+
+Cells are counted by master name. A standard cell ends in ``_L``, ``_R`` or
+``_SL``, and an SLVT cell in ``_SL``. Taps, fill and decap cells are left out,
+because they carry no logic and would dilute the share. Macros are left out,
+and a master that is neither a kit cell, a macro nor a given level fails the
+check. Given the slice and the top, the top is also judged flat, with each of
+its eight ``cr_slice`` instances counted as the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - SLVT cells
+     - share
+   * - slice, synthesized netlist of the first full run
+     - 11,384 of 45,945
+     - 24.8%
+   * - slice, ``4_cts.odb``
+     - 8,984 of 47,839
+     - 18.8%
+   * - slice, ``6_final.odb`` and ``6_final.v``
+     - 9,001 of 47,946
+     - 18.8%
+   * - top, ``place-3``
+     - 1,091 of 19,055
+     - 5.7%
+   * - flat, ``place-3`` with eight ``6_final.odb`` slices
+     - 73,099 of 402,623
+     - 18.2%
+
+The routed slice holds 60,634 fill and tap cells. Counted as cells, they would
+bring its share down to 8%.
+
+It was seen to fail on two hand-written netlists in ``tests/cases/slvt_bad/``::
+
+    FAIL  slvt_heavy: 2 of 4 standard cells are SLVT, 50.0% (at most 25%)
+    FAIL  slvt: tests/cases/slvt_bad/unknown_cell.v: 1 instance(s) of sky130_fd_sc_hd__buf_1, which is no kit cell, macro or given level
+
+The share is of cell count, as the specification states it, not of area or
+leakage.
+
+Flat clock tree and timing
+--------------------------
+
+OpenSTA reads the Liberty of each corner (the flow's SS and FF releases of
+LVT, RVT and SLVT, and the macros' typical views), the slice's final netlist
+and the top's, links ``sarabande_cr``, and reads the top's SPEF and the
+slice's SPEF once for each ``cr_slice`` instance found in the netlist
+(``read_spef -path``). It then reads the committed top SDC in the mode asked
+for, with the clock tree built and every clock propagated. The netlists come
+from ``signoff``'s ``layout/final.v`` where it has written one, else from the
+flow's ``6_final.v``, and the SPEF from ``signoff``'s ``parasitics/SS.spef``
+and ``FF.spef``, else from the flow's ``6_final.spef`` for both corners,
+since ASAP7 has one RC set.
+
+Two settings are added to the SDC:
+
+* The macros have a typical view only. The slice SDC derates them by 10%, but
+  the top SDC is written for a netlist without them, so the script sets the
+  same derate on both macro masters.
+* OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+  shift mode every register behind a clock gate would be untimed. The SE pins
+  of all clock gates are set to unknown (``set_logic_dc``) in shift mode,
+  which times those registers as gated.
+
+A register clock pin that no clock edge reaches fails both checks, because
+its paths would go untimed.
+
+For the clock tree, the sinks are the ``clk_dsp`` clock pins of every
+register and every clock pin of every macro in the hierarchy, in func mode,
+where each clock gate follows its enable. The late arrival of the rising edge
+is taken at each sink, with the SDC's 5% derate, so both figures sit about 5%
+above nominal. Insertion delay is the latest arrival, and skew is the latest
+less the earliest over all sinks, which is stricter than the skew between
+launching and capturing pairs.
+
+For timing, each corner (SS, FF) and mode (func, shift) gets its own session.
+The worst setup and hold slack, with recovery and removal, must not be
+negative, and ``report_parasitic_annotation`` must find no unannotated or
+partially annotated driver with a load. A driver whose net has no load, such
+as the unread ``cmd_addr[1:0]`` of the slice, has nothing to annotate and is
+only counted.
+
+No top netlist exists yet, so both checks have run on the routed slice alone,
+with its own SDC in place of the top's, from the flow's ``6_final.v`` and
+``6_final.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew (ps)
+     - insertion (ps)
+     - setup WNS func (ps)
+     - hold WNS func (ps)
+     - setup WNS shift (ps)
+     - hold WNS shift (ps)
+   * - SS
+     - 29.8
+     - 231.8
+     - -10.59
+     - 18.63
+     - 3628.46
+     - 19.44
+   * - FF
+     - 29.6
+     - 161.9
+     - 148.78
+     - 7.60
+     - 3774.19
+     - 6.80
+
+The slice misses setup by 10.59 ps at SS in func mode, on the path from
+``stage0_sc[2]`` to the write data of ``u_ctx_store.u_bank_0.u_macro``. All
+4,683 sinks are 4,671 registers and 12 macro clock pins, and every loaded
+driver is annotated.
+
+Before routing, the same checks ran on ``4_cts.odb`` in OpenROAD with
+parasitics estimated from placement (``--odb``). They gave 55.8 ps of skew and
+292.6 ps of insertion at SS, -5.43 ps of setup slack at SS and -14.19 ps of
+hold slack at FF, so the estimate was pessimistic on skew and optimistic on
+setup.
+
+The whole hierarchy was linked and timed once from the synthesized netlists
+without parasitics (``--no-parasitics``, which never passes), to try the
+linking: 41,322 ``clk_dsp`` sinks, 96 of them macro clock pins, and 16 clock
+gates in shift mode.
+
+Both checks were seen to fail on ``tests/cases/flat_sta_bad/``, a slice of
+two flops whose second clock runs through ten buffers, with its own SDC and a
+SPEF that leaves out one net::
+
+    FAIL  func SS: skew 272.4 ps (at most 100)
+    FAIL  func SS: hold WNS -223.01 ps, TNS -249.03 ps
+    FAIL  func SS: 1 loaded drivers without parasitics, such as u_late/QN (0 drivers with no load)
+
+Neither check covers ``cfg_clk``, clock pulse width, slew, capacitance or
+crosstalk. Timing across the ``cfg_clk`` crossing is as bounded by the top
+SDC's exceptions.
+
+IR drop over the levels
+-----------------------
+
+``signoff``'s ``ir`` check gives one item for each supply net
+(``drop/VDD``, ``drop/VSS``) with its drop as a share of the supply, and holds
+each level to its own share (0.7% for the slice, 1.8% for the top). The
+script adds the two levels' drops rail by rail and holds the sum to 2.5%. A
+level whose report has no ``ir`` check, no drop for a net, or a worst drop
+that differs from its ``ir_drop_pct`` figure fails the check, as do levels
+with different supply nets.
+
+Neither level has a sign-off report yet. The check was seen to fail on two
+hand-written reports in ``tests/cases/ir_sum_bad/``::
+
+    FAIL  VDD: 2.570% (cr_slice 0.950% (own limit 0.7%, fail) + sarabande_cr 1.620% (own limit 1.8%, pass)), at most 2.5%
+    FAIL  ir-sum: tests/cases/ir_sum_bad/not_run.json: the run of sarabande_cr has no ir check (not run: True)
+
+The sum takes each level's worst point, wherever it lies, so it can only
+overstate the drop at any one cell.
+
+Idle power
+----------
+
+The bench's own ``idle`` and ``workload`` runs give the activity. The script
+builds the bench in Verilator with the final netlists in place of the RTL
+they implement, cell functions from the kit's Liberty through Yosys, a latch
+model for each clock gate, and the macro models. Each run is simulated three
+times: once to the end, where it must print ``BENCH PASS`` and its window
+(``FIGURE steady_from_ns`` and ``steady_to_ns``), and twice with a SAIF trace
+that stops at either end of the window. The counts of the later trace less
+those of the earlier one give the window's activity. Verilator writes the
+activity of nets, while OpenSTA takes that of pins, so the script writes each
+cell of a netlist as an instance whose pins carry the activity of their nets.
+At least 95% of the pins must be annotated.
+
+OpenSTA then reads the typical corner (TT), the netlists and their SPEF, the
+top SDC in func mode, and the window's SAIF, and reports power. Standard-cell
+power is the sequential, combinational and clock groups, without the macros.
+The idle figure must be at most 15% of the workload's.
+
+Tracing is turned off inside the cell and macro models and the RTL that holds
+no netlist, because tracing the internals of every cell model took the
+Verilator front end past 17 minutes and 12 GB before it was stopped. The build
+still takes 23 to 28 minutes for the slice netlist, and the three runs of
+each test about two minutes.
+
+No top netlist exists yet, so the check ran on the routed slice alone
+(``6_final.v`` and ``6_final.spef`` of the flow), with all eight slices
+simulated as that netlist and the power taken for ``u_slice_0`` under the
+slice SDC. The macros have a typical view only, so these are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - standard cells (mW)
+     - clock group (mW)
+     - macros (mW)
+     - pins annotated
+   * - ``workload``
+     - 25,361 to 28,126
+     - 33.846
+     - 8.000
+     - 35.386
+     - 99.3%
+   * - ``idle``
+     - 538 to 1,044
+     - 0.605
+     - 0.295
+     - 1.031
+     - 99.3%
+
+Idle standard-cell power is 1.8% of full load. The slice's clock gate stays
+closed through the idle window, so what is left is leakage, the registers on
+the ungated clock and the tree above the gate. The macro figure at full load
+agrees with the 34.3 mW of the power plan for one slice's eight macros.
+
+An earlier run on the placed slice (``3_place.odb``, with parasitics
+estimated from placement) gave 112.657 mW at full load, 97 mW of it in the
+registers. Without a clock tree, one net drives every clock pin, and its slew
+inflates the registers' internal power, so a placed database says little
+about power.
+
+IDLE_POWER_BAD_TEXT
+
+The check covers only the bench's two runs, at the typical corner, and counts
+no glitches, since the simulation has no delays. The top, with its strips and
+its own clock tree, has not been measured.
+
+Scan shift
+----------
+
+OpenROAD writes each level's database as a Verilog netlist and traces every
+chain from ``scan_in[c]`` to ``scan_out[c]`` through scan flop ``SI`` pins,
+buffers, inverters and lockup latches, and at the top through the slices'
+chains, whose lengths come from the slice. Icarus then simulates the netlist
+with the kit's Verilog cell models at 100 MHz, with ``scan_en`` and
+``test_mode`` high, so that every clock gate is open and the reset
+synchronizers are bypassed. A random pattern goes into every chain, and each
+chain must give it back, plain or inverted, exactly its traced number of
+cycles later, over at least 48 known bits. A scan flop that no chain reaches
+fails the check.
+
+The kit models only the R flavour, so the script makes L and SL copies by
+name at run time. The flip-flop outputs get 20 ps of delay in that copy,
+because with zero delays a register behind a deeper clock buffer takes its
+neighbour's new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - chains
+     - result
+   * - slice, ``3_3_place_gp.odb``, ``3_place.odb`` and ``6_final.odb``
+     - 4
+     - 1,167, 1,168, 1,168 and 1,168 flops, every pattern back in time
+   * - top, ``place-3`` with the slice's ``3_place.odb``
+     - 34
+     - chains 0 to 31 of 1,215 to 1,295 flops through the slices, chain 32 of
+       1,071 top ``clk_dsp`` flops and chain 33 of 91 ``cfg_clk`` flops, every
+       pattern back in time
+
+The slice takes about 5 minutes in Icarus and the top about 45.
+
+It was seen to fail on ``tests/cases/scan_shift_bad/scan_enable_open.v``, a
+chain of four scan flops behind a clock gate in which one flop has its scan
+enable tied low::
+
+    FAIL  scan_enable_open chain 0: traced 4 flops, the pattern arrives after none
+
+The same netlist with the scan enable connected passes with the pattern back
+after 4 cycles.
+
+The check covers shift only. Capture, the scan-in and scan-out timing and
+fault coverage are not simulated, and the cell models run without the kit's
+timing.
