@@ -79,5 +79,8 @@ the slice through global placement, checks the placed database and the
 floorplan, and runs `signoff run --early` at both levels.
 
 Other targets: `make cases` (regenerate the cases), `make bench` (all
-testbench runs in Verilator), `make slice-place` and `make top-place`
-(implementation through placement).
+testbench runs in Verilator), `make slice-place`, `make slice-gds` and `make
+top-place` (implementation), and the project's own checks of the targets that
+`signoff` does not measure (`make check-four-state`, `check-slvt`,
+`check-clock-tree`, `check-flat-timing`, `check-ir-sum`, `check-idle-power`,
+`check-scan-shift`, described in doc/checks.rst).
