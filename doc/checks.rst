@@ -47,10 +47,9 @@ cannot be read. None of them can pass without having measured.
      - every chain shifts a pattern in exactly its traced length
      - placed or routed database of each level, the kit's cell models
 
-Slice utilization is not checked here. ``scripts/check_floorplan.py`` already
-holds the placed slice to 52% (cells, taps and macros over the core, 2 points
-below and 6 above) in the landing checks, so a second script would only repeat
-it.
+We wrote no utilization check. ``scripts/check_floorplan.py`` already holds
+the placed slice to 52% (cells, taps and macros over the core, 2 points below
+and 6 above) in the landing checks, so a second script would only repeat it.
 
 The figures below come from the databases that existed when the scripts were
 written: the slice of the current flow run after global placement
@@ -85,7 +84,7 @@ assertions stay in force in the Verilator bench. Icarus also notes that an
 vector, which changes no result, so that note is accepted. Any other message
 of the compiler fails the check.
 
-On the RTL of commit ``4f2e2d0`` the check passed: 9,336 ``clk_dsp`` edges,
+On the RTL of commit ``bb8fe48`` the check passed: 9,336 ``clk_dsp`` edges,
 1,085 ``cfg_clk`` edges and 133 register reads were judged, with slice 0
 counting 44 blocks and 7 pilots while its subcarrier ran.
 
@@ -284,9 +283,9 @@ top SDC in func mode, and the window's SAIF, and reports power. Standard-cell
 power is the sequential, combinational and clock groups, without the macros.
 The idle figure must be at most 15% of the workload's.
 
-Tracing is turned off inside the cell and macro models and the RTL that holds
+We turn tracing off inside the cell and macro models and the RTL that holds
 no netlist, because tracing the internals of every cell model took the
-Verilator front end past 17 minutes and 12 GB before it was stopped. The build
+Verilator front end past 17 minutes and 12 GB before we stopped it. The build
 still takes 23 to 28 minutes for the slice netlist, and the three runs of
 each test about two minutes.
 
@@ -328,7 +327,17 @@ registers. Without a clock tree, one net drives every clock pin, and its slew
 inflates the registers' internal power, so a placed database says little
 about power.
 
-IDLE_POWER_BAD_TEXT
+It was seen to fail with ``tests/cases/idle_power_bad/open_clock_gates.v``,
+models of the two clock-gate cells in use (``ICGx1_ASAP7_75t_R`` in the top's
+RTL, ``ICGx4_ASAP7_75t_L`` in the routed slice) that never close, given in
+place of the generated ones by ``--cell-model``. The bench still passed both
+runs::
+
+    FAIL  cr_slice: idle standard-cell power 14.702 mW is 43.4% of the workload's 33.846 mW (at most 15%)
+
+On the placed slice, which has no clock tree, the same gates read only 9.4%,
+so the routed netlist is needed to see this fault. The clock tree is most of
+what an idle slice with an open gate burns.
 
 The check covers only the bench's two runs, at the typical corner, and counts
 no glitches, since the simulation has no delays. The top, with its strips and
