@@ -52,11 +52,11 @@ the placed slice to 52% (cells, taps and macros over the core, 2 points below
 and 6 above) in the landing checks, so a second script would only repeat it.
 
 The figures below come from the databases that existed when the scripts were
-written: the slice of the current flow run after global placement
+written: the slice of run ``cr_slice-2`` after global placement
 (``3_3_place_gp.odb``), placement (``3_place.odb``), clock tree synthesis
 (``4_cts.odb``) and routing (``6_final.odb`` with the flow's ``6_final.v`` and
-``6_final.spef``), and the top placement ``place-3``, which stands against
-views of the placed slice. The top has no final database yet, and ``signoff``
+``6_final.spef``), and the top of run ``sarabande_cr-place-3``, which was
+placed against views of the placed slice. The top has no final database yet, and ``signoff``
 has written no report for either level, so the hierarchy has not been judged
 by the clock-tree, flat-timing, IR and power checks.
 
@@ -126,10 +126,10 @@ its eight ``cr_slice`` instances counted as the slice.
    * - slice, ``6_final.odb`` and ``6_final.v``
      - 9,001 of 47,946
      - 18.8%
-   * - top, ``place-3``
+   * - top, ``sarabande_cr-place-3``
      - 1,091 of 19,055
      - 5.7%
-   * - flat, ``place-3`` with eight ``6_final.odb`` slices
+   * - flat, ``sarabande_cr-place-3`` with eight ``6_final.odb`` slices
      - 73,099 of 402,623
      - 18.2%
 
@@ -371,7 +371,7 @@ neighbour's new value.
    * - slice, ``3_3_place_gp.odb``, ``3_place.odb`` and ``6_final.odb``
      - 4
      - 1,167, 1,168, 1,168 and 1,168 flops, every pattern back in time
-   * - top, ``place-3`` with the slice's ``3_place.odb``
+   * - top, ``sarabande_cr-place-3`` with the slice's ``3_place.odb``
      - 34
      - chains 0 to 31 of 1,215 to 1,295 flops through the slices, chain 32 of
        1,071 top ``clk_dsp`` flops and chain 33 of 91 ``cfg_clk`` flops, every
