@@ -254,8 +254,11 @@ level whose report has no ``ir`` check, no drop for a net, or a worst drop
 that differs from its ``ir_drop_pct`` figure fails the check, as do levels
 with different supply nets.
 
-Neither level has a sign-off report yet. The check was seen to fail on two
-hand-written reports in ``tests/cases/ir_sum_bad/``::
+The top has no sign-off report yet. The slice's, from ``signoff`` on
+``cr_slice-2``, reads 0.234% on VDD and 0.255% on VSS, which leaves the top
+2.27% on each rail. Read with a hand-written top report of 1.62% and 1.60%, it
+gives 1.854% and 1.855%. The check was seen to fail on two hand-written
+reports in ``tests/cases/ir_sum_bad/``::
 
     FAIL  VDD: 2.570% (cr_slice 0.950% (own limit 0.7%, fail) + sarabande_cr 1.620% (own limit 1.8%, pass)), at most 2.5%
     FAIL  ir-sum: tests/cases/ir_sum_bad/not_run.json: the run of sarabande_cr has no ir check (not run: True)
@@ -315,6 +318,11 @@ slice SDC. The macros have a typical view only, so these are estimates:
      - 0.295
      - 1.031
      - 99.3%
+
+``signoff``'s power check on ``cr_slice-2`` reads 13.45 mW for the slice,
+8.19 mW of it in the macros, because it averages the whole workload run,
+provisioning included. This check takes the bench's steady window, which is
+full load.
 
 Idle standard-cell power is 1.8% of full load. The slice's clock gate stays
 closed through the idle window, so what is left is leakage, the registers on

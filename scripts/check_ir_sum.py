@@ -36,8 +36,11 @@ def drops(path):
         found[net] = (float(match.group(1)), float(match.group(2)), item.get("status"))
     if not found:
         raise CheckError(f"{path}: the ir check of {name} has no drop per net (status {check.get('status')})")
+    # A check's figures carry their value in a table of their own.
     figure = check.get("figures", {}).get("ir_drop_pct")
-    if figure is None or abs(figure - max(value for value, _, _ in found.values())) > 1e-3:
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if not isinstance(figure, (int, float)) or abs(figure - max(value for value, _, _ in found.values())) > 1e-3:
         raise CheckError(f"{path}: ir_drop_pct {figure} is not the worst net's drop")
     return name, found
 
