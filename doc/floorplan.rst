@@ -332,10 +332,11 @@ these two. The hooks around the tree builder are ``pre_cts.tcl``,
 ``flow/cr_slice``.
 
 * The gate ``u_ctrl.u_clock_gate.u_cell`` is sized up from the RTL's
-  ``ICGx1_ASAP7_75t_R`` to ``ICGx4_ASAP7_75t_L`` before the tree is built.
-  With the stock tree the small gate took 99 ps and gave a 215 ps edge. Its
-  output net, ``clk_dsp_gated``, clocks 4,564 registers and the eight macros.
-* The ungated net, ``clk_dsp_ungated``, clocks the 107 registers of
+  ``ICGx1_ASAP7_75t_R`` to ``ICGx4_ASAP7_75t_L`` when it is placed
+  (``clock_gate.tcl``). With the stock tree the small gate took 99 ps and gave
+  a 215 ps edge. Its output net, ``clk_dsp_gated``, clocks 4,565 registers and
+  the eight macros.
+* The ungated net, ``clk_dsp_ungated``, clocks the 109 registers of
   ``cr_slice_ctrl`` that run while the slice is gated off: the provisioning
   bits, the command target and its response, the drain count and
   ``clock_on``. They exchange data with gated registers and with the context
@@ -380,33 +381,36 @@ the spread of those arrivals over every register and macro clock pin.
    :header-rows: 1
 
    * - branch
-     - pins
-     - stock tree (cr_slice-1)
-     - built tree (cr_slice-2)
+     - stock tree, placed (cr_slice-1)
+     - built tree, placed (cr_slice-3)
+     - routed and extracted (cr_slice-3)
    * - gate clock pin
-     - 1
      - 63
-     - 17
-   * - ungated registers
-     - 107
-     - 432 to 445
-     - 235 to 239
-   * - gated registers
-     - 4,564
-     - 430 to 490
-     - 224 to 250
-   * - macro clock pins
+     - 16
      - 12
+   * - ungated registers
+     - 432 to 445
+     - 228 to 236
+     - 220 to 229
+   * - gated registers
+     - 430 to 490
+     - 225 to 254
+     - 207 to 239
+   * - macro clock pins
      - 432 to 441
-     - 230 to 252
+     - 231 to 253
+     - 212 to 237
    * - insertion, skew
-     -
      - 490, 60
-     - 252, 28
+     - 254, 29
+     - 239, 32
 
-Both columns use placement estimates, the first with the platform's clock
-RC on the placement of ``cr_slice-1``. At the fast corner the built tree
-reads 146 ps of insertion and 22 ps of skew.
+The placed columns use placement estimates, the stock tree with the
+platform's clock RC on the placement of ``cr_slice-1``. At the fast corner the routed tree reads 143 ps of insertion and
+27 ps of skew. The ungated branch is balanced on placement estimates, and
+after routing it sits 9 ps above the gated mean, because the gated tree's
+long wires came out faster than the M5 estimate while the delay line is
+mostly cell delay.
 
 Scan chains
 -----------
