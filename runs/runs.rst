@@ -36,7 +36,7 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - not run
      - not measured
-     - stock tree, 274 ps skew, only to try the post-tree hook
+     - stock tree, only to try the post-tree hook; its 274 ps of skew mixed the corners, 60 ps at SS alone (cr_slice-2)
    * - clock tree, first route
      - cr_slice-2
      - GDS, sign-off timing
@@ -47,6 +47,16 @@ hold at the fast corner. Overflow is that of global routing.
      - 2 (router), 0 (deck, 36 windows)
      - 8,169
      - sign-off extraction; 252 ps insertion and 28 ps skew at SS on the built tree; grid too weak at full load
+   * - routed slice, views, full sign-off
+     - cr_slice-3
+     - GDS, views, sign-off
+     - 35.2
+     - 0
+     - 6.3
+     - 0
+     - 0 (router), 0 (deck, 36 windows)
+     - 8,184
+     - RTL bb85981; 239 ps insertion and 32 ps skew at SS extracted; sign-off fails only gatesim, mutants and record
    * - first top placement, planned slice abstract
      - sarabande_cr-place-1
      - placement
