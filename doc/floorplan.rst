@@ -410,7 +410,9 @@ platform's clock RC on the placement of ``cr_slice-1``. At the fast corner the r
 27 ps of skew. The ungated branch is balanced on placement estimates, and
 after routing it sits 9 ps above the gated mean, because the gated tree's
 long wires came out faster than the M5 estimate while the delay line is
-mostly cell delay.
+mostly cell delay. Sign-off read the same layout at 201 ps of mean clock
+latency, 31 ps of skew and 20 ps of port skew at SS (47 ps allowed), with a
+clock-pin slew of 23 ps at TT.
 
 Scan chains
 -----------

@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set delay_master [$db findMaster $::env(CR_UNGATED_DELAY_CELL)]
 if {$delay_master eq "NULL"} {
   error "clock_ungated: no master $::env(CR_UNGATED_DELAY_CELL)"
