@@ -147,7 +147,19 @@ module cr_cmd_bus (
   assign rsp_read_data = return_data_q[0] | top_rsp_read_data;
 
   // ASSERTIONS
-  single_response: assert property (@(posedge clk) disable iff (!rst_n)
+  // The reset registers start unknown too and can show a short false
+  // reset ahead of the real one, so assertions wait for 12 reset cycles.
+  logic [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles != 4'd12) begin
+      reset_cycles <= '0;
+    end else if (!rst_n && reset_cycles != 4'd12) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  single_response: assert property (@(posedge clk) disable iff (!rst_n || reset_cycles != 4'd12)
     $onehot0({return_valid_q[0], top_rsp_valid, unmapped_q}));
 
 endmodule

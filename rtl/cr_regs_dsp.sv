@@ -93,7 +93,19 @@ module cr_regs_dsp (
   assign response_data = response_q;
 
   // ASSERTIONS
-  response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  // The reset registers start unknown too and can show a short false
+  // reset ahead of the real one, so assertions wait for 12 reset cycles.
+  logic [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles != 4'd12) begin
+      reset_cycles <= '0;
+    end else if (!rst_n && reset_cycles != 4'd12) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  response_expected: assert property (@(posedge clk) disable iff (!rst_n || reset_cycles != 4'd12)
     rsp_valid |-> active_q);
 
 endmodule

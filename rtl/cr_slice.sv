@@ -392,7 +392,19 @@ module cr_slice #(
     end
   end
 
-  command_answered: assert property (@(posedge clk_dsp) disable iff (!rst_n)
+  // The reset registers start unknown too and can show a short false
+  // reset ahead of the real one, so assertions wait for 12 reset cycles.
+  logic [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk_dsp) begin
+    if (rst_n && reset_cycles != 4'd12) begin
+      reset_cycles <= '0;
+    end else if (!rst_n && reset_cycles != 4'd12) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  command_answered: assert property (@(posedge clk_dsp) disable iff (!rst_n || reset_cycles != 4'd12)
     !(command_open_q && !rsp_valid && command_age_q >= 6'd32));
 
 endmodule

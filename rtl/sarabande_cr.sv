@@ -31,7 +31,10 @@ module sarabande_cr (
   logic       dsp_reset_n;
   logic       cfg_reset_n;
   logic [3:0] column_reset_n_q;
-  logic       top_reset_n;
+  logic       bus_reset_n_q;    // cr_regs_dsp and cr_cmd_bus
+  logic       stats_reset_n_q;
+  logic       north_reset_n_q;
+  logic       south_reset_n_q;
 
   cr_reset_sync u_dsp_reset_sync (
     .clk         (clk_dsp),
@@ -51,7 +54,13 @@ module sarabande_cr (
     column_reset_n_q <= {column_reset_n_q[2:0], dsp_reset_n};
   end
 
-  assign top_reset_n = column_reset_n_q[0];
+  // Each group of top units has its own copy of the column-0 reset, so that
+  // no single register drives both strips and the west column. The copies
+  // are kept because synthesis merges equal registers.
+  (* keep *) always_ff @(posedge clk_dsp) bus_reset_n_q <= dsp_reset_n;
+  (* keep *) always_ff @(posedge clk_dsp) stats_reset_n_q <= dsp_reset_n;
+  (* keep *) always_ff @(posedge clk_dsp) north_reset_n_q <= dsp_reset_n;
+  (* keep *) always_ff @(posedge clk_dsp) south_reset_n_q <= dsp_reset_n;
 
   // REGISTER PORT
   logic        request;
@@ -89,7 +98,7 @@ module sarabande_cr (
 
   cr_regs_dsp u_regs_dsp (
     .clk                (clk_dsp),
-    .rst_n              (top_reset_n),
+    .rst_n              (bus_reset_n_q),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -118,7 +127,7 @@ module sarabande_cr (
 
   cr_cmd_bus u_cmd_bus (
     .clk               (clk_dsp),
-    .rst_n             (top_reset_n),
+    .rst_n             (bus_reset_n_q),
     .cmd_valid         (cmd_valid),
     .cmd_write         (cmd_write),
     .cmd_address       (cmd_address),
@@ -147,7 +156,7 @@ module sarabande_cr (
 
   cr_stats u_stats (
     .clk            (clk_dsp),
-    .rst_n          (top_reset_n),
+    .rst_n          (stats_reset_n_q),
     .clock_on       (slice_clock_on),
     .locked         (slice_locked),
     .evt_block      (slice_evt_block),
@@ -173,7 +182,7 @@ module sarabande_cr (
 
   cr_in_dist u_in_dist (
     .clk             (clk_dsp),
-    .rst_n           (top_reset_n),
+    .rst_n           (north_reset_n_q),
     .test_mode       (test_mode),
     .in_valid        (in_valid),
     .in_data         (in_data),
@@ -194,7 +203,7 @@ module sarabande_cr (
 
   cr_out_merge u_out_merge (
     .clk            (clk_dsp),
-    .rst_n          (top_reset_n),
+    .rst_n          (south_reset_n_q),
     .accepted       (accepted),
     .slice_clock_on (slice_clock_on),
     .slice_data     (slice_out_data),
