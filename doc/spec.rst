@@ -405,3 +405,10 @@ synchronizers. Each synchronizer output then passes two more flops without
 asynchronous reset before any synchronous-reset logic uses it, so the
 assertion reaches every register on a clock edge. ``test_mode`` bypasses the
 synchronizers and opens every clock gate.
+
+The ``clk_dsp`` reset then takes one more register stage for each slice
+column, east along the middle channel, so that a slice leaves reset one cycle
+after the column west of it. The top's units leave reset with column 0. Each
+group of them (the command bus with its DSP-side port, the statistics, the
+north strip and the south strip) has its own copy of that stage beside it, so
+that no register drives the reset across the die.

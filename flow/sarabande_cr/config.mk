@@ -23,6 +23,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = cr_slice ICGx1_ASAP7_75t_R
 export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackbox.tcl
 export SDC_FILE = $(TOP_DIR)/sarabande_cr.sdc
+export TOP_SDC = $(SDC_FILE)
 export SDC_MODE = implement
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNER = WC
@@ -84,3 +85,21 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+
+# CLOCK TREE
+# Built on placement, then repaired with the port budgets of the built tree
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
+                  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+                  -root_buf BUFx24_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The slice's GDS comes from its own flow. Its SRAM cells are empty there.
+SLICE_GDS ?= $(PROJECT_DIR)/build/cr_slice/results/asap7/cr_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl

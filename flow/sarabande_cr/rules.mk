@@ -8,15 +8,19 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
 # command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# Threads of each top stage; detailed routing may be given more
+TOP_CORES ?= 4
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sarabande_cr/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	SLICE_LEF=$(TOP_SLICE_LEF) \
-	NUM_CORES=4 \
+	SLICE_GDS=$(TOP_SLICE_WORK)/results/asap7/cr_slice/base/6_final.gds \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
 # Synthesis stops at the netlist, which needs no slice views
 top-synth: platform
@@ -28,6 +32,19 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place > $(TOP_WORK)/place.log 2>&1 || (tail -30 $(TOP_WORK)/place.log; exit 1)
+
+top-cts: top-place
+	$(TOP_ORFS) cts > $(TOP_WORK)/cts.log 2>&1 || (tail -30 $(TOP_WORK)/cts.log; exit 1)
+
+top-grt: top-cts
+	$(TOP_ORFS) grt > $(TOP_WORK)/grt.log 2>&1 || (tail -30 $(TOP_WORK)/grt.log; exit 1)
+
+top-route: top-grt
+	$(TOP_ORFS) route > $(TOP_WORK)/route.log 2>&1 || (tail -30 $(TOP_WORK)/route.log; exit 1)
+
+top-gds: top-route
+	$(TOP_ORFS) finish > $(TOP_WORK)/finish.log 2>&1 || (tail -30 $(TOP_WORK)/finish.log; exit 1)
+	python3 scripts/check_withdrawn.py $(TOP_RESULTS)/6_final.odb
 
 # Until the slice has a placed abstract, one is written from its floorplan.
 # Give it to the top with TOP_SLICE_LEF=build/sarabande_cr/planned/cr_slice.lef.
