@@ -15,5 +15,6 @@ check:
 -include flow/cr_slice/rules.mk
 -include flow/sarabande_cr/rules.mk
 -include flow/checks.mk
+-include flow/signoff.mk
 -include model/rules.mk
 -include tb/rules.mk

@@ -3,51 +3,96 @@ NUM_CORES ?= 6
 SLICE_WORK = $(CURDIR)/build/cr_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/cr_slice/base
 SLICE_RTL ?= rtl
+SLICE_FLOW = $(CURDIR)/flow/cr_slice
 
 # The platform config overwrites DONT_USE_CELLS, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/cr_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_RTL_DIR=$(abspath $(SLICE_RTL))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-gds slice-views slice-image slice-clock-report
+# STAGE INPUTS
+# Every stage reads the configuration, the SDC and the platform copy. A hook
+# script counts for the stage whose ORFS step sources it, so a new hook in
+# config.mk is added to its stage's list here.
+SLICE_INPUTS = $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/cr_slice.sdc $(PLATFORM_COPY)/WITHDRAWN.txt \
+  $(CURDIR)/flow/platform/copy_platform.py
+SLICE_SETTINGS = DONT_USE_CELLS=$(SLICE_DONT_USE) FLOW_HOME=$(FLOW_HOME)
+SLICE_synth_INPUTS = $(or $(filter %.sv %.v,$(shell MAKEFLAGS= $(SLICE_ORFS) print-VERILOG_FILES)), \
+  $(error ORFS gave no VERILOG_FILES for cr_slice))
+SLICE_floorplan_INPUTS = $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc \
+  $(addprefix $(SLICE_FLOW)/,die_size.tcl post_floorplan.tcl macros.tcl scan_swap.tcl pins.tcl clock_gate.tcl pdn.tcl)
+SLICE_place_INPUTS = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
+  $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/post_detail_place.tcl
+SLICE_cts_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc \
+  $(addprefix $(SLICE_FLOW)/,pre_cts.tcl post_cts.tcl clock_groups.tcl clock_macros.tcl clock_ungated.tcl)
+SLICE_grt_INPUTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
+SLICE_route_INPUTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/route.guide
+SLICE_finish_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
+SLICE_views_INPUTS = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_FLOW)/views.tcl
+
+# STAGE RESULTS
+# A rerun removes the stage's own files and those of every later stage.
+SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_synth_RESULTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc
+SLICE_floorplan_RESULTS = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc
+SLICE_place_RESULTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc
+SLICE_cts_RESULTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
+SLICE_grt_RESULTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/route.guide
+SLICE_route_RESULTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
+SLICE_finish_RESULTS = $(addprefix $(SLICE_RESULTS)/6_final.,odb v sdc def spef gds)
+SLICE_views_RESULTS = $(SLICE_VIEWS)/cr_slice.v $(SLICE_VIEWS)/cr_slice.lef \
+  $(foreach corner,slow typical fast,$(SLICE_VIEWS)/cr_slice_$(corner).lib $(SLICE_VIEWS)/cr_slice_$(corner).spef)
+
+SLICE_views_CLEAN = $(SLICE_VIEWS)/cr_slice*
+SLICE_finish_CLEAN = $(SLICE_RESULTS)/6_* $(SLICE_views_CLEAN)
+SLICE_route_CLEAN = $(SLICE_RESULTS)/5_2_* $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_finish_CLEAN)
+SLICE_grt_CLEAN = $(SLICE_RESULTS)/5_1_* $(SLICE_RESULTS)/route.guide $(SLICE_route_CLEAN)
+SLICE_cts_CLEAN = $(SLICE_RESULTS)/4_* $(SLICE_grt_CLEAN)
+SLICE_place_CLEAN = $(SLICE_RESULTS)/3_* $(SLICE_cts_CLEAN)
+SLICE_floorplan_CLEAN = $(SLICE_RESULTS)/2_* $(SLICE_place_CLEAN)
+SLICE_synth_CLEAN = $(SLICE_RESULTS)/1_* $(SLICE_RESULTS)/mem*.json $(SLICE_RESULTS)/clock_period.txt $(SLICE_floorplan_CLEAN)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-gds slice-views slice-write-views \
+  slice-image slice-clock-report
 
 slice-synth: platform
-	$(SLICE_ORFS) synth
+	$(call orfs_stage,SLICE,synth)
 	python3 scripts/check_withdrawn.py $(SLICE_RESULTS)/1_2_yosys.v
 
 slice-floorplan: slice-synth
-	$(SLICE_ORFS) floorplan
+	$(call orfs_stage,SLICE,floorplan)
 
 slice-place: slice-floorplan
-	$(SLICE_ORFS) place
+	$(call orfs_stage,SLICE,place)
 	python3 scripts/check_withdrawn.py $(SLICE_RESULTS)/3_place.odb
 
 slice-cts: slice-place
-	$(SLICE_ORFS) cts
+	$(call orfs_stage,SLICE,cts)
 
 slice-grt: slice-cts
-	$(SLICE_ORFS) grt
+	$(call orfs_stage,SLICE,grt)
 
 slice-route: slice-grt
-	$(SLICE_ORFS) route
+	$(call orfs_stage,SLICE,route)
 
 slice-gds: slice-route
-	$(SLICE_ORFS) finish
+	$(call orfs_stage,SLICE,finish)
 	python3 scripts/check_withdrawn.py $(SLICE_RESULTS)/6_final.odb
+
+slice-views: slice-gds
+	$(call stage,SLICE,views,$(MAKE) --no-print-directory slice-write-views)
 
 # Timing views are written one corner per session. The ORFS run target does
 # not pass on the exit code, so every view is removed first and must exist
 # afterwards.
-SLICE_VIEWS = $(SLICE_WORK)/views
-
-slice-views: slice-gds
+slice-write-views:
 	mkdir -p $(SLICE_VIEWS)
 	rm -f $(SLICE_VIEWS)/cr_slice*
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/cr_slice.v
 	for corner in slow typical fast; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cr_slice/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) > /dev/null; \
 	  test -s $(SLICE_VIEWS)/cr_slice_$$corner.lib && test -s $(SLICE_VIEWS)/cr_slice_$$corner.spef \
 	    || { tail -20 $(SLICE_WORK)/logs/asap7/cr_slice/base/7_views_$$corner.log; exit 1; }; \

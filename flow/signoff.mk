@@ -1,0 +1,52 @@
+# STAGE STAMPS
+# A stage reruns when the content of one of its inputs changes, never for a
+# date alone. A level names, for each stage, LEVEL_stage_INPUTS, _RESULTS and
+# _CLEAN, and LEVEL_INPUTS and LEVEL_SETTINGS for all its stages. The inputs
+# are also given to ORFS as old files (-o), because ORFS would otherwise redo
+# a stage, or an earlier one, for a newer date.
+#   $(call stage,LEVEL,STAGE,COMMAND)
+#   $(call orfs_stage,LEVEL,STAGE[,ORFS TARGET])
+# STAGE_ADOPT=1 records results that were built without a stamp.
+stage = @python3 scripts/stage_stamp.py --stamp $($(1)_WORK)/stamps/$(2) \
+  --inputs $($(1)_INPUTS) $($(1)_$(2)_INPUTS) --settings '$($(1)_SETTINGS)' \
+  --results $($(1)_$(2)_RESULTS) --clean $($(1)_$(2)_CLEAN) $(if $(STAGE_ADOPT),--adopt) -- $(3)
+orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) $($(1)_$(2)_INPUTS)) $(or $(3),$(2)))
+
+# FULL SIGN-OFF
+# Every step runs whatever failed before it, so one run lists all the work
+# left. A level is signed off only by SIGNOFF PASS, and signoff exits 0 for
+# OPEN and PARTIAL too, so its last line decides.
+SIGNOFF_CORES = 4
+SIGNOFF_LOGS = build/signoff/make
+SIGNOFF_STEPS = slice-views signoff-slice top-gds signoff-top \
+  check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
+  check-idle-power check-floorplan check-withdrawn
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) TOP_CORES=$(SIGNOFF_CORES) \
+	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    echo "PASS  $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed="$$failed $$step"; \
+	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(SIGNOFF_LOGS)/$$step.log"; \
+	    grep -E '^(FAIL|SIGNOFF|stage )' $(SIGNOFF_LOGS)/$$step.log | tail -5 | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	echo "failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-slice:
+	signoff run signoff/cr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cr_slice > build/signoff/cr_slice.log 2>&1; \
+	  tail -1 build/signoff/cr_slice.log; \
+	  tail -1 build/signoff/cr_slice.log | grep -q '^SIGNOFF PASS'
+
+signoff-top:
+	signoff run signoff/sarabande_cr.toml -j $(SIGNOFF_CORES) --out build/signoff/sarabande_cr > build/signoff/sarabande_cr.log 2>&1; \
+	  tail -1 build/signoff/sarabande_cr.log; \
+	  tail -1 build/signoff/sarabande_cr.log | grep -q '^SIGNOFF PASS'
