@@ -3,7 +3,8 @@ CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
 
-.PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing check-idle-power
+.PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing check-idle-power \
+  check-floorplan check-withdrawn
 
 # FOUR-STATE RESET
 check-four-state:
@@ -33,13 +34,16 @@ check-scan-shift:
 	python3 scripts/sim_scan_shift.py --slice $(CHECK_SCAN_SLICE) --top $(CHECK_SCAN_TOP) --out $(CHECK_OUT)/scan --timeout 14400
 
 # FLAT TIMING AND CLOCK TREE
-# Each level's final netlist and parasitics, from sign-off's folders where it
-# has written them and from the flow's results otherwise. ASAP7 has one RC
-# set, so one SPEF serves both corners where sign-off has not written two.
-CHECK_SLICE_NETLIST = $(firstword $(wildcard build/signoff/cr_slice/layout/final.v) $(CHECK_SLICE_RESULTS)/6_final.v)
-CHECK_TOP_NETLIST = $(firstword $(wildcard build/signoff/sarabande_cr/layout/final.v) $(CHECK_TOP_RESULTS)/6_final.v)
-CHECK_SLICE_SPEF = $(if $(wildcard build/signoff/cr_slice/parasitics/SS.spef),build/signoff/cr_slice/parasitics/{corner}.spef,$(CHECK_SLICE_RESULTS)/6_final.spef)
-CHECK_TOP_SPEF = $(if $(wildcard build/signoff/sarabande_cr/parasitics/SS.spef),build/signoff/sarabande_cr/parasitics/{corner}.spef,$(CHECK_TOP_RESULTS)/6_final.spef)
+# The top's netlist and SPEF come as a pair from sign-off's folder where it
+# has written both, else from the flow's results. Every slice instance gets
+# the netlist and SPEF of the slice views, which the top was built against.
+CHECK_SLICE_VIEWS = build/cr_slice/views
+CHECK_SLICE_NETLIST = $(CHECK_SLICE_VIEWS)/cr_slice.v
+CHECK_SLICE_SPEF = $(CHECK_SLICE_VIEWS)/cr_slice_{view}.spef
+CHECK_TOP_SIGNOFF = build/signoff/sarabande_cr
+CHECK_TOP_EXTRACTED = $(and $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v),$(wildcard $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef))
+CHECK_TOP_NETLIST = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_RESULTS)/6_final.v)
+CHECK_TOP_SPEF = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/parasitics/{corner}.spef,$(CHECK_TOP_RESULTS)/6_final.spef)
 CHECK_TOP_SDC = flow/sarabande_cr/sarabande_cr.sdc
 CHECK_FLAT = python3 scripts/check_flat_sta.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' \
   --slice-netlist $(CHECK_SLICE_NETLIST) --slice-spef '$(CHECK_SLICE_SPEF)' --sdc $(CHECK_TOP_SDC) --threads 4
@@ -52,9 +56,20 @@ check-flat-timing:
 
 # IDLE POWER
 # Power is taken at the typical corner, as sign-off takes it.
-CHECK_SLICE_SPEF_TT = $(subst {corner},TT,$(CHECK_SLICE_SPEF))
+CHECK_SLICE_SPEF_TT = $(subst {view},typical,$(CHECK_SLICE_SPEF))
 CHECK_TOP_SPEF_TT = $(subst {corner},TT,$(CHECK_TOP_SPEF))
 
 check-idle-power:
 	python3 scripts/check_idle_power.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) \
 	  --slice-spef $(CHECK_SLICE_SPEF_TT) --top-spef $(CHECK_TOP_SPEF_TT) --threads 4 --out $(CHECK_OUT)/idle_power
+
+# FLOORPLAN AND UTILIZATION OF THE ROUTED LEVELS
+check-floorplan:
+	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \
+	  --slice $(CHECK_SLICE_RESULTS)/6_final.odb --slice-config flow/cr_slice/config.mk \
+	  --top $(CHECK_TOP_RESULTS)/6_final.odb --top-config flow/sarabande_cr/config.mk
+
+# WITHDRAWN MACRO
+check-withdrawn:
+	python3 scripts/check_withdrawn.py $(addprefix $(CHECK_SLICE_RESULTS)/,1_2_yosys.v 3_place.odb 6_final.odb) \
+	  $(CHECK_SLICE_NETLIST) $(addprefix $(CHECK_TOP_RESULTS)/,1_2_yosys.v 3_place.odb 6_final.odb)

@@ -13,6 +13,8 @@ SLICE_INSTANCES = 8
 LIB_PARTS = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz", "SEQ": "220123.lib",
              "SIMPLE": "211120.lib.gz"}
 MACRO_LIBS = ("fakeregfile_32x46.lib", "fakeram7_128x64.lib")
+# Sign-off names its SPEF files by corner, the slice views by their Liberty corner.
+VIEW_OF = {"SS": "slow", "FF": "fast", "TT": "typical"}
 SCRIPTS = Path(__file__).resolve().parent
 
 # Lines of an sta session that carry no result. Anything else that is not
@@ -71,10 +73,10 @@ def run_session(args, script, corner, mode, out):
             raise CheckError("give a top or slice netlist, or an .odb for an estimate")
         if not args.no_parasitics:
             if args.top_netlist:
-                spefs.append("{" + need(args.top_spef.format(corner=corner), f"top SPEF at {corner}") + "} {}")
+                spefs.append("{" + need(args.top_spef.format(corner=corner, view=VIEW_OF[corner]), f"top SPEF at {corner}") + "} {}")
             if args.slice_netlist:
                 master = "cr_slice" if args.top_netlist else ""
-                spefs.append("{" + need(args.slice_spef.format(corner=corner), f"slice SPEF at {corner}") + "} {" + master + "}")
+                spefs.append("{" + need(args.slice_spef.format(corner=corner, view=VIEW_OF[corner]), f"slice SPEF at {corner}") + "} {" + master + "}")
     prelude = [
         f"set check_libs {tcl_list(libraries(args.platform, corner))}",
         f"set check_netlists {tcl_list(netlists)}",
@@ -208,9 +210,9 @@ def main():
     parser.add_argument("--modes", nargs="+", default=None)
     parser.add_argument("--platform", default="build/platform/asap7")
     parser.add_argument("--top-netlist")
-    parser.add_argument("--top-spef", help="one file, or a name with {corner}")
+    parser.add_argument("--top-spef", help="one file, or a name with {corner} (SS) or {view} (slow)")
     parser.add_argument("--slice-netlist")
-    parser.add_argument("--slice-spef", help="one file, or a name with {corner}")
+    parser.add_argument("--slice-spef", help="one file, or a name with {corner} (SS) or {view} (slow)")
     parser.add_argument("--sdc", default="flow/sarabande_cr/sarabande_cr.sdc")
     parser.add_argument("--odb", help="one placed level, timed with parasitics estimated from placement")
     parser.add_argument("--no-parasitics", action="store_true", help="try the script on netlists alone; never passes")

@@ -57,6 +57,8 @@ def main():
     try:
         for path in args.reports:
             levels.append(drops(path))
+            if levels[-1][0] in [name for name, _ in levels[:-1]]:
+                raise CheckError(f"{path}: {levels[-1][0]} is given twice")
         rails = set(levels[0][1])
         for name, found in levels[1:]:
             if set(found) != rails:
