@@ -46,10 +46,20 @@ cannot be read. None of them can pass without having measured.
      - ``scripts/sim_scan_shift.py``
      - every chain shifts a pattern in exactly its traced length
      - placed or routed database of each level, the kit's cell models
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.py``
+     - slice utilization 50 to 58% of the core, and the floorplan and scan targets
+     - ``6_final.odb`` and ``config.mk`` of each level
+   * - ``check-withdrawn``
+     - ``scripts/check_withdrawn.py``
+     - no ``fakeram7_64x256`` anywhere
+     - synthesized netlist, placed and final database of each level, the slice views' netlist
 
-We wrote no utilization check. ``scripts/check_floorplan.py`` already holds
-the placed slice to 52% (cells, taps and macros over the core, 2 points below
-and 6 above) in the landing checks, so a second script would only repeat it.
+Utilization has no script of its own. ``scripts/check_floorplan.py`` holds the
+slice to 52% (cells, taps and macros over the core, 2 points below and 6
+above) with the other floorplan targets. The landing checks run it on the
+placed slice, and ``check-floorplan`` runs it again on the final databases of
+both levels, where fill cells are left out of the count.
 
 The figures below come from the databases that existed when the scripts were
 written: the slice of run ``cr_slice-2`` after global placement
@@ -152,11 +162,16 @@ LVT, RVT and SLVT, and the macros' typical views), the slice's final netlist
 and the top's, links ``sarabande_cr``, and reads the top's SPEF and the
 slice's SPEF once for each ``cr_slice`` instance found in the netlist
 (``read_spef -path``). It then reads the committed top SDC in the mode asked
-for, with the clock tree built and every clock propagated. The netlists come
-from ``signoff``'s ``layout/final.v`` where it has written one, else from the
-flow's ``6_final.v``, and the SPEF from ``signoff``'s ``parasitics/SS.spef``
-and ``FF.spef``, else from the flow's ``6_final.spef`` for both corners,
-since ASAP7 has one RC set.
+for, with the clock tree built and every clock propagated.
+
+The slice comes from its views, which the top was built against:
+``build/cr_slice/views/cr_slice.v`` and ``cr_slice_slow.spef`` or
+``cr_slice_fast.spef`` (``{view}`` in the SPEF name). The top's netlist and
+SPEF are taken as a pair, from ``signoff``'s ``layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef`` where it has written both, else from
+the flow's ``6_final.v`` and ``6_final.spef``, which then serves both
+corners, since ASAP7 has one RC set. The check fails unless the slice SPEF
+reaches all eight instances.
 
 Two settings are added to the SDC:
 
@@ -281,7 +296,8 @@ activity of nets, while OpenSTA takes that of pins, so the script writes each
 cell of a netlist as an instance whose pins carry the activity of their nets.
 At least 95% of the pins must be annotated.
 
-OpenSTA then reads the typical corner (TT), the netlists and their SPEF, the
+OpenSTA then reads the typical corner (TT), the netlists and their SPEF
+(for the slice, the views' ``cr_slice.v`` and ``cr_slice_typical.spef``), the
 top SDC in func mode, and the window's SAIF, and reports power. Standard-cell
 power is the sequential, combinational and clock groups, without the macros.
 The idle figure must be at most 15% of the workload's.
@@ -399,3 +415,117 @@ after 4 cycles.
 The check covers shift only. Capture, the scan-in and scan-out timing and
 fault coverage are not simulated, and the cell models run without the kit's
 timing.
+
+Full sign-off run
+-----------------
+
+``make signoff`` rebuilds both levels from the committed files and judges
+them. Each step is a make call of its own, with its log in
+``build/signoff/make/``, and runs in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it runs
+   * - ``slice-views``
+     - the slice flow from synthesis to GDS, then its views, one session a corner
+   * - ``signoff-slice``
+     - ``signoff run signoff/cr_slice.toml --out build/signoff/cr_slice``
+   * - ``top-gds``
+     - the top flow from synthesis to GDS, against the slice views and GDS
+   * - ``signoff-top``
+     - ``signoff run signoff/sarabande_cr.toml --out build/signoff/sarabande_cr``
+   * - ``check-four-state`` to ``check-withdrawn``
+     - the checks of the table above, in its order
+
+A failed step does not stop the run. Each step prints one ``PASS`` or
+``FAIL`` line with its time, a failure also the last ``FAIL``, ``SIGNOFF``
+and ``stage`` lines of its log, and the run ends with the list of failed
+steps and a non-zero exit if there is one. A step that cannot run, for a
+missing input, a crash or a time-out, fails like any other. A sign-off step
+passes only on ``SIGNOFF PASS``, because ``signoff`` exits 0 for ``OPEN`` and
+``PARTIAL`` too.
+
+Every tool gets 4 threads (``SIGNOFF_CORES``): ``NUM_CORES`` and
+``TOP_CORES`` of the flows, ``signoff -j`` and the checks' own settings. The
+run takes hours. In ``cr_slice-3`` detailed routing of the slice alone took
+83 minutes and the slice's sign-off 31, and the checks add about an hour for
+the gate-level idle-power bench and the top's scan simulation.
+
+A stage that reruns removes the results of every later stage first (next
+section), so a level that fails part way leaves no older database behind for
+the sign-off and the checks to judge.
+
+Stage stamps
+------------
+
+ORFS decides by file dates, so a checkout, a copy or a ``touch`` reruns
+stages whose inputs have not changed, and a changed hook script that is no
+make prerequisite reruns nothing. Each stage of the slice flow (synthesis,
+floorplan, placement, clock tree, global route, route, GDS and views) is
+therefore keyed on content. ``scripts/stage_stamp.py`` runs before the
+stage's ORFS target and hashes its inputs (SHA-256):
+
+* the level's ``config.mk`` and SDC, and the platform copy (its
+  ``WITHDRAWN.txt`` and ``copy_platform.py``);
+* the make settings on ORFS's command line (``DONT_USE_CELLS``,
+  ``FLOW_HOME``), but not the thread count;
+* the result files of the stage before, or for synthesis the RTL files that
+  ORFS lists in ``VERILOG_FILES``;
+* the hook scripts that the stage's ORFS steps source, listed by stage in
+  ``flow/cr_slice/rules.mk``.
+
+The stamp is ``build/cr_slice/stamps/STAGE``, one line per input with its
+hash. When the hashes match and the stage's results exist, nothing runs and
+no file is touched. When they match and a result is missing, the stage is
+resumed, because its partial results come from the same inputs. When they
+differ, the script names the changed inputs, removes the stage's results and
+those of every later stage, writes the new stamp and runs the stage. ORFS is
+given every input as an old file (``make -o``), so that it does not redo the
+stage, or an earlier one, for a newer date.
+
+Some cases need care:
+
+* Results without a stamp, built before the stamps or by hand, are refused
+  and kept. ``STAGE_ADOPT=1`` records them as built from the present inputs,
+  which is only true where nothing has changed since they were built.
+* A change to ``config.mk`` reruns every stage from synthesis, since the file
+  is not split by stage.
+* A hook script added to ``config.mk`` must be added to its stage's list, or
+  its changes will not rerun the stage.
+* ``make -n`` reports what would rerun and removes nothing.
+
+The top's stages use the same two make functions, ``stage`` and
+``orfs_stage`` in ``flow/signoff.mk``, with ``TOP_``-named lists.
+
+We tried the stamps in a copy of the repository at commit ``d573cb0``, with
+the slice flow up to its floorplan at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change before ``make slice-floorplan``
+     - stages run
+     - time
+   * - none, no results yet
+     - synthesis, floorplan
+     - 9 min 10 s
+   * - none
+     - none
+     - 3.5 s
+   * - ``touch`` of ``rtl/cr_slice.sv``, ``pdn.tcl``, ``config.mk``,
+       ``1_synth.odb`` and ``WITHDRAWN.txt``
+     - none (ORFS alone would redo Yosys, ``1_synth`` and every floorplan step)
+     - 3.7 s
+   * - a comment edited in ``flow/cr_slice/pdn.tcl``
+     - floorplan
+     - 4 min 33 s
+   * - floorplan stamp deleted
+     - none, refused with ``8 results but no stamp``
+     -
+
+The edited comment gave::
+
+    stage synth: inputs unchanged, results present
+    stage floorplan: changed flow/cr_slice/pdn.tcl; removing 8 results of this and later stages

@@ -42,11 +42,13 @@ signoff:
 	test -z "$$failed"
 
 signoff-slice:
+	mkdir -p build/signoff
 	signoff run signoff/cr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/cr_slice > build/signoff/cr_slice.log 2>&1; \
 	  tail -1 build/signoff/cr_slice.log; \
 	  tail -1 build/signoff/cr_slice.log | grep -q '^SIGNOFF PASS'
 
 signoff-top:
+	mkdir -p build/signoff
 	signoff run signoff/sarabande_cr.toml -j $(SIGNOFF_CORES) --out build/signoff/sarabande_cr > build/signoff/sarabande_cr.log 2>&1; \
 	  tail -1 build/signoff/sarabande_cr.log; \
 	  tail -1 build/signoff/sarabande_cr.log | grep -q '^SIGNOFF PASS'
