@@ -1,5 +1,6 @@
 import argparse
 import pathlib
+import random
 import sys
 from collections import Counter
 from dataclasses import dataclass, field, replace
@@ -7,6 +8,9 @@ from unittest import mock
 
 from model import sarabande_cr
 from model.arithmetic import (
+    WORD_MASK,
+    Context,
+    context_part,
     cosine,
     lane_phases,
     pack_block,
@@ -16,14 +20,16 @@ from model.arithmetic import (
     sine,
     table_index,
     unpack_block,
+    write_context_part,
 )
-from model.cr_slice import FILTER_STAGE, FLAG_COLLISION, SUBCARRIERS, WRITE_BACK_STAGE, CrSlice
+from model.cr_slice import FILTER_STAGE, FLAG_COLLISION, SUBCARRIERS, WRITE_BACK_STAGE, CaseError, CrSlice
 from model.sarabande_cr import (
     BLOCKS,
     FLAGS,
     KIND_END,
     KIND_READ,
     KIND_RESET,
+    KIND_WAIT,
     KIND_WRITE,
     LATENCY,
     LOCK_LOSSES,
@@ -38,6 +44,7 @@ from model.sarabande_cr import (
     run_case,
     stats_address,
 )
+from model.channel import preset
 from model.traffic import Traffic
 
 ALL = range(64)
@@ -48,6 +55,23 @@ HIT_TURNS = 20.0 / 360
 PILOT_REACH = 48           # cycles from block P-6 to pilot P in continuous traffic
 OVERDRIVE = 1.37           # outer level 96 arrives at about 131
 BYPASS_DISTANCE = FILTER_STAGE - WRITE_BACK_STAGE + 1
+
+# The testbench presents a launched access in a traffic pause and resumes the
+# traffic launch_resume_cycles later without waiting for reg_ack. The model
+# takes no part in these kinds.
+KIND_LAUNCH_WRITE = 5
+KIND_LAUNCH_READ = 6
+
+# Subcarriers of slice 0 whose lock loss meets a steal, and the access launched
+# at each: (kind, word offset, part).
+STEAL_TARGETS = [2, 5, 7]
+STEAL_ACCESSES = [(KIND_LAUNCH_READ, 0, 3), (KIND_LAUNCH_WRITE, 8, 0), (KIND_LAUNCH_WRITE, 0, 1)]
+
+# The pause ends 2 lines before the block that loses lock. With that lead,
+# every access of the reacq case takes its own block for resume delays of 1
+# to 5 cycles, so 3 leaves two cycles of margin on both sides.
+STEAL_LEAD_LINES = 2
+LAUNCH_RESUME_CYCLES = 3
 
 
 @dataclass
@@ -79,6 +103,44 @@ def read_statistics(traffic, slices=range(SLICES)):
 def read_word(traffic, s, w, parts=range(6)):
     for d in parts:
         traffic.read(context_address(s, w, d))
+
+
+def shadow_word(traffic, n):
+    """The shadow word of subcarrier n as the case's writes so far leave it."""
+    s, sc = divmod(n, SUBCARRIERS)
+    addresses = {context_address(s, sc + 8, d): d for d in range(6)}
+    word = 0
+    for line in sorted(traffic.ops):
+        for op in traffic.ops[line]:
+            if op.kind == KIND_WRITE and op.addr in addresses:
+                word = write_context_part(word, addresses[op.addr], op.data)
+    return word
+
+
+def mark_shadow(traffic, n, rng):
+    """Fill the reserved bits, power_sum and slips of a shadow word with a pattern.
+
+    The traffic alone never reaches the upper bits of power_sum and slips, so
+    bit 27 of power_sum and bits 11 and 6 of slips are always set. Ones then
+    pass through the write-back adders, the merge of a software write and the
+    steal register.
+    """
+    s, sc = divmod(n, SUBCARRIERS)
+    context = Context.unpack(shadow_word(traffic, n))
+    context.reserved_0 = rng.getrandbits(8)
+    context.reserved_1 = rng.getrandbits(11)
+    context.reserved_2 = rng.getrandbits(8)
+    context.power_sum = rng.getrandbits(32) | 0x0800_0000
+    context.slips = rng.getrandbits(16) | 0x0840
+    traffic.write_word(s, sc + 8, context.pack(), parts=[0, 3, 4, 5])
+
+
+def never_lock(traffic, n):
+    """A lock_enter of 0 keeps a subcarrier unlocked and leaves its loop as it was."""
+    s, sc = divmod(n, SUBCARRIERS)
+    context = Context.unpack(shadow_word(traffic, n))
+    context.lock_enter = 0
+    traffic.write_word(s, sc + 8, context.pack(), parts=[2])
 
 
 def clear_statistics(traffic, slices=range(SLICES)):
@@ -147,6 +209,11 @@ def slips_across_gap(traffic, slices, gap, lead=60):
 def workload(hit=True):
     traffic = Traffic("workload")
     traffic.provision(ALL)
+    rng = random.Random("workload-marks")
+    for n in ALL:
+        mark_shadow(traffic, n, rng)
+    for s in range(SLICES):
+        never_lock(traffic, 8 * s + (3 * s + 5) % SUBCARRIERS)
     slips = ((3, 120, 1), (17, 150, 3), (30, 170, 2), (44, 200, 1), (51, 230, 3), (62, 260, 1))
     for n, offset, q in slips:
         slip_after(traffic, n, offset, q)
@@ -172,9 +239,14 @@ def workload(hit=True):
         leaf.hits[leaf.next_block] = HIT_TURNS
     traffic.blocks(3000 - traffic.here)
     closing_reads(traffic)
+    for s in range(SLICES):
+        for sc in range(SUBCARRIERS):
+            read_word(traffic, s, sc, range(6) if s == 0 else [0, 3, 4, 5])
 
     case = Case("workload", "All 64 subcarriers at full load with pilots, slips, overdriven blocks that saturate "
-                "the rotators and a one-block phase hit.", traffic)
+                "the rotators and a one-block phase hit. Every shadow word carries patterns in its reserved "
+                "bits, power_sum and slips, which are read back from the active words at the end, and one "
+                "subcarrier of each slice never locks.", traffic)
     case.figures.update(
         loop_probe_block=block_number(traffic, hit_line),
         loop_probe_slice=probe_slice,
@@ -320,16 +392,40 @@ def pilot_gap(edge_gaps=(1, 2)):
     traffic.blocks(200)
     late_line, late = slips_across_gap(traffic, [0, 3, 4], edge_gaps[1])
     traffic.blocks(200)
+    crowded_line = crowded_pilots(traffic, [0, 3, 4, 6])
+    traffic.blocks(200)
     closing_reads(traffic, [0, 3, 4, 6])
 
     case = Case("pilot_gap", "A 48-cycle gap between blocks P-1 and P of slice 3 subcarrier 2, after a slip at P-6. "
                 "Then slips at block P-6 in three slices with a 1-cycle gap before P, so that P arrives 49 cycles "
-                "after P-6 and still turns it, and in three slices with a 2-cycle gap, so that P-6 leaves unturned.",
-                traffic)
+                "after P-6 and still turns it, and in three slices with a 2-cycle gap, so that P-6 leaves unturned. "
+                "Last, every subcarrier of the four slices gets pilot markers on blocks P+3 to P+5, so that "
+                "some blocks see a decision two intervals ahead of their own.", traffic)
     case.figures.update(gap_line=gap_line, slip_slice=s, slip_sc=sc, boundary_gap_line=boundary_line,
-                        late_gap_line=late_line)
+                        late_gap_line=late_line, crowded_line=crowded_line)
     case.targets = boundary + late
     return case
+
+
+def crowded_pilots(traffic, slices):
+    """Pilot markers on blocks P+3, P+4 and P+5 of every subcarrier of some slices, after one pilot P each."""
+    marked = {}
+    for s in slices:
+        for sc in range(SUBCARRIERS):
+            leaf = traffic.channel.leaf(s, sc)
+            pilot = leaf.next_block + 1
+            while not leaf.is_pilot(pilot):
+                pilot += 1
+            marked[8 * s + sc] = range(pilot + 3, pilot + 6)
+    first_line = traffic.here
+    while any(traffic.channel.leaves[n].next_block < blocks.stop for n, blocks in marked.items()):
+        traffic.blocks(1)
+        for s in slices:
+            n, block = traffic.carried[-1][s]
+            if block in marked[n]:
+                label, _, data = traffic.lines[-1].lanes[s]
+                traffic.lines[-1].lanes[s] = (label, 1, data)
+    return first_line
 
 
 def collision():
@@ -353,27 +449,39 @@ def collision():
     return case
 
 
-def reacq(reload_blocks=None):
+def reacq(reload_blocks=None, steals=None):
     traffic = Traffic("reacq")
-    traffic.provision(subcarriers([1, 4, 6]), reacq=[8 * 1 + 2, 8 * 4 + 7])
+    traffic.provision(subcarriers([1, 4, 6]) + subcarriers([0]), reacq=[8 * 1 + 2, 8 * 4 + 7] + STEAL_TARGETS)
     traffic.blocks(SETTLE_LINES)
 
     # fresh shadow phase and frequency for the predicted reload block
-    targets = [8 * 1 + 2, 8 * 4 + 7]
+    targets = [8 * 1 + 2, 8 * 4 + 7] + STEAL_TARGETS
     traffic.wait(PAUSE_WAIT)
     for n in targets:
         block = (reload_blocks or {}).get(n)
         traffic.write_shadow(n, block, parts=[0, 1])
     burst_start = traffic.channel.leaves[targets[0]].next_block + 4
-    for n in targets + [8 * 6 + 1]:
+    bursts = {n: (burst_start, 6) for n in targets[:2] + [8 * 6 + 1]}
+    for step, n in enumerate(STEAL_TARGETS, 1):
+        bursts[n] = (burst_start + 15 * step, 8)
+    for n, (start, length) in bursts.items():
         leaf = traffic.channel.leaves[n]
-        for block in range(burst_start, burst_start + 6):
+        for block in range(start, start + length):
             leaf.bursts[block] = 40.0
     traffic.blocks(700)
-    closing_reads(traffic, [1, 4, 6])
-    for s, w in ((1, 2), (4, 7), (6, 1), (1, 10)):
+
+    # Each access of slice 0 is launched in a pause just before the block that
+    # loses lock, so that it takes that block's write-back.
+    for n, (line, count, op) in (steals or {}).items():
+        traffic.ops[line - STEAL_LEAD_LINES] = [Op(KIND_WAIT, 0, PAUSE_WAIT), op]
+
+    closing_reads(traffic, [0, 1, 4, 6])
+    for s, w in ((1, 2), (4, 7), (6, 1), (1, 10), (0, 2), (0, 5), (0, 7), (0, 13)):
         read_word(traffic, s, w)
-    case = Case("reacq", "Noise bursts cause lock losses; slice 1 sc 2 and slice 4 sc 7 reload their shadow words, slice 6 sc 1 does not.", traffic)
+    case = Case("reacq", "Noise bursts cause lock losses; slice 1 sc 2 and slice 4 sc 7 reload their shadow words, "
+                "slice 6 sc 1 does not. Slice 0 sc 2, 5 and 7 lose lock while a software access takes the same "
+                "write-back (a read of the active word, a write to the shadow word, a write to the active word), "
+                "so their reloads come one block later.", traffic)
     case.targets = targets
     return case
 
@@ -529,6 +637,66 @@ class ZeroTablePower(CrSlice):
         return super().loop_block(time, sc, pilot, data)
 
 
+class TwoBitTags(CrSlice):
+    """The slice with interval tags kept modulo 2 in the symbol queue and the decision table."""
+
+    def loop_block(self, time, sc, pilot, data):
+        output = super().loop_block(time, sc, pilot, data)
+        self.in_flight[-1].tag &= 1
+        if pilot:
+            decisions = self.tracking[sc].decisions
+            held, tag, q = decisions[-1]
+            decisions[-1] = (held, tag & 1, q)
+        return output
+
+
+class StealingSlice(CrSlice):
+    """The slice with the specification's steal rules for accesses that meet a loop block.
+
+    The model has no steal register, so an access in accesses, keyed by
+    (slice, subcarrier, loop block count), takes the write-back of that loop
+    block here. A reload that the same write-back sets waits one block, as
+    the rule of review case S2 gives, unless hold_reload is off.
+    """
+
+    accesses = {}
+    hold_reload = True
+
+    def __init__(self, index):
+        super().__init__(index)
+        self.loop_count = [0] * SUBCARRIERS
+        self.held = [False] * SUBCARRIERS
+
+    def loop_block(self, time, sc, pilot, data):
+        count = self.loop_count[sc]
+        self.loop_count[sc] += 1
+        access = self.accesses.get((self.index, sc, count))
+        if access is not None and self.reload[sc]:
+            raise CaseError(f"slice {self.index} sc {sc}: a steal starts with a reload pending")
+        held = self.held[sc]
+        self.held[sc] = False
+        output = super().loop_block(time, sc, pilot, data)
+        if held:
+            self.reload[sc] = True
+        if access is not None:
+            self.steal(sc, access)
+            if self.reload[sc] and self.hold_reload:
+                self.reload[sc] = False
+                self.held[sc] = True
+        return output
+
+    def steal(self, sc, op):
+        w, d = divmod(op.addr - context_address(self.index, 0, 0), 0x20)
+        d //= 4
+        if w % SUBCARRIERS != sc or d > 5:
+            raise CaseError(f"slice {self.index}: access {op.addr:04x} does not belong to sc {sc}")
+        if op.kind == KIND_LAUNCH_WRITE:
+            self.store(w, write_context_part(0, d, op.data), (0xFFFFFFFF << (32 * d)) & WORD_MASK)
+        else:
+            op.data = context_part(self.words[w], d)
+            op.expect = False
+
+
 def run_with(slice_class, case):
     with mock.patch.object(sarabande_cr, "CrSlice", slice_class):
         return run_case(case.traffic.lines, case.traffic.ops, case.background)
@@ -549,7 +717,8 @@ def finish(case, trace=False):
 
 def finish_workload():
     case = finish(workload())
-    reference = run_case(workload(hit=False).traffic.lines, case.traffic.ops).outputs
+    plain = workload(hit=False)
+    reference = run_case(plain.traffic.lines, plain.traffic.ops).outputs
     probe_slice = case.figures["loop_probe_slice"]
     first = case.figures["loop_probe_block"]
     probe_lines = []
@@ -600,21 +769,57 @@ def finish_pilot_gap():
         for (block, s), q in unturned.items():
             if pack_block(quarter_turn_block(unpack_block(outputs[block][s][0]), q)) != reference[block][s][0]:
                 raise SystemExit(f"pilot_gap: block {block} of slice {s} differs from its turned block by more than its slip")
+
+    # With tags kept modulo 2, a block two intervals behind takes a crowded pilot's decision.
+    short_tags = run_with(TwoBitTags, pilot_gap()).outputs
+    for s in (0, 3, 4, 6):
+        if all(ours[s] == theirs[s] for ours, theirs in zip(case.run.outputs, short_tags)):
+            raise SystemExit(f"pilot_gap: slice {s} looks the same with tags kept modulo 2")
     return case
 
 
 def finish_reacq():
-    """Find the reload blocks, then preset the shadow words for exactly those blocks."""
-    first = finish(reacq(), trace=True)
+    """Find the reload blocks, then preset the shadow words for exactly those blocks.
+
+    For the steal targets of slice 0 the first run also gives the block that
+    loses lock. The second run launches an access at it, which holds the
+    reload for one block, so the shadow word is preset for the block after.
+    """
+    first = finish_stealing(reacq(), {})
     reload_blocks = find_reloads(first)
-    case = finish(reacq(reload_blocks), trace=True)
+    steals = {}
+    for n, access in zip(STEAL_TARGETS, STEAL_ACCESSES):
+        s, sc = divmod(n, SUBCARRIERS)
+        lost = reload_blocks[n] - 1
+        line = next(index for index, carried in enumerate(first.traffic.carried)
+                    if carried and carried[s] == (n, lost))
+        count = [record[0] for record in first.run.model.slices[s].trace if record[1] == sc].index(first.run.times[line])
+        if not lost_lock(first, n, count):
+            raise SystemExit(f"reacq: subcarrier {n} reloads without a lock loss just before")
+        steals[n] = (line, count, steal_op(first, n, lost, count, *access))
+        reload_blocks[n] += 1
+
+    case = finish_stealing(reacq(reload_blocks, steals), steals)
     if find_reloads(case) != reload_blocks:
         raise SystemExit("reacq: the reload moved when the shadow words changed")
+    for n, (line, count, op) in steals.items():
+        if not lost_lock(case, n, count):
+            raise SystemExit(f"reacq: subcarrier {n} no longer loses lock at its launched access")
+
+    # Without the hold the reloads come one block earlier, and slice 0 shows it.
+    copies = {n: (line, count, replace(op)) for n, (line, count, op) in steals.items()}
+    loose = finish_stealing(reacq(reload_blocks, copies), copies, hold_reload=False)
+    if [outputs[0] for outputs in loose.run.outputs] == [outputs[0] for outputs in case.run.outputs]:
+        raise SystemExit("reacq: slice 0 looks the same whether or not a reload waits for the steal")
+
     for n in sorted(reload_blocks):
         s = n // SUBCARRIERS
         line = next(index for index, carried in enumerate(case.traffic.carried)
                     if carried and carried[s] == (n, reload_blocks[n]))
         case.figures[f"reload_line_{n}"] = line
+    for n, (line, count, op) in steals.items():
+        case.figures[f"steal_line_{n}"] = line
+    case.figures["launch_resume_cycles"] = LAUNCH_RESUME_CYCLES
     return case
 
 
@@ -631,6 +836,41 @@ def find_reloads(case):
         else:
             raise SystemExit(f"reacq: subcarrier {n} never reloads")
     return reloads
+
+
+def lost_lock(case, n, count):
+    s, sc = divmod(n, SUBCARRIERS)
+    records = [record for record in case.run.model.slices[s].trace if record[1] == sc]
+    return count > 0 and records[count - 1][4].locked and not records[count][4].locked
+
+
+def steal_op(case, n, block, count, kind, word, part):
+    """The launched access of a steal target. Each write changes what the loop or the reload reads next."""
+    s, sc = divmod(n, SUBCARRIERS)
+    addr = context_address(s, sc + word, part)
+    if kind == KIND_LAUNCH_READ:
+        return Op(kind, addr, 0, expect=True)
+    if word == 8:
+        leaf = case.traffic.channel.leaf(s, sc)
+        exact = replace(case.traffic.settings, phase_error=0.0, offset_error=0.0)
+        word = preset(leaf, block + 2, exact, random.Random(n)).pack()
+        return Op(kind, addr, context_part(word, part))
+
+    # A frequency step of 1/256 turn per symbol turns lane 3 of the next block by about 4 degrees.
+    records = [record for record in case.run.model.slices[s].trace if record[1] == sc]
+    return Op(kind, addr, (context_part(records[count][4].pack(), part) + (1 << 24)) & 0xFFFFFFFF)
+
+
+def finish_stealing(case, steals, hold_reload=True):
+    accesses = {(n // SUBCARRIERS, n % SUBCARRIERS, count): op for n, (line, count, op) in steals.items()}
+    with mock.patch.object(StealingSlice, "accesses", accesses), \
+            mock.patch.object(StealingSlice, "hold_reload", hold_reload), \
+            mock.patch.object(sarabande_cr, "CrSlice", StealingSlice):
+        case = finish(case, trace=True)
+    for op in accesses.values():
+        if op.expect:
+            raise SystemExit(f"reacq: the launched access to {op.addr:04x} never met its block")
+    return case
 
 
 def finish_gap_break():

@@ -27,10 +27,13 @@ module sarabande_cr_tb;
   localparam int KIND_READ = 2;
   localparam int KIND_READ_SET = 3;
   localparam int KIND_WAIT = 4;
+  localparam int KIND_LAUNCH_WRITE = 5;
+  localparam int KIND_LAUNCH_READ = 6;
   localparam int KIND_END = 15;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CLOCK_ON = 16'h0004;
+  localparam int LOCKED_OFFSET = 'h14;      // last word of a slice's statistics
 
   // DUT PORTS
   logic clk_dsp = 1'b0;
@@ -235,7 +238,7 @@ module sarabande_cr_tb;
       if (kind == KIND_END) begin
         if (index != op_count - 1) fail_now($sformatf("%s/ops.hex has its end marker at op %0d", case_dir, index));
       end
-      else if (kind < KIND_WRITE || kind > KIND_WAIT) begin
+      else if (kind < KIND_WRITE || kind > KIND_LAUNCH_READ) begin
         fail_now($sformatf("%s/ops.hex op %0d has unknown kind %0d", case_dir, index, kind));
       end
       else if (int'(ops[index][95:64]) < previous_line) begin
@@ -635,6 +638,36 @@ module sarabande_cr_tb;
     line_now = line;
   endtask
 
+  int background_running = 0;
+
+  task automatic check_launched(access_t access, logic [31:0] want, string label);
+    logic [31:0] rdata;
+    bit dropped;
+    wait_access(access, rdata, dropped);
+    if (!access.we && rdata != want) begin
+      fail($sformatf("%s launched read of %04h expected %08h seen %08h", label, access.addr, want, rdata));
+    end
+    background_running--;
+  endtask
+
+  // A launched access is presented in a traffic pause, and the traffic goes
+  // on a few clk_dsp cycles later without waiting for reg_ack, so that the
+  // access reaches the slice while the next blocks are in flight. The case
+  // gives the delay, and the access meets the same block in every run.
+  task automatic launch_access(bit we, logic [15:0] addr, logic [31:0] data, string label);
+    access_t access;
+    wait (!port_busy && access_queue.size() == 0);
+    @(negedge cfg_clk);
+    access = new_access(we, addr, data);
+    present_access(access);
+    if (we) written[addr] = data;
+    background_running++;
+    fork
+      check_launched(access, data, label);
+    join_none
+    repeat (figure("launch_resume_cycles")) @(negedge clk_dsp);
+  endtask
+
   task automatic perform_op(int kind, logic [15:0] addr, logic [31:0] data, string label);
     logic [31:0] rdata;
     case (kind)
@@ -656,6 +689,12 @@ module sarabande_cr_tb;
       end
       KIND_WAIT: begin
         repeat (data) @(negedge clk_dsp);
+      end
+      KIND_LAUNCH_WRITE: begin
+        launch_access(1'b1, addr, data, label);
+      end
+      KIND_LAUNCH_READ: begin
+        launch_access(1'b0, addr, data, label);
       end
       default: ;
     endcase
@@ -697,6 +736,10 @@ module sarabande_cr_tb;
     return 16'(32'h0100 + 32'h0020 * slice);
   endfunction
 
+  function automatic logic [15:0] statistics_addr(int slice, int offset);
+    return 16'(32'h0100 + 32'h0020 * slice + offset);
+  endfunction
+
   function automatic logic [15:0] context_addr(int slice, int word, int part);
     return 16'(32'h1200 + 32'h0400 * slice + 32'h0020 * word + 32'h0004 * part);
   endfunction
@@ -731,6 +774,30 @@ module sarabande_cr_tb;
     wait_access(access, rdata, dropped);
     port_read_check(reacq_addr(3), 32'h0000_005a, "first access after clk_dsp reset: REACQ of slice 3");
     port_read_check(enable_addr(3), '0, "after clk_dsp reset: ENABLE of slice 3");
+  endtask
+
+  // The second clk_dsp reset finds slices 0 to 3 with their clocks stopped.
+  // LOCKED still holds the lock state of their last blocks, which the reset
+  // must clear like the rest of the statistics.
+  task automatic stop_north_row();
+    logic [31:0] rdata;
+    for (int slice = 0; slice < 4; slice++) begin
+      port_access(1'b0, statistics_addr(slice, LOCKED_OFFSET), '0, rdata);
+      if (rdata == '0) begin
+        fail($sformatf("stopped slices: LOCKED of slice %0d is already zero before the reset", slice));
+      end
+      perform_op(KIND_WRITE, enable_addr(slice), '0, "stopped slices");
+    end
+    repeat (200) @(negedge clk_dsp);
+    port_read_check(ADDR_CLOCK_ON, 32'h0000_00f0, "stopped slices: CLOCK_ON before the second clk_dsp reset");
+  endtask
+
+  task automatic check_statistics_cleared(string what);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int offset = 0; offset <= LOCKED_OFFSET; offset += 4) begin
+        port_read_check(statistics_addr(slice, offset), '0, $sformatf("%s: statistics word %02h of slice %0d", what, offset, slice));
+      end
+    end
   endtask
 
   // A clk_dsp reset while an access reaches the DSP side. The access must
@@ -826,8 +893,6 @@ module sarabande_cr_tb;
   bit measure_workload = 1'b0;
 
   // BACKGROUND ACCESSES
-  int background_running = 0;
-
   // A background op is done while the traffic runs, without a pause.
   task automatic run_background_op();
     background_running++;
@@ -1050,7 +1115,10 @@ module sarabande_cr_tb;
     run_traffic();
 
     if (test_name == "reset_dsp") begin
+      stop_north_row();
       reset_dsp_with_held_access();
+      repeat (100) @(negedge clk_dsp);
+      check_statistics_cleared("after the second clk_dsp reset");
       repeat (LATENCY + 8) @(negedge clk_dsp);
     end
     if (test_name == "idle") register_sweep();
