@@ -81,14 +81,23 @@ export TOP_STRIP_REGISTER_ROWS = 4
 # router would not. The placer runs without it, and global routing uses CUGR,
 # which keeps M7 open over the slices (run sarabande_cr-place-3).
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 
 # CLOCK TREE
-# Built on placement, then repaired with the port budgets of the built tree
+# A trunk along the middle channel with one tap for each group of sinks, a
+# tree below each tap, and delay cells that bring every group to the slices'
+# register arrival. Repair follows with the port budgets of the built tree.
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export TOP_CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export TOP_CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_CLOCK_DELAY_MAX = 16
+export TOP_SLICE_LIB_SLOW = $(SLICE_LIB_SLOW)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
                   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                   -root_buf BUFx24_ASAP7_75t_SL

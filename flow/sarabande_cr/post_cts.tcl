@@ -1,3 +1,11 @@
+# BALANCE
+set_propagated_clock [all_clocks]
+source $::env(TOP_DIR)/clock_summary.tcl
+source $::env(TOP_DIR)/clock_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+top_clock_summary balanced
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again so that its port delays count from the mean arrival
 # at the registers, which exists only now.

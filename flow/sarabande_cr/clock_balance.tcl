@@ -1,0 +1,140 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set delay_master [$db findMaster $::env(TOP_CLOCK_DELAY_BUFFER)]
+
+# SLICE INSERTION
+# A slice's registers are clocked between the min and max clock tree paths
+# of its slow view after its pin, so its pin counts with the middle of them.
+set lib_text [read [open $::env(TOP_SLICE_LIB_SLOW)]]
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_min] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_max]} {
+  error "clock_balance: no clock tree paths in $::env(TOP_SLICE_LIB_SLOW)"
+}
+set slice_insertion [expr {($slice_min + $slice_max) / 2.0}]
+
+# SINKS OF EACH TAP
+# The tree below a tap is walked through buffers, inverters and clock gates
+# to the register and slice clock pins.
+proc top_tap_sinks {tap} {
+  set sinks {}
+  set frontier [list [[$tap findITerm Y] getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* $name])} {
+          lappend sinks $iterm
+        } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+proc top_mean_arrival {sinks} {
+  global slice_insertion
+  set sum 0.0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {[[$inst getMaster] isBlock]} {
+      set value [expr {$value + $slice_insertion}]
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clktap_* [$inst getName]]} {
+    dict set taps [$inst getName] [top_tap_sinks $inst]
+  }
+}
+
+# DELAY LINES
+# Each tap gets delay cells in front of it, a cell per round, until the next
+# cell would overshoot the latest group by more than it closes. The target is
+# fixed before the first cell, so that no group can raise it.
+proc top_tap_input_arrival {name} {
+  global block
+  set tap [$block findInst $name]
+  return [get_property [get_pins "$name/A"] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set means [dict create]
+dict for {name sinks} $taps {
+  dict set means $name [top_mean_arrival $sinks]
+  puts [format "clock_balance: %-18s %5d sinks, tap input %6.1f ps, mean %6.1f ps" $name [llength $sinks] \
+    [top_tap_input_arrival $name] [dict get $means $name]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set added [dict create]
+set steps [dict create]
+for {set round 0} {$round < $::env(TOP_CLOCK_DELAY_MAX)} {incr round} {
+  set changed 0
+  dict for {name mean} $means {
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 15.0}]
+    if {$target - $mean < $step / 2.0} continue
+    set tap [$block findInst $name]
+    set input [$tap findITerm A]
+    set upstream [$input getNet]
+    set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    set cell [odb::dbInst_create $block $delay_master ${name}_delay_$count]
+    set net [odb::dbNet_create $block ${name}_delay_$count]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm Y] connect $net
+    $input connect $net
+    lassign [$tap getLocation] x y
+    $cell setLocation [expr {$x - ($count + 1) * [$delay_master getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    dict set added $name [expr {$count + 1}]
+    incr changed
+  }
+  if {$changed == 0} break
+  estimate_parasitics -placement
+  dict for {name sinks} $taps {
+    set mean [top_mean_arrival $sinks]
+    if {$mean > [dict get $means $name] + 1.0} {
+      dict set steps $name [expr {$mean - [dict get $means $name]}]
+    }
+    dict set means $name $mean
+  }
+}
+
+proc top_arrival_range {sinks} {
+  global slice_insertion
+  set values {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {[[$inst getMaster] isBlock]} {
+      set value [expr {$value + $slice_insertion}]
+    }
+    lappend values $value
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+dict for {name sinks} $taps {
+  set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+  lassign [top_arrival_range $sinks] low high
+  puts [format "clock_balance: %-18s %5d sinks, %2d delay cells, mean %6.1f ps, %6.1f to %6.1f" $name [llength $sinks] $count \
+    [top_mean_arrival $sinks] $low $high]
+}
+puts [format "clock_balance: slice insertion %.1f ps (%.1f to %.1f)" $slice_insertion $slice_min $slice_max]
