@@ -70,6 +70,51 @@ placed against views of the placed slice. The top has no final database yet, and
 has written no report for either level, so the hierarchy has not been judged
 by the clock-tree, flat-timing, IR and power checks.
 
+Trial on the inputs of the routed top
+-------------------------------------
+
+Before the routed top existed, we ran each check on what it will read there,
+so that none stops at the top for a reason of its own. The slice is the
+routed slice of ``cr_slice-3`` with its views. The top is ``3_place.odb`` of
+the placement at commit ``d573cb0``, placed against those views, whose
+netlist OpenROAD wrote for the checks that read one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - inputs
+     - result
+   * - four-state
+     - RTL of ``d573cb0``
+     - pass, 9,336 ``clk_dsp`` edges, 1,085 ``cfg_clk`` edges and 133 register reads
+   * - SLVT
+     - slice ``6_final.odb``, top ``3_place.odb``
+     - pass, slice 16.7% (8,061 of 48,373), top 6.1% (1,137 of 18,731), flat 16.2% (65,625 of 405,715)
+   * - IR sum
+     - sign-off report of ``cr_slice-3``
+     - slice 0.125% on VDD and 0.089% on VSS; fails, as it must, for want of the top's report
+   * - flat timing
+     - slice views alone, slice SDC
+     - pass, setup 35.22 ps and hold 13.33 ps at SS func, hold 6.16 ps at FF func, hold 2.01 ps at FF shift; every loaded driver annotated
+   * - clock tree
+     - slice views alone, slice SDC
+     - pass, 32.1 ps skew and 238.9 ps insertion at SS, 34.9 and 167.5 ps at FF, over 4,686 sinks
+   * - clock tree
+     - top ``3_place.odb`` netlist with the slice views
+     - linked, slice SPEF read into all eight instances, 41,349 sinks of which 96 macro clock pins; fails with 716.9 ps of skew, since the top has no tree yet
+   * - floorplan
+     - slice ``6_final.odb``, top ``3_place.odb``
+     - pass, slice utilization 54.0% (50 to 58%)
+   * - withdrawn macro
+     - both levels' synthesized netlist and placed database, slice ``6_final.odb`` and views netlist
+     - pass
+
+The placed top has no extracted parasitics, so its SPEF in the clock-tree
+trial was a file with one net, and the figures say nothing about the top's
+tree. One session took 464 s at two threads, most of it in reading the
+slice SPEF eight times.
+
 Four-state reset
 ----------------
 
