@@ -1,3 +1,6 @@
+# The flow sources this file inside a procedure
+global block slice_insertion slice_insertion_fast
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,6 +15,12 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
   error "clock_balance: no clock tree paths in $::env(TOP_SLICE_LIB_SLOW)"
 }
 set slice_insertion [expr {($slice_min + $slice_max) / 2.0}]
+set lib_text [read [open $::env(TOP_SLICE_LIB_FAST)]]
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> fast_min] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> fast_max]} {
+  error "clock_balance: no clock tree paths in $::env(TOP_SLICE_LIB_FAST)"
+}
+set slice_insertion_fast [expr {($fast_min + $fast_max) / 2.0}]
 
 # SINKS OF EACH TAP
 # The tree below a tap is walked through buffers, inverters and clock gates
@@ -43,14 +52,14 @@ proc top_tap_sinks {tap} {
   return $sinks
 }
 
-proc top_mean_arrival {sinks} {
-  global slice_insertion
+proc top_mean_arrival {sinks {property arrival_max_rise}} {
+  global slice_insertion slice_insertion_fast
   set sum 0.0
   foreach iterm $sinks {
     set inst [$iterm getInst]
-    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $property]
     if {[[$inst getMaster] isBlock]} {
-      set value [expr {$value + $slice_insertion}]
+      set value [expr {$value + ($property eq "arrival_max_rise" ? $slice_insertion : $slice_insertion_fast)}]
     }
     set sum [expr {$sum + $value}]
   }
@@ -134,7 +143,7 @@ proc top_arrival_range {sinks} {
 dict for {name sinks} $taps {
   set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
   lassign [top_arrival_range $sinks] low high
-  puts [format "clock_balance: %-18s %5d sinks, %2d delay cells, mean %6.1f ps, %6.1f to %6.1f" $name [llength $sinks] $count \
-    [top_mean_arrival $sinks] $low $high]
+  puts [format "clock_balance: %-18s %5d sinks, %2d delay cells, slow mean %6.1f ps, %6.1f to %6.1f, fast mean %6.1f ps" \
+    $name [llength $sinks] $count [top_mean_arrival $sinks] $low $high [top_mean_arrival $sinks arrival_min_rise]]
 }
 puts [format "clock_balance: slice insertion %.1f ps (%.1f to %.1f)" $slice_insertion $slice_min $slice_max]

@@ -95,9 +95,10 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export TOP_CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TOP_CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
-export TOP_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_MAX = 16
 export TOP_SLICE_LIB_SLOW = $(SLICE_LIB_SLOW)
+export TOP_SLICE_LIB_FAST = $(SLICE_LIB_FAST)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
                   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                   -root_buf BUFx24_ASAP7_75t_SL

@@ -4,6 +4,10 @@
 # is that of M2 and M3, so the tree is built for M6.
 set_wire_rc -clock -layer M6
 
+# The flow sources this file inside a procedure, and the procedures below
+# share these variables.
+global block db dbu core_x core_y slice_width column_width channel south_top north_bottom
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
