@@ -7,7 +7,8 @@
 #   $(call stage,LEVEL,STAGE,COMMAND)
 #   $(call orfs_stage,LEVEL,STAGE[,ORFS TARGET])
 # STAGE_ADOPT=1 records results that were built without a stamp.
-stage = @python3 scripts/stage_stamp.py --stamp $($(1)_WORK)/stamps/$(2) \
+# The leading + runs the stamp under make -n too, where it reports and removes nothing.
+stage = +@python3 scripts/stage_stamp.py --stamp $($(1)_WORK)/stamps/$(2) \
   --inputs $($(1)_INPUTS) $($(1)_$(2)_INPUTS) --settings '$($(1)_SETTINGS)' \
   --results $($(1)_$(2)_RESULTS) --clean $($(1)_$(2)_CLEAN) $(if $(STAGE_ADOPT),--adopt) -- $(3)
 orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) $($(1)_$(2)_INPUTS)) $(or $(3),$(2)))

@@ -3,6 +3,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/base
 TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
+TOP_SLICE_GDS ?= $(TOP_SLICE_WORK)/results/asap7/cr_slice/base/6_final.gds
 
 # The platform makefile overwrites DONT_USE_CELLS, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
@@ -16,35 +17,92 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	SLICE_LEF=$(TOP_SLICE_LEF) \
-	SLICE_GDS=$(TOP_SLICE_WORK)/results/asap7/cr_slice/base/6_final.gds \
+	SLICE_GDS=$(TOP_SLICE_GDS) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# STAGE INPUTS
+# Every stage reads the configuration, the SDC and the platform copy. The
+# slice views enter from the floorplan on, because synthesis treats the slice
+# as a black box and must run before the slice has views. The slice Liberty
+# is optional, as in config.mk, so a corner view that appears or goes away
+# reruns the stage. A hook script counts for the stage whose ORFS step
+# sources it, together with the files that it sources in turn.
+TOP_FLOW = $(CURDIR)/flow/sarabande_cr
+TOP_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/sarabande_cr.sdc $(PLATFORM_COPY)/WITHDRAWN.txt \
+  $(CURDIR)/flow/platform/copy_platform.py
+TOP_SETTINGS = DONT_USE_CELLS=$(TOP_DONT_USE) FLOW_HOME=$(FLOW_HOME)
+TOP_VIEW_INPUTS = $(TOP_SLICE_LEF) $(wildcard $(TOP_SLICE_VIEWS)/cr_slice_slow.lib $(TOP_SLICE_VIEWS)/cr_slice_fast.lib)
+
+TOP_synth_INPUTS = $(or $(filter %.sv %.v,$(shell MAKEFLAGS= $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null)), \
+  $(error ORFS gave no VERILOG_FILES for sarabande_cr)) $(TOP_FLOW)/synth_blackbox.tcl
+TOP_floorplan_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+  $(addprefix $(TOP_FLOW)/,outline.py slices.tcl pins.tcl pdn.tcl) $(CURDIR)/flow/cr_slice/scan_swap.tcl
+TOP_place_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+  $(addprefix $(TOP_FLOW)/,place_setup.tcl middle_channel.tcl strip_registers.tcl \
+  place_finish.tcl scan_stitch.tcl place_repair.tcl)
+TOP_cts_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+  $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_summary.tcl clock_balance.tcl)
+TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
+TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+  $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
+
+# STAGE RESULTS
+# A rerun removes the stage's own files and those of every later stage.
+# Synthesis stops at the netlist, so 1_synth.odb, which is built with the
+# slice LEF, is the floorplan's. 1_synth.sdc is not, because synthesis writes
+# a first copy of it, and a first floorplan would refuse that copy as a
+# result without a stamp.
+TOP_synth_RESULTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_floorplan_RESULTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc
+TOP_place_RESULTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+TOP_cts_RESULTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+TOP_grt_RESULTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
+TOP_route_RESULTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+TOP_finish_RESULTS = $(addprefix $(TOP_RESULTS)/6_final.,odb v sdc def spef gds)
+
+TOP_finish_CLEAN = $(TOP_RESULTS)/6_*
+TOP_route_CLEAN = $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_finish_CLEAN)
+TOP_grt_CLEAN = $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/route.guide $(TOP_route_CLEAN)
+TOP_cts_CLEAN = $(TOP_RESULTS)/4_* $(TOP_grt_CLEAN)
+TOP_place_CLEAN = $(TOP_RESULTS)/3_* $(TOP_cts_CLEAN)
+TOP_floorplan_CLEAN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/2_* $(TOP_place_CLEAN)
+TOP_synth_CLEAN = $(TOP_RESULTS)/1_* $(TOP_RESULTS)/mem*.json $(TOP_RESULTS)/clock_period.txt $(TOP_floorplan_CLEAN)
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
-# Synthesis stops at the netlist, which needs no slice views
 top-synth: platform
 	mkdir -p $(TOP_WORK)
-	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v > $(TOP_WORK)/synth.log 2>&1 || (tail -30 $(TOP_WORK)/synth.log; exit 1)
+	$(call stage,TOP,synth,$(MAKE) --no-print-directory top-orfs-synth)
 
 top-floorplan: top-synth
-	$(TOP_ORFS) floorplan > $(TOP_WORK)/floorplan.log 2>&1 || (tail -30 $(TOP_WORK)/floorplan.log; exit 1)
+	$(call stage,TOP,floorplan,$(MAKE) --no-print-directory top-orfs-floorplan)
 
 top-place: top-floorplan
-	$(TOP_ORFS) place > $(TOP_WORK)/place.log 2>&1 || (tail -30 $(TOP_WORK)/place.log; exit 1)
+	$(call stage,TOP,place,$(MAKE) --no-print-directory top-orfs-place)
 
 top-cts: top-place
-	$(TOP_ORFS) cts > $(TOP_WORK)/cts.log 2>&1 || (tail -30 $(TOP_WORK)/cts.log; exit 1)
+	$(call stage,TOP,cts,$(MAKE) --no-print-directory top-orfs-cts)
 
 top-grt: top-cts
-	$(TOP_ORFS) grt > $(TOP_WORK)/grt.log 2>&1 || (tail -30 $(TOP_WORK)/grt.log; exit 1)
+	$(call stage,TOP,grt,$(MAKE) --no-print-directory top-orfs-grt)
 
 top-route: top-grt
-	$(TOP_ORFS) route > $(TOP_WORK)/route.log 2>&1 || (tail -30 $(TOP_WORK)/route.log; exit 1)
+	$(call stage,TOP,route,$(MAKE) --no-print-directory top-orfs-route)
 
 top-gds: top-route
-	$(TOP_ORFS) finish > $(TOP_WORK)/finish.log 2>&1 || (tail -30 $(TOP_WORK)/finish.log; exit 1)
+	$(call stage,TOP,finish,$(MAKE) --no-print-directory top-orfs-finish)
 	python3 scripts/check_withdrawn.py $(TOP_RESULTS)/6_final.odb
+
+# ORFS runs one level down, so the stamp's lines reach the terminal and the
+# log of a stage is written only when the stage runs. Under make -n this
+# prints the ORFS command. The stage's inputs are old files to ORFS.
+TOP_synth_TARGET = $(TOP_RESULTS)/1_2_yosys.v
+
+top-orfs-%:
+	$(TOP_ORFS) $(addprefix -o ,$(TOP_INPUTS) $(TOP_$*_INPUTS)) $(or $(TOP_$*_TARGET),$*) \
+	  > $(TOP_WORK)/$*.log 2>&1 || (tail -30 $(TOP_WORK)/$*.log; exit 1)
 
 # Until the slice has a placed abstract, one is written from its floorplan.
 # Give it to the top with TOP_SLICE_LEF=build/sarabande_cr/planned/cr_slice.lef.
