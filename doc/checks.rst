@@ -539,10 +539,9 @@ Some cases need care:
   is not split by stage.
 * A hook script added to ``config.mk`` must be added to its stage's list, or
   its changes will not rerun the stage.
-* ``make -n`` reports what would rerun and removes nothing.
-
-The top's stages use the same two make functions, ``stage`` and
-``orfs_stage`` in ``flow/signoff.mk``, with ``TOP_``-named lists.
+* ``make -n`` reports what would rerun and removes nothing. It judges every
+  later stage on the results present, so it can only name the first stage
+  that will rerun, and it stops at a stage whose inputs are not built yet.
 
 We tried the stamps in a copy of the repository at commit ``d573cb0``, with
 the slice flow up to its floorplan at 4 threads:
@@ -574,3 +573,85 @@ The edited comment gave::
 
     stage synth: inputs unchanged, results present
     stage floorplan: changed flow/cr_slice/pdn.tcl; removing 8 results of this and later stages
+
+Top stages
+~~~~~~~~~~
+
+The top's stages, from ``top-synth`` to ``top-gds``, are stamped in the same
+way, with ``TOP_``-named lists in ``flow/sarabande_cr/rules.mk`` and stamps in
+``build/sarabande_cr/stamps``. They differ from the slice in a few points:
+
+* The slice views are inputs of the floorplan and of every later stage: the
+  slice LEF (``TOP_SLICE_LEF``) and the slow and fast slice Liberty under
+  ``TOP_SLICE_VIEWS``. The GDS stage also reads the slice GDS
+  (``TOP_SLICE_GDS``). Synthesis keeps the slice as a black box and runs in
+  CI before the slice has any view, so a new view reruns the top from its
+  floorplan.
+* The slice Liberty is optional, as in ``config.mk``. A corner view that
+  appears or goes away reruns the stage like a changed one.
+* Top synthesis stops at the netlist, so ``1_synth.odb`` belongs to the
+  floorplan stage.
+* ORFS runs one make level below the stamp (``top-orfs-STAGE``). Its output
+  goes to ``build/sarabande_cr/STAGE.log``, with the last 30 lines shown on a
+  failure, and a stage that does not run leaves its log as it was.
+
+``TOP_CORES``, ``TOP_WORK``, ``TOP_SLICE_VIEWS``, ``TOP_SLICE_LEF`` and
+``TOP_SLICE_GDS`` can be set on the make command line. The thread count is
+not in the stamp. A changed path is a changed input, because the stamp names
+every file.
+
+We tried the rules of commit ``032b7ac`` in a work folder of their own
+(``TOP_WORK=build/stamps_top``) that held a copy of the synthesized top, with
+slice views that ``top-slice-views`` wrote from the placed slice and
+``TOP_CORES=2``. Each change was also given to ``make -n`` before the real
+run, except the deleted stamp, and the dry run named the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change before ``make top-floorplan``
+     - stages run
+     - time
+   * - copied synthesis results, no stamp (``make -n`` only)
+     - none, refused with ``6 results but no stamp``
+     -
+   * - the same, with ``STAGE_ADOPT=1`` for synthesis
+     - floorplan
+     - 2 min 27 s
+   * - none
+     - none
+     - 1.5 s
+   * - ``touch`` of ``rtl/cr_slice.sv``, ``rtl/sarabande_cr.sv``,
+       ``config.mk``, the SDC, ``pdn.tcl``, ``slices.tcl``,
+       ``scan_swap.tcl``, ``WITHDRAWN.txt``, ``1_2_yosys.v``,
+       ``1_synth.odb`` and ``2_floorplan.odb``
+     - none (ORFS alone would redo Yosys, ``1_synth`` and every floorplan step)
+     - 1.4 s
+   * - a comment edited in ``flow/sarabande_cr/pdn.tcl``
+     - floorplan
+     - 2 min 24 s
+   * - a comment edited in ``flow/sarabande_cr/config.mk``
+     - synthesis, floorplan
+     - 2 min 40 s
+   * - slow and fast slice Liberty rewritten after the floorplan's stamp
+     - floorplan
+     - 2 min 0 s
+   * - ``TOP_CORES=7`` (``make -n`` only)
+     - not named among the changed inputs
+     -
+   * - floorplan stamp deleted
+     - none, refused with ``9 results but no stamp``, then
+       ``STAGE_ADOPT=1`` wrote the same stamp again
+     -
+
+The edited comment gave::
+
+    stage synth: inputs unchanged, results present
+    stage floorplan: changed flow/sarabande_cr/pdn.tcl; removing 9 results of this and later stages
+
+After the edited ``config.mk`` the new netlist had the same SHA-256 as the
+old one, and the floorplan reran only because ``config.mk`` is an input of
+every stage. Placement, clock tree, routing and GDS of the top were not run
+in this trial. Their lists were read against ``config.mk`` and the scripts
+that its hooks source, and ``make -n top-gds`` reached placement and stopped
+at the clock tree, whose input ``3_place.odb`` did not exist.
