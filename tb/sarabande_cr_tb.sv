@@ -9,19 +9,20 @@ module sarabande_cr_tb;
   localparam int ACCESS_BOUND = 64;         // cfg_clk cycles from start to reg_ack
 
   // Reset episodes are judged by port level. A clk_dsp reset takes about nine
-  // edges to reach the slices through the column stages, and a release takes
-  // four edges to reach the top's logic, so those edges get a margin. The
-  // register port sees its own reset two edges after assertion.
+  // edges to reach the slices through the column stages, so the edges after
+  // an assertion get a margin. A release is judged exactly. The two
+  // synchronizer flops, the two flops after them and the column-0 stage make
+  // the block sampled at the fifth edge after the release edge the first one
+  // accepted. The register port sees its own reset two edges after assertion.
   localparam int ASSERT_MARGIN = 12;
-  localparam int RELEASE_MARGIN = 6;
+  localparam int RELEASE_EDGES = 5;
   localparam int CFG_ASSERT_MARGIN = 4;
   localparam int MIN_RESET_CYCLES = 16;     // shortest legal reset, of its own clock
   localparam int RESET_HOLD_CYCLES = 40;    // clk_dsp reset in mid-traffic
 
   localparam int RULE_LOW = 0;
   localparam int RULE_HIGH = 1;
-  localparam int RULE_EITHER = 2;
-  localparam int RULE_SKIP = 3;
+  localparam int RULE_SKIP = 2;
 
   localparam int KIND_WRITE = 1;
   localparam int KIND_READ = 2;
@@ -330,8 +331,7 @@ module sarabande_cr_tb;
     if (launch_edge >= dsp_assert_edge && launch_edge < dsp_assert_edge + ASSERT_MARGIN) return RULE_SKIP;
     if (sample_edge < 1) return RULE_LOW;
     if (!sampled_valid[sample_edge % 128]) return RULE_LOW;
-    if (sample_edge < dsp_release_edge) return RULE_LOW;
-    if (sample_edge < dsp_release_edge + RELEASE_MARGIN) return RULE_EITHER;
+    if (sample_edge - RELEASE_EDGES < dsp_release_edge) return RULE_LOW;
     return RULE_HIGH;
   endfunction
 
@@ -480,7 +480,7 @@ module sarabande_cr_tb;
         if (rule == RULE_LOW && !dont_care(block)) begin
           fail($sformatf("edge=%0d block=%0d was lost to a clk_dsp reset outside the case's dont-care window", launch_edge + 1, block));
         end
-        else if (out_valid && (rule == RULE_EITHER || dont_care(block))) begin
+        else if (out_valid && dont_care(block)) begin
           check_loose(launch_edge, block);
         end
         else if (out_valid) begin

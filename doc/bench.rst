@@ -1,0 +1,270 @@
+Sarabande-CR testbench
+======================
+
+The testbench ``tb/sarabande_cr_tb.sv`` drives ``sarabande_cr`` at its ports
+and checks every output against the reference model. Each run reads one case
+folder under ``tests/cases``, written by ``model/gen_cases.py``. A case holds
+the input lines (``stim.hex``), the expected output block of every valid line
+(``expect.hex``), the register operations with their line numbers
+(``ops.hex``) and a few named figures (``figures.txt``). The bench compares
+every output block bit-exactly 62 cycles after its input, holds ``out_valid``
+to the accepted blocks, requires zero lanes while ``out_valid`` is low, and
+checks the register port's protocol and its 64-cycle bound on every access.
+Nothing inside ``dut`` is read. The slice is tested where it stands, and its
+own sign-off takes ``dut.u_slice_0`` as the instance under test.
+
+A register operation is done in a pause of the traffic, with ``in_valid``
+low, unless it is launched. A launched access is presented at a ``cfg_clk``
+edge, and the traffic goes on a fixed number of ``clk_dsp`` cycles later
+(``launch_resume_cycles`` of the case) without waiting for ``reg_ack``. The
+access then reaches the slice while the next blocks are in flight, at the same
+cycle in every run.
+
+.. list-table:: Operations in ``ops.hex`` (line in bits 95:64, kind in 63:60, address in 47:32, data in 31:0)
+   :header-rows: 1
+
+   * - kind
+     - operation
+     - data
+   * - 1
+     - write
+     - write data
+   * - 2
+     - read
+     - expected read data
+   * - 3
+     - read
+     - bits that must read as 1
+   * - 4
+     - wait
+     - ``clk_dsp`` cycles
+   * - 5
+     - launched write
+     - write data
+   * - 6
+     - launched read
+     - expected read data
+   * - 15
+     - end of the list
+     -
+
+Runs
+----
+
+Sign-off allows twelve runs, and all twelve are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks beyond the output blocks
+   * - ``workload``
+     - ``workload``
+     - all 64 subcarriers at full load with slips, saturating blocks and a
+       phase hit. Prints the throughput, latency and loop-update figures. Every
+       shadow word carries patterns in its reserved bits, ``power_sum`` and
+       ``slips``, and one subcarrier of each slice never locks (``lock_enter``
+       of 0). The active words are read back at the end, all six parts in slice
+       0 and parts 0, 3, 4 and 5 elsewhere, with ``LOCKED`` of every slice.
+       Context accesses at full load go through the steal register.
+   * - ``collision``
+     - ``collision``
+     - a restarted index in slice 2, the collision flag, context intact
+   * - ``gap_break``
+     - ``gap_break``
+     - ``in_valid`` gaps and a rotation break, metric and ``power_sum`` of
+       every word
+   * - ``idle``
+     - ``idle``
+     - nothing provisioned, every lane zero, ``CLOCK_ON``, a sweep of the
+       provisioning registers
+   * - ``idle_slice``
+     - ``idle_slice``
+     - the last subcarrier of slice 5 disabled in mid-traffic, then another
+       enabled
+   * - ``pilot_gap``
+     - ``pilot_gap``
+     - a late pilot after a gap, pilots 49 and 50 cycles after block P-6, and
+       pilot markers on blocks P+3 to P+5 of every subcarrier of slices 0, 3, 4
+       and 6
+   * - ``reacq``
+     - ``reacq``
+     - lock losses with and without reacquisition, and review case S2 in
+       slice 0
+   * - ``reset_dsp``
+     - ``reset_traffic``
+     - a ``clk_dsp`` reset in mid-traffic with an access in the first cycle
+       after it, then a second reset with slices 0 to 3 stopped and an access
+       held through it. Every statistics word must read zero afterwards.
+   * - ``reset_cfg``
+     - ``reset_traffic``
+     - a ``cfg_clk`` reset during a context write, with an access in the first
+       cycle after it
+   * - ``slip_positions``
+     - ``slip_positions``
+     - a slip at every position of a pilot interval
+   * - ``stuck_index``
+     - ``stuck_index``
+     - ``in_sc`` of slice 3 stuck for 240 cycles, with a context read in the
+       background
+   * - ``sw_access``
+     - ``sw_access``
+     - context and statistics accesses with traffic stopped, a write as
+       traffic stops
+
+Reset episodes
+--------------
+
+Both resets are judged at the ports. After a ``clk_dsp`` assertion the
+bench allows 12 edges for the reset to reach every slice through the column
+stages, and judges nothing that leaves in them. A release is judged exactly.
+The two synchronizer flops, the two flops after them and the column-0 stage
+of the specification (*Clocks, gating and resets*) make the block sampled at
+the fifth edge after the release edge the first one accepted. An earlier
+block must not raise ``out_valid`` 62 cycles later, and that block and every
+later one must.
+
+We saw this rule fail on bad designs. In scratch copies of ``sarabande_cr``
+whose north strip leaves reset one edge early, one edge late, or at the
+reset port's own release, ``reset_dsp`` fails with one error at the first
+judged edge (``out_valid`` high without an accepted block, or low 62 cycles
+after one). The earlier rule, which allowed either level for six edges after
+release, passed the early copy.
+
+Review case S2
+--------------
+
+The ``reacq`` run reaches S2 three times, on subcarriers 2, 5 and 7 of slice
+0, which has all eight subcarriers enabled and its reacquisition bits set. A
+noise burst of eight blocks makes block k of each subcarrier lose lock. The
+traffic pauses two lines before block k, and a context access is launched so
+that it takes the write-back of block k as a steal, in the cycle in which
+that write-back sets the reload.
+
+* Subcarrier 2: a read of part 3 of the active word. It returns the word
+  that block k wrote, with ``locked`` clear.
+* Subcarrier 5: a write to part 0 of the shadow word, a phase preset for
+  block k+2. The reload must read it.
+* Subcarrier 7: a write to part 1 of the active word, a frequency step of
+  1/256 turn per symbol. Block k+1 must use it, and the reload then replaces
+  it.
+
+The specification's reload rule (*Enable and reload*) then gives block k+1
+the steal register with its own correction, and block k+2 the shadow word
+with no correction. The model has no steal register, so the generator runs
+it with a subclass, ``StealingSlice``, which applies the specification's
+steal rules at the write-back of block k and holds the reload for one block.
+Every output block of slice 0, the launched read and the words read at the
+end (2, 5, 7 and 13 of slice 0) come from that run. The generator also
+checks that slice 0's outputs change when the reload is not held, so the run
+tells the two behaviours apart.
+
+The access reaches the slice about ten cycles after it is presented. With
+the two-line lead of the case, every access takes its own block for resume
+delays of 1 to 5 cycles, and the case uses 3. A change of the command path's
+latency beyond two cycles moves an access to another block, and the run then
+fails on the outputs of slice 0 rather than passing without S2.
+
+We saw the run fail on a bad design. In a scratch copy of ``cr_ctx_store``
+in which a pending reload takes the read port ahead of the steal register,
+``reacq`` reports 410 errors from block 610 on, the block after the first
+steal.
+
+Mutants and coverage
+--------------------
+
+Both levels were run with ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants -j 4``, with the bench of this commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+     - time
+   * - ``cr_slice``
+     - 98.2% (532 of 542)
+     - 97.5% (236 of 242)
+     - 28 of 30
+     - 20 of 20
+     - 3 min 43 s
+   * - ``sarabande_cr``
+     - 97.4% (717 of 736)
+     - 96.7% (294 of 304)
+     - 28 of 30
+     - 19 of 20
+     - 15 min 3 s
+
+The bars are 90% of lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic, so both levels pass. The earlier slice run
+caught 23 of 30. The cases added for review case S2, the shadow patterns of
+the ``workload`` case, the crowded pilots of ``pilot_gap`` and the stopped
+slices of ``reset_dsp`` caught the survivors in the steal and merge words,
+``slips_next``, ``stage_tag``, ``locked`` and the reset value of
+``clock_on``.
+
+Five survivors are left. None of them can change an output in a run that
+keeps to the interface note, so no test can catch them.
+
+* ``cr_slice`` 1 and 15: ``pending_q`` of ``cr_slicer_pd`` set by any
+  subcarrier's filter output, or not cleared by the write-back that takes
+  it. ``pending_q`` is read only at a write-back that is not a reload and has
+  no bypass. Every loop block leaves its own correction in the filter
+  register or the table before the next loop block of its subcarrier, which
+  comes at least 8 cycles later, so the flag is then already set. The one
+  exception is the first block after an enable, and that block is a reload.
+  It is not a reload only while the steal register holds a word of the same
+  subcarrier. That word is flushed within 8 cycles once the subcarrier is
+  disabled, and a disable and an enable take two register accesses, which
+  are many ``cfg_clk`` cycles apart.
+* ``sarabande_cr`` 13: bit 2 of the settle count in ``cr_regs`` inverted.
+  The count then passes 3, 6, 1, 4, 7, 2, 5 and 0, which reaches zero after
+  the same seven cycles. It differs only before the first ``cfg_clk`` reset,
+  which the interface note requires at power-up.
+* ``sarabande_cr`` 19: the read enable of one context bank of slice 6 stuck
+  at 1. The bank reads in every cycle, and no stage takes read data except in
+  the cycle after its own read.
+* ``sarabande_cr`` 107: ``write_q`` of ``cr_regs_dsp`` loaded in every cycle
+  but the take. ``request_write`` is set with the request in the ``cfg_clk``
+  domain and held until the acknowledge, so it is stable for at least two
+  ``clk_dsp`` cycles before the take and the register holds the same value.
+
+The lines and branches that no run reaches are these:
+
+* The steal flush in ``cr_ctx_store``. No run lets the block that a steal
+  captured fail to come.
+* The reissue in ``cr_regs_dsp`` of a command that is on the bus when a
+  ``clk_dsp`` reset arrives. The held access of ``reset_dsp`` arrives after
+  the reset.
+* The clamp of ``metric`` in ``cr_slicer_pd``. The decayed metric plus the
+  error power is at most 983,040 + 16,384, below 2^20, so no input reaches
+  it.
+* The ``test_mode`` arm of ``cr_reset_sync``, which only the scan shift
+  simulation drives.
+* The counters that hold the RTL assertions off for 12 reset cycles.
+
+No coverage exclusion is needed.
+
+Runtime
+-------
+
+Sign-off's bench check simulates the twelve runs in 8.8 s at the slice and
+10.6 s at the top (the sum of Verilator's wall times), against the 40 s
+allowed. The ``workload`` run is the longest at 2.0 to 2.2 s, most of it in
+the register operations before and after the traffic.
+
+Limits
+------
+
+* Every case comes from the model, and the steal rules that the model lacks
+  live in a generator subclass. A fault shared by the specification, the
+  model and the RTL passes.
+* A launched access meets its block only for a range of resume delays. A
+  change of the command path's latency moves the ``reacq`` accesses to other
+  blocks, and the run then fails on slice 0's outputs.
+* Gate-level runs of the bench, with the random starts of the ``gatesim``
+  check, were not part of these runs.
