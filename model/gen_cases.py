@@ -73,6 +73,15 @@ STEAL_ACCESSES = [(KIND_LAUNCH_READ, 0, 3), (KIND_LAUNCH_WRITE, 8, 0), (KIND_LAU
 STEAL_LEAD_LINES = 2
 LAUNCH_RESUME_CYCLES = 3
 
+# Slice and subcarrier of the sw_access case whose last block before a stop
+# meets a shadow write, and of the read at full load after it. The write is
+# flushed from the steal register for resume delays of 2 to 7 cycles and the
+# read meets its own block from 2 cycles on, so the case uses 4. Outside that
+# range the write is done directly, which no port shows.
+FLUSH_TARGET = (1, 4)
+SECOND_STEAL_TARGET = (1, 6)
+FLUSH_RESUME_CYCLES = 4
+
 
 @dataclass
 class Case:
@@ -332,15 +341,25 @@ def idle_slice():
     return case
 
 
-def sw_access():
+def sw_access(steals=None):
     traffic = Traffic("sw_access")
     enabled = subcarriers([0, 1, 2, 3]) + subcarriers([6], range(7))
     traffic.provision(enabled)
     traffic.blocks(SETTLE_LINES)
 
-    # write as traffic stops, then reach another subcarrier of the slice
-    traffic.op(KIND_WRITE, context_address(1, 4, 5), 0x005A0003)
+    # A shadow write meets the last block of its subcarrier before in_valid
+    # drops. The write takes the write port, so the block's write-back waits
+    # in the steal register and is flushed to the active word with the
+    # traffic stopped.
+    s, sc = FLUSH_TARGET
+    while traffic.next_sc[s] != (sc - STEAL_LEAD_LINES) % SUBCARRIERS:
+        traffic.blocks(1)
+    flush_line = traffic.here + STEAL_LEAD_LINES
+    traffic.blocks(STEAL_LEAD_LINES + 1)
+
+    # then reach another subcarrier of the slice, and the flushed one
     traffic.read(context_address(1, 2, 2))
+    traffic.op(KIND_WRITE, context_address(1, 4, 5), 0x005A0003)
     traffic.wait(PAUSE_WAIT)
     read_word(traffic, 1, 4)
     read_word(traffic, 1, 12)
@@ -361,7 +380,17 @@ def sw_access():
     traffic.read(0x0000)
     traffic.op(KIND_WRITE, 0x00F0, 0xFFFFFFFF)
     traffic.read(0x00F0)
-    traffic.blocks(400)
+    traffic.blocks(100)
+
+    # A read at full load after the flush needs the steal register again.
+    s, sc = SECOND_STEAL_TARGET
+    while traffic.next_sc[s] != (sc - STEAL_LEAD_LINES) % SUBCARRIERS:
+        traffic.blocks(1)
+    second_line = traffic.here + STEAL_LEAD_LINES
+    traffic.blocks(400 - (traffic.here - second_line))
+
+    for line, count, op in (steals or {}).values():
+        traffic.ops[line - STEAL_LEAD_LINES] = [Op(KIND_WAIT, 0, PAUSE_WAIT), op]
 
     traffic.wait(PAUSE_WAIT)
     read_word(traffic, 2, 3)
@@ -369,7 +398,11 @@ def sw_access():
     read_word(traffic, 6, 7, [0, 3])
     traffic.blocks(200)
     closing_reads(traffic)
-    return Case("sw_access", "Context and statistics access with traffic stopped, a write as traffic stops, a frequency write.", traffic)
+    case = Case("sw_access", "Context and statistics access with traffic stopped, a shadow write that meets the last "
+                "block before in_valid drops, so that the block's write-back is flushed from the steal register, "
+                "a read at full load after it, and a frequency write.", traffic)
+    case.figures.update(flush_line=flush_line, second_steal_line=second_line)
+    return case
 
 
 def pilot_gap(edge_gaps=(1, 2)):
@@ -778,6 +811,31 @@ def finish_pilot_gap():
     return case
 
 
+def loop_count(case, s, sc, line):
+    """How many loop blocks of a subcarrier come before the one carried at a line."""
+    times = [record[0] for record in case.run.model.slices[s].trace if record[1] == sc]
+    return times.index(case.run.times[line])
+
+
+def finish_sw_access():
+    """Place the two launched accesses on the blocks that the first run finds at their lines."""
+    first = finish_stealing(sw_access(), {})
+    steals = {}
+    flush_s, flush_sc = FLUSH_TARGET
+    line = first.figures["flush_line"]
+    n = 8 * flush_s + flush_sc
+    shadow = context_part(shadow_word(first.traffic, n), 0) ^ 0xA5A5A5A5
+    steals[n] = (line, loop_count(first, flush_s, flush_sc, line),
+                 Op(KIND_LAUNCH_WRITE, context_address(flush_s, flush_sc + 8, 0), shadow))
+    second_s, second_sc = SECOND_STEAL_TARGET
+    line = first.figures["second_steal_line"]
+    steals[8 * second_s + second_sc] = (line, loop_count(first, second_s, second_sc, line),
+                                        Op(KIND_LAUNCH_READ, context_address(second_s, second_sc, 3), 0, expect=True))
+    case = finish_stealing(sw_access(steals), steals)
+    case.figures["launch_resume_cycles"] = FLUSH_RESUME_CYCLES
+    return case
+
+
 def finish_reacq():
     """Find the reload blocks, then preset the shadow words for exactly those blocks.
 
@@ -869,7 +927,7 @@ def finish_stealing(case, steals, hold_reload=True):
         case = finish(case, trace=True)
     for op in accesses.values():
         if op.expect:
-            raise SystemExit(f"reacq: the launched access to {op.addr:04x} never met its block")
+            raise SystemExit(f"{case.name}: the launched access to {op.addr:04x} never met its block")
     return case
 
 
@@ -908,7 +966,7 @@ BUILDERS = {
     "gap_break": finish_gap_break,
     "slip_positions": lambda: finish(slip_positions()),
     "idle_slice": lambda: finish(idle_slice()),
-    "sw_access": lambda: finish(sw_access()),
+    "sw_access": finish_sw_access,
     "pilot_gap": finish_pilot_gap,
     "collision": lambda: finish(collision()),
     "reacq": finish_reacq,
