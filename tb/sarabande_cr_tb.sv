@@ -20,6 +20,10 @@ module sarabande_cr_tb;
   localparam int MIN_RESET_CYCLES = 16;     // shortest legal reset, of its own clock
   localparam int RESET_HOLD_CYCLES = 40;    // clk_dsp reset in mid-traffic
 
+  // The reset meets the REACQ write on the command bus when it is asserted 0
+  // to 6 clk_dsp edges after the request's cfg_clk edge, so the middle is used.
+  localparam int IN_FLIGHT_EDGES = 3;
+
   localparam int RULE_LOW = 0;
   localparam int RULE_HIGH = 1;
   localparam int RULE_SKIP = 2;
@@ -833,6 +837,40 @@ module sarabande_cr_tb;
     check_provisioning_cleared("after the second clk_dsp reset");
   endtask
 
+  // A clk_dsp reset that reaches the DSP side while a REACQ write to slice 5
+  // is on the command bus. Like an access that arrives during the reset, the
+  // write must be done after release, so REACQ keeps the written value.
+  task automatic reset_dsp_with_access_in_flight();
+    access_t access;
+    logic [31:0] rdata;
+    bit dropped;
+    // The pause lets the port see the DSP side idle, so the request leaves at
+    // the next cfg_clk edge.
+    wait (!port_busy && access_queue.size() == 0);
+    repeat (8) @(negedge cfg_clk);
+    access = new_access(1'b1, reacq_addr(5), 32'h0000_003c);
+    present_access(access);
+    @(posedge cfg_clk);
+    repeat (IN_FLIGHT_EDGES) @(posedge clk_dsp);
+    #(dsp_period_ns * 0.4);
+    rst_dsp_n = 1'b0;
+    access_bound = ACCESS_BOUND + 8;
+    repeat (4) @(negedge clk_dsp);
+    ack_forbidden = 1'b1;
+    repeat (2 * MIN_RESET_CYCLES) @(negedge clk_dsp);
+    #0.3;
+    rst_dsp_n = 1'b1;
+    #(dsp_period_ns * 4);
+    ack_forbidden = 1'b0;
+    wait_access(access, rdata, dropped);
+    access_bound = ACCESS_BOUND;
+    if (dropped) begin
+      fail("write in flight at a clk_dsp reset: the access was abandoned");
+    end
+    port_read_check(reacq_addr(5), 32'h0000_003c, "write in flight at a clk_dsp reset: REACQ of slice 5");
+    port_read_check(enable_addr(5), '0, "write in flight at a clk_dsp reset: ENABLE of slice 5");
+  endtask
+
   // A cfg_clk reset in the middle of a long context write. The write must still
   // be done on the DSP side, without reg_ack. The access presented in the
   // first cycle after release clears the BLOCKS counter of a loaded slice. The
@@ -1119,6 +1157,7 @@ module sarabande_cr_tb;
       reset_dsp_with_held_access();
       repeat (100) @(negedge clk_dsp);
       check_statistics_cleared("after the second clk_dsp reset");
+      reset_dsp_with_access_in_flight();
       repeat (LATENCY + 8) @(negedge clk_dsp);
     end
     if (test_name == "idle") register_sweep();
