@@ -45,7 +45,7 @@ cases_current() {
 step cases-current cases_current
 
 # FUNCTION
-signoff_step signoff-slice-function signoff/cr_slice.toml --only lock,design,bench
+signoff_step signoff-slice-function signoff/cr_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES"
 signoff_step signoff-top-function signoff/sarabande_cr.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES"
 
 # SLICE THROUGH PLACEMENT
