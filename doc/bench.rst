@@ -96,7 +96,8 @@ Sign-off allows twelve runs, and all twelve are used.
      - ``reset_traffic``
      - a ``clk_dsp`` reset in mid-traffic with an access in the first cycle
        after it, then a second reset with slices 0 to 3 stopped and an access
-       held through it. Every statistics word must read zero afterwards.
+       held through it, after which every statistics word must read zero, and
+       a third reset that meets a register write on the command bus
    * - ``reset_cfg``
      - ``reset_traffic``
      - a ``cfg_clk`` reset during a context write, with an access in the first
@@ -110,8 +111,9 @@ Sign-off allows twelve runs, and all twelve are used.
        background
    * - ``sw_access``
      - ``sw_access``
-     - context and statistics accesses with traffic stopped, a write as
-       traffic stops
+     - context and statistics accesses with traffic stopped, a shadow write
+       that meets the last block before ``in_valid`` drops, and a launched read
+       at full load after it
 
 Reset episodes
 --------------
@@ -121,9 +123,9 @@ bench allows 12 edges for the reset to reach every slice through the column
 stages, and judges nothing that leaves in them. A release is judged exactly.
 The two synchronizer flops, the two flops after them and the column-0 stage
 of the specification (*Clocks, gating and resets*) make the block sampled at
-the fifth edge after the release edge the first one accepted. An earlier
-block must not raise ``out_valid`` 62 cycles later, and that block and every
-later one must.
+the fifth edge after the release edge the first one accepted. A block
+sampled earlier must not raise ``out_valid`` 62 cycles later. That block, and
+every valid block after it, must.
 
 We saw this rule fail on bad designs. In scratch copies of ``sarabande_cr``
 whose north strip leaves reset one edge early, one edge late, or at the
@@ -131,6 +133,66 @@ reset port's own release, ``reset_dsp`` fails with one error at the first
 judged edge (``out_valid`` high without an accepted block, or low 62 cycles
 after one). The earlier rule, which allowed either level for six edges after
 release, passed the early copy.
+
+The third reset of ``reset_dsp`` is asserted three ``clk_dsp`` edges after
+the ``cfg_clk`` edge that raises a write to REACQ of slice 5, so that it
+reaches ``cr_regs_dsp`` while the command is on the bus. Any delay from 0 to
+6 edges does so. The access must not be acknowledged while the reset is
+asserted, and REACQ must read the written value afterwards, because the
+write is done after the reset like one that arrives during it. A scratch
+copy of ``cr_regs_dsp`` that acknowledges the lost command during the reset
+fails both checks, and the bench without this episode passed it.
+
+Steal flush
+-----------
+
+Review case R3 needs the steal register to be written back when the block
+that it waits for does not come. In ``sw_access`` a shadow write to
+subcarrier 4 of slice 1 is launched two lines before that subcarrier's last
+block, and ``in_valid`` drops right after the block. The write takes the
+write port at the block's write-back, so the write-back word waits in the
+steal register and is flushed to the active word with the traffic stopped.
+A read of another subcarrier, a write to the flushed one and reads of both
+words follow, and a launched read of subcarrier 6 at full load must then
+find the steal register free. The write meets its block for resume delays of
+2 to 7 cycles, and the case uses 4. Outside that range it is done directly,
+which gives the same results, so only coverage of the flush shows a miss.
+Scratch copies of ``cr_ctx_store`` that flush to the wrong word or never
+flush fail the run. The earlier case, whose write came after the traffic
+had stopped, passed both.
+
+Review cases
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - R1, an idle slice keeps stale blocks
+     - ``idle_slice``, ``idle``
+   * - R2, corrections paired by time slot
+     - ``gap_break``
+   * - R3, an access waits for a block that never comes
+     - ``sw_access``
+   * - R4, a ``cfg_clk`` reset during an access
+     - ``reset_cfg``
+   * - R5, the pilot interval off by one block
+     - ``slip_positions``
+   * - R6, the rebank moves the latency
+     - ``workload`` (``FIGURE latency_cycles``, 62)
+   * - S1, a late pilot after a gap
+     - ``pilot_gap``
+   * - S2, a reload meets a steal
+     - ``reacq``
+   * - S3, two blocks of one subcarrier within 8 cycles
+     - ``collision``
+   * - S4, ``in_sc`` stuck at one value
+     - ``stuck_index``
+   * - S5, a reset that reaches flops between edges
+     - ``reset_cfg``, ``reset_dsp``
+
+R7 to R9 are implementation cases, and no bench run covers them.
 
 Review case S2
 --------------
@@ -175,7 +237,8 @@ Mutants and coverage
 --------------------
 
 Both levels were run with ``signoff run CONFIG --only
-lock,design,bench,coverage,mutants -j 4``, with the bench of this commit.
+lock,design,bench,coverage,mutants -j 4`` on commit cd2faf0, which holds the
+bench, the cases and the RTL described here.
 
 .. list-table::
    :header-rows: 1
@@ -187,25 +250,27 @@ lock,design,bench,coverage,mutants -j 4``, with the bench of this commit.
      - mutants, control logic
      - time
    * - ``cr_slice``
-     - 98.2% (532 of 542)
-     - 97.5% (236 of 242)
+     - 98.9% (536 of 542)
+     - 97.9% (237 of 242)
      - 28 of 30
      - 20 of 20
-     - 3 min 43 s
+     - 4 min 17 s
    * - ``sarabande_cr``
-     - 97.4% (717 of 736)
-     - 96.7% (294 of 304)
+     - 98.4% (724 of 736)
+     - 97.4% (296 of 304)
      - 28 of 30
      - 19 of 20
-     - 15 min 3 s
+     - 15 min 8 s
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
-and 14 of 20 in control logic, so both levels pass. The earlier slice run
-caught 23 of 30. The cases added for review case S2, the shadow patterns of
-the ``workload`` case, the crowded pilots of ``pilot_gap`` and the stopped
-slices of ``reset_dsp`` caught the survivors in the steal and merge words,
-``slips_next``, ``stage_tag``, ``locked`` and the reset value of
-``clock_on``.
+and 14 of 20 in control logic, so both levels pass. An earlier slice run
+caught 23 of 30. The cases for review case S2, the shadow patterns of the
+``workload`` case, the crowded pilots of ``pilot_gap`` and the stopped slices
+of ``reset_dsp`` catch the survivors that it left in the steal and merge
+words, ``slips_next``, ``stage_tag``, ``locked`` and the reset value of
+``clock_on``. Before the steal flush and the third reset were added, the
+same runs gave 98.2% and 97.5% at the slice and 97.4% and 96.7% at the top,
+with the same mutant counts.
 
 Five survivors are left. None of them can change an output in a run that
 keeps to the interface note, so no test can catch them.
@@ -235,27 +300,30 @@ keeps to the interface note, so no test can catch them.
 
 The lines and branches that no run reaches are these:
 
-* The steal flush in ``cr_ctx_store``. No run lets the block that a steal
-  captured fail to come.
-* The reissue in ``cr_regs_dsp`` of a command that is on the bus when a
-  ``clk_dsp`` reset arrives. The held access of ``reset_dsp`` arrives after
-  the reset.
 * The clamp of ``metric`` in ``cr_slicer_pd``. The decayed metric plus the
   error power is at most 983,040 + 16,384, below 2^20, so no input reaches
   it.
 * The ``test_mode`` arm of ``cr_reset_sync``, which only the scan shift
   simulation drives.
-* The counters that hold the RTL assertions off for 12 reset cycles.
+* The counters that hold the RTL assertions off for 12 reset cycles, in
+  six modules.
 
 No coverage exclusion is needed.
+
+The landing checks (``make check``) run the same command at both levels with
+``NUM_CORES`` threads. At four threads the two steps take about 19.5 min
+together, 15 min of it the top's mutants.
 
 Runtime
 -------
 
-Sign-off's bench check simulates the twelve runs in 8.8 s at the slice and
-10.6 s at the top (the sum of Verilator's wall times), against the 40 s
-allowed. The ``workload`` run is the longest at 2.0 to 2.2 s, most of it in
-the register operations before and after the traffic.
+Sign-off's bench check simulated the twelve runs in 12.4 s at the slice and
+11.2 s at the top (the sum of Verilator's wall times), against the 40 s
+allowed. The same runs took 8.8 s and 10.6 s before the two additions, and
+the spread between the two levels is mostly the load of the machine. The
+``workload`` run is the longest at 2.6 to 2.8 s, most of it in the register
+operations before and after the traffic. ``make bench`` ran all twelve in
+9.6 s.
 
 Limits
 ------
@@ -264,7 +332,9 @@ Limits
   live in a generator subclass. A fault shared by the specification, the
   model and the RTL passes.
 * A launched access meets its block only for a range of resume delays. A
-  change of the command path's latency moves the ``reacq`` accesses to other
-  blocks, and the run then fails on slice 0's outputs.
+  change of the command path's latency moves the ``reacq`` accesses and the
+  read of ``sw_access`` to other blocks, and those runs then fail. The flush
+  of ``sw_access`` and the third reset of ``reset_dsp`` would instead pass
+  without reaching their branches, which only coverage shows.
 * Gate-level runs of the bench, with the random starts of the ``gatesim``
   check, were not part of these runs.
