@@ -133,9 +133,8 @@ Findings
      - A reload is held while the steal register holds a word of the same
        subcarrier, and no steal starts while a reload is pending
        (Specification, *Enable and reload*).
-     - bench run ``reacq`` for the reload alone. No bench run reaches a
-       steal and a reload of one subcarrier together, so the rule itself is
-       not yet covered (open)
+     - bench run ``reacq``, which meets a steal and a reload of one
+       subcarrier three times in slice 0 (testbench notes, *Review case S2*)
    * - S3
      - A rotation break brings two blocks of one subcarrier fewer than 8
        cycles apart. The write-back of the first and the context read of the
@@ -174,11 +173,10 @@ State
 -----
 
 All twelve bench runs pass on the RTL, so the findings covered by a bench run
-(R1 to R6, S1, S3, S4, and S5 for its cfg_clk reset) are closed by those
+(R1 to R6, S1 to S4, and S5 for its cfg_clk reset) are closed by those
 runs. The first synthesis counts (R9) are in runs cr_slice-1 and
 sarabande_cr-place-2. Both levels are placed (runs cr_slice-1 and
 sarabande_cr-place-9), with rows in every channel of the top, but the top's
 clock tree is not built yet, so R8 is open. The ``signoff`` ir check (R7),
 its clocks check and its crossings check on the reset scheme (S5) need the
-routed databases and have not run. S2 has its rule in the specification and
-the RTL, but no bench run reaches it yet.
+routed databases and have not run. S2 is closed by the ``reacq`` run.
