@@ -260,7 +260,11 @@ Disable in mid-traffic
   flags. Context words keep their contents. No block is accepted and
   ``out_valid`` is low while it is asserted, and a register access that reaches
   the DSP side is held and acknowledged after the reset ends. An access in the
-  first cycle after the reset ends is served normally.
+  first cycle after the reset ends is served normally. An access that the DSP
+  side answered in the last few cycles before the reset can be acknowledged
+  while the reset is asserted, and a write it made to a bit that the reset
+  clears is then lost, so software must repeat writes of enable and
+  reacquisition bits that end near a ``clk_dsp`` reset.
 Power-up
   Both resets must be asserted together at power-up, so that the two sides of
   the register port's crossing start idle.
