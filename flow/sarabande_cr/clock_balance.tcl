@@ -90,14 +90,28 @@ dict for {name sinks} $taps {
   puts [format "clock_balance: %-18s %5d sinks, tap input %6.1f ps, mean %6.1f ps" $name [llength $sinks] \
     [top_tap_input_arrival $name] [dict get $means $name]]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
+# The registers behind the strip clock gates capture the block's inputs,
+# whose minimum delay is zero at the mean arrival, and the slices' registers
+# sit about 50 ps later than the top's at FF for the same arrival at SS.
+# Both are clocked ahead of the rest, so that hold needs no long buffer chains.
+proc top_tap_advance {name} {
+  switch -glob $name {
+    clktap_gate_* { return $::env(TOP_CLOCK_INPUT_ADVANCE) }
+    clktap_slice_* { return $::env(TOP_CLOCK_SLICE_ADVANCE) }
+    default { return 0.0 }
+  }
+}
+set target 0.0
+dict for {name mean} $means {
+  set target [expr {max($target, $mean + [top_tap_advance $name])}]
+}
 set added [dict create]
 set steps [dict create]
 for {set round 0} {$round < $::env(TOP_CLOCK_DELAY_MAX)} {incr round} {
   set changed 0
   dict for {name mean} $means {
     set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 15.0}]
-    if {$target - $mean < $step / 2.0} continue
+    if {$target - [top_tap_advance $name] - $mean < $step / 2.0} continue
     set tap [$block findInst $name]
     set input [$tap findITerm A]
     set upstream [$input getNet]
@@ -146,4 +160,4 @@ dict for {name sinks} $taps {
   puts [format "clock_balance: %-18s %5d sinks, %2d delay cells, slow mean %6.1f ps, %6.1f to %6.1f, fast mean %6.1f ps" \
     $name [llength $sinks] $count [top_mean_arrival $sinks] $low $high [top_mean_arrival $sinks arrival_min_rise]]
 }
-puts [format "clock_balance: slice insertion %.1f ps (%.1f to %.1f)" $slice_insertion $slice_min $slice_max]
+puts [format "clock_balance: slice insertion %.1f ps (%.1f to %.1f), target %.1f ps" $slice_insertion $slice_min $slice_max $target]
