@@ -62,7 +62,7 @@ We place the parts from the south-west corner of the core. The plan's top was
      - 1.08
      - nothing, so that pins stay clear of the core rails and straps
    * - west column
-     - 30.02
+     - 44.96
      - register port, statistics, reset synchronizers, clock entry
    * - slice column, four across
      - 125.28
@@ -77,27 +77,33 @@ We place the parts from the south-west corner of the core. The plan's top was
      - 14.04
      - output registers and the ``out_valid`` line (``cr_out_merge``)
    * - die
-     - 563.328 x 290.790
+     - 578.286 x 290.790
      -
 
-The column, channel and strip sizes are the plan's (30, 10 and 14 um), and
+The channel and strip sizes are the plan's (10 and 14 um), the column is
+45 um against the plan's 30 (below), and
 ``place_macro`` moves each slice by less than a track pitch. Across, the die
 is the margins, the column, four slices and three channels. Up, it is the
-margins, two strips, two slices and the middle channel. The die is 1.94 times
+margins, two strips, two slices and the middle channel. The die is 1.99 times
 as wide as it is tall. The script ``flow/sarabande_cr/outline.py``
 computes the die and core from the slice LEF and the three sizes in
 ``flow/sarabande_cr/config.mk``, and ``slices.tcl`` places the slices by the
 same rule and stops if a channel comes out wider than 12 um.
 
 The top's own logic is small next to its area. After the floorplan it has
-15,669 cells and 2,381 um2 with its scan flops, which is 8% of the 28,384 um2
-of rows left outside the slices and their keep-outs. The parts are therefore
+15,669 cells and 2,381 um2 with its scan flops, which was 8% of the 28,384 um2
+of rows left outside the slices and their keep-outs with the 30 um column. The parts are therefore
 not sized by area:
 
 * The column needs about 1,100 um2 for ``cr_stats``, ``cr_regs`` and
-  ``cr_regs_dsp``, which is 15% of its rows. We keep the planned 30 um so
-  that the statistics read mux and the register crossing can sit next to the
-  west pins without crowding. At 15 um the die would be 3% smaller.
+  ``cr_regs_dsp``, which is 15% of its rows at the plan's 30 um, so area
+  does not size it. Routing does. The placer packs the statistics counters,
+  their read-out multiplexer and the register crossing into the upper half
+  of the column, beside the register pins, and at 30 um that half needed up
+  to 1.6 times the M3 and M4 tracks in a trial global route (run
+  sarabande_cr-trials-1). Neither the placer's routability mode nor a
+  partial blockage spread the cluster down the column, while 45 um halved
+  the overflow, for a die 2.7% larger.
 * A strip needs about 850 um2 for 1,057 flops, their port buffers and room
   for hold buffers, which is 11% of its rows. We keep 14 um because each
   strip also carries eight gated clock branches and the interleaved pins of

@@ -41,7 +41,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(SLICE_LIB_FAST))
 
 # FLOORPLAN
 # The outline follows the slice LEF, with the sizes derived in doc/floorplan.rst
-export TOP_COLUMN_WIDTH = 30
+export TOP_COLUMN_WIDTH = 45
 export TOP_CHANNEL_WIDTH = 10
 export TOP_STRIP_HEIGHT = 14
 TOP_MARGIN = 1.08
@@ -86,6 +86,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+# Repair after global routing stops on CUGR's routes (RSZ-0074, a net's tree
+# not built from its guides), so timing is repaired after the clock tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # CLOCK TREE
 # A trunk along the middle channel with one tap for each group of sinks, a
@@ -96,7 +99,9 @@ export TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export TOP_CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TOP_CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
-export TOP_CLOCK_DELAY_MAX = 16
+export TOP_CLOCK_DELAY_MAX = 24
+export TOP_CLOCK_INPUT_ADVANCE = 25
+export TOP_CLOCK_SLICE_ADVANCE = 30
 export TOP_SLICE_LIB_SLOW = $(SLICE_LIB_SLOW)
 export TOP_SLICE_LIB_FAST = $(SLICE_LIB_FAST)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
