@@ -147,3 +147,23 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - 2,782
      - ideal clocks, hold not repaired, 10 slew misses
+   * - top tree and hold trials, slice views of its tree stage
+     - sarabande_cr-trials-1
+     - global route
+     - 18.3
+     - 0
+     - 8.9
+     - 1,171 (CUGR)
+     - not run
+     - not measured
+     - placement estimates; 2,439 hold cells once HB cells were freed; west column over its M3 and M4 tracks
+   * - top trial, 45 um west column
+     - sarabande_cr-trials-1
+     - global route
+     - 16.0
+     - 0
+     - 8.8
+     - 672 (CUGR)
+     - not run
+     - not measured
+     - partial blockages and the placer's routability mode made congestion worse
