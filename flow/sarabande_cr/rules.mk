@@ -139,8 +139,12 @@ top-bumps:
 	openroad -python -exit -no_init -threads 4 flow/sarabande_cr/bumps.py $(TOP_RESULTS)/2_floorplan.odb \
 	  $(TOP_SLICE_WORK)/results/asap7/cr_slice/base/2_floorplan.odb $(TOP_BUMPS) --output flow/sarabande_cr/bumps.toml
 
+# The picture is taken from the final database once it exists, else from
+# the placed one.
+TOP_PICTURE_STAGE = $(if $(wildcard $(TOP_RESULTS)/6_final.odb),6_final,3_place)
+
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_WORK)/3_place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE=$(TOP_WORK)/$(TOP_PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 flow/sarabande_cr/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 
 top-check-floorplan:
