@@ -2,6 +2,8 @@
 NUM_CORES ?= 6
 SLICE_WORK = $(CURDIR)/build/cr_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/cr_slice/base
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/cr_slice/eco
+SLICE_ECO_LOGS = $(SLICE_WORK)/logs/asap7/cr_slice/eco
 SLICE_RTL ?= rtl
 SLICE_FLOW = $(CURDIR)/flow/cr_slice
 
@@ -11,6 +13,7 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_RTL_DIR=$(abspath $(SLICE_RTL))
+SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
 
 # STAGE INPUTS
 # Every stage reads the configuration, the SDC and the platform copy. A hook
@@ -30,7 +33,8 @@ SLICE_cts_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc \
 SLICE_grt_INPUTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
 SLICE_route_INPUTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/route.guide
 SLICE_finish_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
-SLICE_views_INPUTS = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_FLOW)/views.tcl
+SLICE_eco_INPUTS = $(addprefix $(SLICE_RESULTS)/6_final.,odb sdc spef) $(SLICE_FLOW)/eco.tcl
+SLICE_views_INPUTS = $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_FLOW)/views.tcl
 
 # STAGE RESULTS
 # A rerun removes the stage's own files and those of every later stage.
@@ -42,11 +46,13 @@ SLICE_cts_RESULTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
 SLICE_grt_RESULTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/route.guide
 SLICE_route_RESULTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
 SLICE_finish_RESULTS = $(addprefix $(SLICE_RESULTS)/6_final.,odb v sdc def spef gds)
+SLICE_eco_RESULTS = $(addprefix $(SLICE_ECO_RESULTS)/6_final.,odb v sdc def spef gds)
 SLICE_views_RESULTS = $(SLICE_VIEWS)/cr_slice.v $(SLICE_VIEWS)/cr_slice.lef \
   $(foreach corner,slow typical fast,$(SLICE_VIEWS)/cr_slice_$(corner).lib $(SLICE_VIEWS)/cr_slice_$(corner).spef)
 
 SLICE_views_CLEAN = $(SLICE_VIEWS)/cr_slice*
-SLICE_finish_CLEAN = $(SLICE_RESULTS)/6_* $(SLICE_views_CLEAN)
+SLICE_eco_CLEAN = $(SLICE_ECO_RESULTS)/6_* $(SLICE_views_CLEAN)
+SLICE_finish_CLEAN = $(SLICE_RESULTS)/6_* $(SLICE_eco_CLEAN)
 SLICE_route_CLEAN = $(SLICE_RESULTS)/5_2_* $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.* $(SLICE_finish_CLEAN)
 SLICE_grt_CLEAN = $(SLICE_RESULTS)/5_1_* $(SLICE_RESULTS)/route.guide $(SLICE_route_CLEAN)
 SLICE_cts_CLEAN = $(SLICE_RESULTS)/4_* $(SLICE_grt_CLEAN)
@@ -54,8 +60,8 @@ SLICE_place_CLEAN = $(SLICE_RESULTS)/3_* $(SLICE_cts_CLEAN)
 SLICE_floorplan_CLEAN = $(SLICE_RESULTS)/2_* $(SLICE_place_CLEAN)
 SLICE_synth_CLEAN = $(SLICE_RESULTS)/1_* $(SLICE_RESULTS)/mem*.json $(SLICE_RESULTS)/clock_period.txt $(SLICE_floorplan_CLEAN)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-gds slice-views slice-write-views \
-  slice-image slice-clock-report
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-gds slice-eco slice-write-eco \
+  slice-views slice-write-views slice-image slice-clock-report
 
 slice-synth: platform
 	$(call orfs_stage,SLICE,synth)
@@ -81,8 +87,25 @@ slice-gds: slice-route
 	$(call orfs_stage,SLICE,finish)
 	python3 scripts/check_withdrawn.py $(SLICE_RESULTS)/6_final.odb
 
-slice-views: slice-gds
+slice-eco: slice-gds
+	$(call stage,SLICE,eco,$(MAKE) --no-print-directory slice-write-eco)
+	python3 scripts/check_withdrawn.py $(SLICE_ECO_RESULTS)/6_final.odb
+
+slice-views: slice-eco
 	$(call stage,SLICE,views,$(MAKE) --no-print-directory slice-write-views)
+
+# ECO ON THE ROUTED SLICE
+# eco.tcl patches the base variant's final database into 6_1_fill of the eco
+# variant, and the flow's own report and GDS steps take it from there. The
+# script writes its database last, so a missing one shows the end of its log.
+slice-write-eco:
+	mkdir -p $(SLICE_ECO_RESULTS)
+	rm -f $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+	  test -s $(SLICE_ECO_RESULTS)/6_1_fill.odb || { tail -20 $(SLICE_ECO_LOGS)/6_0_eco.log; exit 1; }
+	$(SLICE_ECO_ORFS) do-6_report > /dev/null || { tail -20 $(SLICE_ECO_LOGS)/6_report.log; exit 1; }
+	$(SLICE_ECO_ORFS) do-gds > /dev/null || { tail -20 $(SLICE_ECO_LOGS)/6_1_merge.log; exit 1; }
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 
 # Timing views are written one corner per session. The ORFS run target does
 # not pass on the exit code, so every view is removed first and must exist
@@ -90,12 +113,12 @@ slice-views: slice-gds
 slice-write-views:
 	mkdir -p $(SLICE_VIEWS)
 	rm -f $(SLICE_VIEWS)/cr_slice*
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/cr_slice.v
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_VIEWS)/cr_slice.v
 	for corner in slow typical fast; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) > /dev/null; \
 	  test -s $(SLICE_VIEWS)/cr_slice_$$corner.lib && test -s $(SLICE_VIEWS)/cr_slice_$$corner.spef \
-	    || { tail -20 $(SLICE_WORK)/logs/asap7/cr_slice/base/7_views_$$corner.log; exit 1; }; \
+	    || { tail -20 $(SLICE_ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
 	test -s $(SLICE_VIEWS)/cr_slice.lef
 
