@@ -1,6 +1,7 @@
 # INPUTS
 CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
+CHECK_SLICE_FINAL = build/cr_slice/results/asap7/cr_slice/eco/6_final.odb
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
 
 .PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing check-idle-power \
@@ -13,7 +14,7 @@ check-four-state:
 # SLVT SHARE
 # One netlist or database a level. Given the slice and the top, the top is
 # also judged flat with every slice instance counted.
-CHECK_SLVT_NETLISTS = $(CHECK_SLICE_RESULTS)/6_final.odb $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_SLVT_NETLISTS = $(CHECK_SLICE_FINAL) $(CHECK_TOP_RESULTS)/6_final.odb
 
 check-slvt:
 	python3 scripts/check_slvt.py $(or $(NETLIST),$(CHECK_SLVT_NETLISTS))
@@ -27,7 +28,7 @@ check-ir-sum:
 # SCAN SHIFT
 # The chains are stitched after global placement, so a placed database
 # (3_place.odb) can stand in for the routed one while the flow runs.
-CHECK_SCAN_SLICE = $(CHECK_SLICE_RESULTS)/6_final.odb
+CHECK_SCAN_SLICE = $(CHECK_SLICE_FINAL)
 CHECK_SCAN_TOP = $(CHECK_TOP_RESULTS)/6_final.odb
 
 check-scan-shift:
@@ -66,10 +67,10 @@ check-idle-power:
 # FLOORPLAN AND UTILIZATION OF THE ROUTED LEVELS
 check-floorplan:
 	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \
-	  --slice $(CHECK_SLICE_RESULTS)/6_final.odb --slice-config flow/cr_slice/config.mk \
+	  --slice $(CHECK_SLICE_FINAL) --slice-config flow/cr_slice/config.mk \
 	  --top $(CHECK_TOP_RESULTS)/6_final.odb --top-config flow/sarabande_cr/config.mk
 
 # WITHDRAWN MACRO
 check-withdrawn:
-	python3 scripts/check_withdrawn.py $(addprefix $(CHECK_SLICE_RESULTS)/,1_2_yosys.v 3_place.odb 6_final.odb) \
+	python3 scripts/check_withdrawn.py $(addprefix $(CHECK_SLICE_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_SLICE_FINAL) \
 	  $(CHECK_SLICE_NETLIST) $(addprefix $(CHECK_TOP_RESULTS)/,1_2_yosys.v 3_place.odb 6_final.odb)

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/cr_slice/results/asap7/cr_slice/base/1_2_yosys.v"
-odb = "build/cr_slice/results/asap7/cr_slice/base/6_final.odb"
-gds = "build/cr_slice/results/asap7/cr_slice/base/6_final.gds"
+odb = "build/cr_slice/results/asap7/cr_slice/eco/6_final.odb"
+gds = "build/cr_slice/results/asap7/cr_slice/eco/6_final.gds"
 
 # Slice port budgets, as shares of the clk_dsp period. The top's strips and
 # channel registers take the rest (derivation in flow/cr_slice/cr_slice.sdc).
