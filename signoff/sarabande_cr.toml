@@ -48,7 +48,7 @@ sdc = ["flow/sarabande_cr/sarabande_cr.sdc"]
 [[macro]]
 name = "cr_slice"
 lef = "build/cr_slice/views/cr_slice.lef"
-gds = "build/cr_slice/results/asap7/cr_slice/base/6_final.gds"
+gds = "build/cr_slice/results/asap7/cr_slice/eco/6_final.gds"
 lib = { slow = "build/cr_slice/views/cr_slice_slow.lib", typical = "build/cr_slice/views/cr_slice_typical.lib", fast = "build/cr_slice/views/cr_slice_fast.lib" }
 report = "build/signoff/cr_slice/report.json"
 

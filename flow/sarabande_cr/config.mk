@@ -114,7 +114,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # FINISH
 # The slice's GDS comes from its own flow. Its SRAM cells are empty there.
-SLICE_GDS ?= $(PROJECT_DIR)/build/cr_slice/results/asap7/cr_slice/base/6_final.gds
+SLICE_GDS ?= $(PROJECT_DIR)/build/cr_slice/results/asap7/cr_slice/eco/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_rc.tcl

@@ -3,7 +3,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/base
 TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
-TOP_SLICE_GDS ?= $(TOP_SLICE_WORK)/results/asap7/cr_slice/base/6_final.gds
+TOP_SLICE_GDS ?= $(TOP_SLICE_WORK)/results/asap7/cr_slice/eco/6_final.gds
 
 # The platform makefile overwrites DONT_USE_CELLS, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
