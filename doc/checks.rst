@@ -508,8 +508,8 @@ Stage stamps
 ORFS decides by file dates, so a checkout, a copy or a ``touch`` reruns
 stages whose inputs have not changed, and a changed hook script that is no
 make prerequisite reruns nothing. Each stage of the slice flow (synthesis,
-floorplan, placement, clock tree, global route, route, GDS and views) is
-therefore keyed on content. ``scripts/stage_stamp.py`` runs before the
+floorplan, placement, clock tree, global route, route, GDS, the ECO on the
+routed slice and views) is therefore keyed on content. ``scripts/stage_stamp.py`` runs before the
 stage's ORFS target and hashes its inputs (SHA-256):
 
 * the level's ``config.mk`` and SDC, and the platform copy (its
