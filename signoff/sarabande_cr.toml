@@ -66,6 +66,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains and the stitching through the slices' chains are added in the flow"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is the byte address of 32-bit registers, and the interface note ignores its bits 1:0"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -117,7 +117,8 @@ for {set round 0} {$round < $::env(TOP_CLOCK_DELAY_MAX)} {incr round} {
     set upstream [$input getNet]
     set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
     set cell [odb::dbInst_create $block $delay_master ${name}_delay_$count]
-    set net [odb::dbNet_create $block ${name}_delay_$count]
+    # A net may not share its cell's name, which Yosys refuses in the netlist
+    set net [odb::dbNet_create $block ${name}_delay_${count}_net]
     $net setSigType CLOCK
     $input disconnect
     [$cell findITerm A] connect $upstream
