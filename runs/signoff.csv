@@ -5,15 +5,15 @@ cr_slice,bench_loop_update_cycles,16
 cr_slice,bench_steady_from_ns,42281
 cr_slice,bench_steady_to_ns,45046
 cr_slice,bench_symbols_per_cycle,32
-cr_slice,cell_area_um2,6285.82
+cr_slice,cell_area_um2,6286.28
 cr_slice,core_area_um2,15158.5
 cr_slice,die_area_um2,15695.1
 cr_slice,excepted_endpoints,0
 cr_slice,exceptions,2
-cr_slice,hold_slack_ns,0.005859
+cr_slice,hold_slack_ns,0.00591
 cr_slice,period_ns,0.941
-cr_slice,power_mw,32.546
-cr_slice,setup_slack_ns,0.008276
+cr_slice,power_mw,32.5459
+cr_slice,setup_slack_ns,0.008084
 cr_slice,synth_cells,46239
 cr_slice,timed_endpoints,20466
-cr_slice,wire_length_um,193325
+cr_slice,wire_length_um,193360
