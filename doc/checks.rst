@@ -70,6 +70,13 @@ placed against views of the placed slice. The top has no final database yet, and
 has written no report for either level, so the hierarchy has not been judged
 by the clock-tree, flat-timing, IR and power checks.
 
+The routed levels of runs ``cr_slice-5`` and ``sarabande_cr-1`` have since
+been judged by every check. Their figures are in those records and in the
+README: the clock tree passes flat (98.2 ps of skew and 557.2 ps of
+insertion at SS), flat timing fails by up to 18.85 ps of hold at FF, the IR
+sum is 0.68%, SLVT is 14.8% flat, and the idle-power check could not build
+its gate-level bench (Verilator's internal error).
+
 Trial on the inputs of the routed top
 -------------------------------------
 

@@ -167,3 +167,33 @@ hold at the fast corner. Overflow is that of global routing.
      - not run
      - not measured
      - partial blockages and the placer's routability mode made congestion worse
+   * - routed slice of the frozen RTL, full sign-off
+     - cr_slice-4
+     - GDS, views, sign-off
+     - 8.3
+     - 0
+     - 5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,286
+     - fails only electrical, 30 scan-enable pins up to 334 ps against 320 ps
+   * - ECO on the routed slice, sign-off
+     - cr_slice-5
+     - ECO, views, sign-off
+     - 8.1
+     - 0
+     - 5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,286
+     - scan-enable net split into four groups, worst slew 270.6 ps
+   * - first routed top, full sign-off
+     - sarabande_cr-1
+     - GDS, sign-off
+     - -8.9
+     - -15.8
+     - -18.7
+     - 131 (CUGR)
+     - 2 (router)
+     - 3,134
+     - 45 um west column; 218 slew misses, one short at a slice edge; flat skew 98.2 ps, insertion 557.2 ps at SS

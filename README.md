@@ -8,41 +8,71 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![cr_slice after placement (run cr_slice-1)](runs/cr_slice-1.png)
+![sarabande_cr after routing (run sarabande_cr-1)](runs/sarabande_cr-1.png)
 
-The design is **not signed off**. Both levels are placed at full size on
-their floorplans. The slice has been through its clock tree, a first detailed
-route, GDS and part of the sign-off (run cr_slice-2). The top's clock tree and
-routing, the final slice views and the full sign-off runs at both levels are
-the next work. Every open item stands in `signoff/pending`, and the run records in
-`runs/` say what each run showed.
+The design is **not signed off**. Both levels have been taken from the frozen
+RTL to a routed database and GDS, and each has had a full `signoff` run in
+both modes. The slice is signed off: after an ECO for its last slew misses,
+its run ends `SIGNOFF PASS cr_slice: 27 passed` (run cr_slice-5). The top's
+first full run (sarabande_cr-1) passes 17 checks and fails 12: setup and hold
+misses of up to 19 ps, slew on 218 pins after routing, clock-pin slew on one
+branch of its tree, one router short at a slice edge, 343 M4 width markers of
+the DRC deck, and the equivalence and RTL comparisons around the scan
+stitching and registers that synthesis merged. Its power, IR and levels
+checks could not read the slice's report, which the slice's second run was
+rewriting at the time; they pass in a run of those checks afterwards, where the levels check reads
+the slice's PASS (run sarabande_cr-1). Every open
+item stands in `signoff/pending`, and the run records in `runs/` say what
+each run showed and what was not run.
+
+## RTL freeze
+
+The RTL is frozen at commit 809d08a. Every result above this line comes from
+that RTL. From here on, an RTL change needs a reason from a report, a review
+or a failing test, and the commit that makes it names that reason.
+
+| level | die (um) | die_area_um2 | run |
+|---|---|---|---|
+| `cr_slice` | 125.28 x 125.28 | 15,695 | cr_slice-5, sign-off figure |
+| `sarabande_cr` | 578.286 x 290.790 | 168,160 | sarabande_cr-1, sign-off figure |
+
+The top's west column is 45 um wide, against the plan's 30, because the
+statistics read-out overflowed M3 and M4 there at 30 um (run
+sarabande_cr-trials-1, doc/floorplan.rst).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_dsp setup, slice, routed, SS, extracted | 941 ps | -10.6 ps on 5 of 10,039 endpoints (repair margin raised since) | cr_slice-2, sign-off timing check |
-| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +7.7 ps | cr_slice-2, sign-off timing check |
-| clk_dsp setup, top, placed, SS, ideal clocks | 941 ps | -22.8 ps, TNS -285 ps | sarabande_cr-place-9 |
-| cfg_clk | 8 ns | not timed after routing yet | |
-| SLVT share of cells | at most 25% | 18.8% of the routed slice | cr_slice-2 |
-| clk_dsp skew | at most 100 ps, flat | 26.5 ps inside the slice; the top's tree is not built | cr_slice-2 |
-| clk_dsp insertion delay | at most 595 ps, flat | 197.7 ps mean inside the slice at SS; the top's tree is not built | cr_slice-2 |
-| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.26% in the slice at the workload's average power; the top is not routed | cr_slice-2 |
-| idle standard-cell power | at most 15% of full load | 1.8% for the routed slice alone (0.605 of 33.8 mW) | cr_slice-2, `make check-idle-power` |
+| clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | cr_slice-5, sign-off slack check |
+| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | cr_slice-5, sign-off slack check |
+| clk_dsp setup, top, routed, SS, extracted | 941 ps | -8.9 ps on 2 of 9,352 endpoints (reset copy to the command bus) | sarabande_cr-1, sign-off slack check |
+| clk_dsp hold, top, routed, FF, extracted | 0 ps | -18.7 ps on 269 endpoints, slice outputs into `cr_out_merge`; -5.4 ps at SS on one scan input | sarabande_cr-1, sign-off slack check |
+| setup and hold across the hierarchy, flat | 0 ps | setup -8.87 ps at SS; hold -12.61 ps at SS, -18.85 ps at FF, -3.77 ps in shift mode | sarabande_cr-1, `make check-flat-timing` |
+| cfg_clk | 8 ns | +717 ps setup at SS and +7.7 ps hold at FF on the endpoints it captures | sarabande_cr-1, sign-off slack check |
+| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps after the ECO (334.3 ps before); top: 218 pins over slew, worst 882 ps, and one scan output without a port buffer | cr_slice-5, sarabande_cr-1, sign-off electrical check |
+| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.2% (1,776 of 21,618); flat 14.8% (60,488 of 408,634) | cr_slice-5, sarabande_cr-1, `make check-slvt` |
+| slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-5, `make check-floorplan` |
+| clk_dsp skew | at most 100 ps, flat | 98.2 ps at SS, 83.2 ps at FF, over 41,349 sinks | sarabande_cr-1, `make check-clock-tree` |
+| clk_dsp insertion delay | at most 595 ps, flat | 557.2 ps at SS, 401.7 ps at FF | sarabande_cr-1, `make check-clock-tree` |
+| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.68% on VSS and 0.56% on VDD, summed: slice 0.20% and 0.15%, top 0.48% and 0.41% at the workload's 284 mW | cr_slice-5, sarabande_cr-1, `make check-ir-sum` |
+| idle standard-cell power | at most 15% of full load | not measured: Verilator stops with an internal error while it builds the gate-level bench (see `signoff/pending`) | sarabande_cr-1, `make check-idle-power` |
+| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,326) shift their traced length; the top was the placed database of sarabande_cr-1 | `make check-scan-shift` |
+| no unknown control output after reset | none | none over 9,336 clk_dsp edges | `make check-four-state` |
 | throughput | 32 symbols per cycle | 32 | bench workload |
 | loop update | within 16 cycles | 16 | bench workload |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62, the same as derived for the withdrawn queue | bench workload |
-| withdrawn macro | none in any netlist or database | none in the slice and top netlists and the slice databases | `make check` |
-| slice cells | 27,000 planned | 46,352 after synthesis | cr_slice-1 |
-| top cells | 14,000 planned | 15,530 after synthesis | sarabande_cr-place-2 |
-| landing checks | all pass | 12 passed, 0 failed in 51 minutes on a clean clone | `make check` at 2cee859 |
+| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30 | cr_slice-5, sarabande_cr-1, `make check` |
+| withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
+| slice cells | 27,000 planned | 46,239 after synthesis | cr_slice-5 |
+| top cells | 14,000 planned | 15,777 after synthesis, the slices counted as eight | sarabande_cr-1 |
+| landing checks | all pass | 12 passed, 0 failed on a clean clone with 2 cores, at 85086fc | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
-macros' typical-only views and is an estimate. The slice figures of
-cr_slice-2 come from sign-off's timing, power and ir checks on a layout that
-still had two router violations, so they are not a sign-off of the slice.
+macros' typical-only views and is an estimate. The planned cell counts are
+the specification's. The locked limits hold twice those counts (54,000 and
+28,000), and `signoff/pending` lists that as a misstatement of the lock.
 
 ## Layout of the repository
 
@@ -67,6 +97,12 @@ with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout
 and Python 3.11. The flow never writes into the installed platform. `make
 platform` copies it under `build/` without the withdrawn macro.
 
+Two faults of the installed OpenROAD shape the top flow. FastRoute blocks
+every layer over a slice, M7 too, so the top is routed globally with CUGR,
+and the placer's routability mode, which uses the same blockage, is off.
+The flow's repair after global routing stops on CUGR's routes (RSZ-0074), so
+the top's timing is repaired after the clock tree only.
+
 ## Use
 
 The test command, which CI runs on every landing, is
@@ -74,13 +110,25 @@ The test command, which CI runs on every landing, is
     make check
 
 It runs the model's self-test, checks that the committed cases match the
-generator, runs `signoff run --only lock,design,bench` at both levels, takes
-the slice through global placement, checks the placed database and the
-floorplan, and runs `signoff run --early` at both levels.
+generator, runs `signoff run --only lock,design,bench,coverage,mutants` at
+both levels, takes the slice through placement, checks the placed database
+and the floorplan, synthesizes the top, and runs `signoff run --early` at both
+levels.
+
+The whole build and sign-off is
+
+    make signoff
+
+It rebuilds both levels from the committed files (slice to GDS and views, top
+to GDS), runs `signoff run` on each level in full and then every project
+check, and lists every failed step. It takes hours, and its failures are the
+next work. Each flow stage reruns only when the content of its inputs changes
+(doc/checks.rst, *Stage stamps*).
 
 Other targets: `make cases` (regenerate the cases), `make bench` (all
-testbench runs in Verilator), `make slice-place`, `make slice-gds` and `make
-top-place` (implementation), and the project's own checks of the targets that
-`signoff` does not measure (`make check-four-state`, `check-slvt`,
-`check-clock-tree`, `check-flat-timing`, `check-ir-sum`, `check-idle-power`,
-`check-scan-shift`, described in doc/checks.rst).
+testbench runs in Verilator), `make slice-gds`, `make slice-views` and `make
+top-gds` (implementation), `make top-picture`, and the project's own checks
+of the targets that `signoff` does not measure (`make check-four-state`,
+`check-slvt`, `check-clock-tree`, `check-flat-timing`, `check-ir-sum`,
+`check-idle-power`, `check-scan-shift`, `check-floorplan`,
+`check-withdrawn`, described in doc/checks.rst).
