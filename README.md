@@ -20,15 +20,15 @@ branch of its tree, one router short at a slice edge, 343 M4 width markers of
 the DRC deck, and the equivalence and RTL comparisons around the scan
 stitching and registers that synthesis merged. Its power, IR and levels
 checks could not read the slice's report, which the slice's second run was
-rewriting at the time; they pass in a run of those checks afterwards, where the levels check reads
-the slice's PASS (run sarabande_cr-1). Every open
-item stands in `signoff/pending`, and the run records in `runs/` say what
-each run showed and what was not run.
+rewriting at the time. They pass in a run of those checks afterwards, where
+the levels check reads the slice's PASS (run sarabande_cr-1). Every open item
+stands in `signoff/pending`, and the run records in `runs/` say what each run
+showed and what was not run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 809d08a. Every result above this line comes from
-that RTL. From here on, an RTL change needs a reason from a report, a review
+The RTL is frozen at commit 809d08a, and every result in this README comes
+from that RTL. From here on, an RTL change needs a reason from a report, a review
 or a failing test, and the commit that makes it names that reason.
 
 | level | die (um) | die_area_um2 | run |
@@ -62,7 +62,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | throughput | 32 symbols per cycle | 32 | bench workload |
 | loop update | within 16 cycles | 16 | bench workload |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62, the same as derived for the withdrawn queue | bench workload |
-| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30 | cr_slice-5, sarabande_cr-1, `make check` |
+| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-5, sarabande_cr-1 |
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
 | slice cells | 27,000 planned | 46,239 after synthesis | cr_slice-5 |
 | top cells | 14,000 planned | 15,777 after synthesis, the slices counted as eight | sarabande_cr-1 |
