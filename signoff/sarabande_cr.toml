@@ -61,10 +61,10 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's chains and the stitching through the slices' chains are added in the flow"
+reason = "the top's chains and the stitching through the slices' chains are added in the flow. Each top chain ends in a slice's scan_in pin, which the slice reads only while its scan_en is high"
 
 [[allow]]
 what = "unread_input"
