@@ -137,6 +137,30 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# M4 WIDTHS
+# The deck forbids an M4 shape whose height is an even multiple of the
+# minimum width (M4.W.3). pdngen gives its vias from the context cluster's M4
+# supply pins to the M5 straps the pin's height as M4 enclosure, 0.096 um or
+# four widths, and the empty macro adds no pin shape to the GDS, so each of
+# these 420 vias drew a marker (run sarabande_cr-1, whose sampled windows
+# hit two slices). Such a generated via loses one width of M4 enclosure,
+# which leaves three widths over its single row of cuts.
+set m4 [[ord::get_db_tech] findLayer M4]
+set min_width [$m4 getWidth]
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getBottomLayer] getName] ne "M4"} continue
+  set rows [$params getNumCutRows]
+  set enclosure [$params getYBottomEnclosure]
+  set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] + 2 * $enclosure}]
+  if {$height % $min_width == 0 && ($height / $min_width) % 2 == 0 && 2 * $enclosure >= $min_width} {
+    $params setYBottomEnclosure [expr {$enclosure - $min_width / 2}]
+    $via setViaParams $params
+    puts "eco: [$via getName] M4 enclosure from $height to [expr {$height - $min_width}] nm high"
+  }
+}
+
 # RESULTS
 # The database is written last, because the stage takes it as the sign that
 # the ECO ran to its end.
