@@ -94,10 +94,15 @@ dict for {name sinks} $taps {
 # whose minimum delay is zero at the mean arrival, and the slices' registers
 # sit about 50 ps later than the top's at FF for the same arrival at SS.
 # Both are clocked ahead of the rest, so that hold needs no long buffer chains.
+# The south strip's registers capture the slices' outputs straight from the
+# slices' output registers. Balanced to the rest, they missed hold at FF by
+# up to 18.7 ps on 269 endpoints once routed (run sarabande_cr-1), while
+# setup had 161 ps to spare at SS; they are clocked ahead as well.
 proc top_tap_advance {name} {
   switch -glob $name {
     clktap_gate_* { return $::env(TOP_CLOCK_INPUT_ADVANCE) }
     clktap_slice_* { return $::env(TOP_CLOCK_SLICE_ADVANCE) }
+    clktap_south_* { return $::env(TOP_CLOCK_OUTPUT_ADVANCE) }
     default { return 0.0 }
   }
 }

@@ -102,6 +102,7 @@ export TOP_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_MAX = 24
 export TOP_CLOCK_INPUT_ADVANCE = 25
 export TOP_CLOCK_SLICE_ADVANCE = 30
+export TOP_CLOCK_OUTPUT_ADVANCE = 40
 export TOP_SLICE_LIB_SLOW = $(SLICE_LIB_SLOW)
 export TOP_SLICE_LIB_FAST = $(SLICE_LIB_FAST)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \

@@ -173,7 +173,18 @@ for {set chain 0} {$chain < 34} {incr chain} {
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     set tail [output_net [lindex $order end] "scan_chain_${chain}_tail"]
-    $scan_out connect $tail
+
+    # The port gets a buffer of its own beside the chain's last flop, whose
+    # output may also feed logic. The flow buffers the other ports before
+    # placement, when this one was still tied (run sarabande_cr-1 left
+    # scan_out[32] on logic).
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${chain}_buffer"]
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    [$buffer findITerm A] connect $tail
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
     if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
         set loads [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] {$iterm isInputSignal}] 0]
         if {![llength $loads]} {
@@ -184,6 +195,9 @@ for {set chain 0} {$chain < 34} {incr chain} {
         }
     }
 }
+
+# The port buffers join the supply nets
+global_connect
 
 foreach chain [lsort -integer [dict keys $members]] {
     puts "scan_stitch: chain $chain has [llength [dict get $members $chain]] top flops"
