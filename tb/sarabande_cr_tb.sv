@@ -1003,27 +1003,41 @@ module sarabande_cr_tb;
     port_read_check(ADDR_CLOCK_ON, '0, "sweep: CLOCK_ON after every slice is disabled");
   endtask
 
+  // TRAFFIC HOOKS
+  // The tasks that drive the ports in mid-traffic run in static processes,
+  // started by an event from the traffic loop. A forked process does the same
+  // on RTL, but Verilator 5.046 stops with an internal error (V3Localize) on a
+  // forked process that drives traced netlist logic under --trace-saif.
+  event background_op_start;
+  event reset_dsp_start;
+  event reset_cfg_start;
+  event steal_start;
+
+  initial begin : background_op_process
+    @(background_op_start);
+    run_background_op();
+  end
+
+  initial begin : reset_dsp_process
+    @(reset_dsp_start);
+    reset_dsp_in_traffic();
+  end
+
+  initial begin : reset_cfg_process
+    @(reset_cfg_start);
+    reset_cfg_in_traffic();
+  end
+
+  initial begin : steal_process
+    @(steal_start);
+    steal_accesses();
+  end
+
   task automatic start_traffic_hooks(int line);
-    if (figures.exists("background_line") && line == figures["background_line"]) begin
-      fork
-        run_background_op();
-      join_none
-    end
-    if (test_name == "reset_dsp" && line == figure("reset_line")) begin
-      fork
-        reset_dsp_in_traffic();
-      join_none
-    end
-    if (test_name == "reset_cfg" && line == figure("reset_line")) begin
-      fork
-        reset_cfg_in_traffic();
-      join_none
-    end
-    if (test_name == "workload" && line == 300) begin
-      fork
-        steal_accesses();
-      join_none
-    end
+    if (figures.exists("background_line") && line == figures["background_line"]) -> background_op_start;
+    if (test_name == "reset_dsp" && line == figure("reset_line")) -> reset_dsp_start;
+    if (test_name == "reset_cfg" && line == figure("reset_line")) -> reset_cfg_start;
+    if (test_name == "workload" && line == 300) -> steal_start;
     if (test_name == "idle" && line == line_count / 2) begin
       fork
         port_read_check(ADDR_CLOCK_ON, '0, "idle: CLOCK_ON with no subcarrier provisioned");
