@@ -197,3 +197,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 2 (router)
      - 3,134
      - 45 um west column; 218 slew misses, one short at a slice edge; flat skew 98.2 ps, insertion 557.2 ps at SS
+   * - ECO with the register files' M4 vias, sign-off
+     - cr_slice-6
+     - ECO, views, sign-off
+     - 8.1
+     - 0
+     - 5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,286
+     - 420 vias of the context cluster brought to 72 nm of M4 (M4.W.3); views unchanged; 28 checks pass

@@ -83,11 +83,17 @@ exceptions passed. The failures:
   ``u_slice_4``.
 * drc: 343 markers of M4.W.3 (a vertical M4 width that is an even multiple
   of the minimum) around (248, 230) um, which stock blocks do not have.
-* equiv: the 32 slice ``scan_in`` pins are tied low in the RTL and joined to
-  the chains by the flow, and ``[[inserted]]`` takes only top ports.
+* equiv: the 32 slice ``scan_in`` pins, which the RTL joins to the top's
+  ``scan_in`` ports, are driven by the last top flop of each chain after
+  stitching, and the configuration held only top ports.
 * rtl: 169 registers' next states and 44 macro inputs differ from the RTL,
   and 884 RTL registers have no partner (``u_stats.count_event_q`` among
-  them), where synthesis merged equal registers.
+  them). The cause is the same 32 pins: with them held at 0 in the
+  functional comparison (``[[inserted]]`` hold ``u_slice_*/scan_in``), both
+  checks pass on this database. Synthesis merges the constant-address write
+  ports of the statistics arrays into wide words, so their flops are
+  numbered by wide word, and ``column_reset_n_q[0]`` is merged into
+  ``bus_reset_n_q``. Both are proved equal once the pins are held.
 * structure: ``reg_addr[1:0]`` are read by nothing, as the interface note
   says. The configuration now allows them, as the slice's does for
   ``cmd_addr``.
