@@ -315,13 +315,19 @@ def window(early, late, path, levels, modules):
         if isinstance(item, list) and item[0] in ("SAIFVERSION", "DIRECTION", "DIVIDER", "TIMESCALE"):
             lines.append("(" + " ".join(item) + ")")
     lines.append(f"(DURATION {duration})")
+    # A SAIF file holds one instance tree, so each slice level is written
+    # inside the top level that holds it.
     written = 0
-    for level, module in sorted(levels.items()):
-        lines += [f"(INSTANCE {name}" for name in level]
+    emitted = []
+
+    def emit(level):
+        nonlocal written
+        emitted.append(level)
+        lines.append(f"(INSTANCE {level[-1]}")
         lines.append("(NET")
-        lines += [f"({key[-1]} {counts(key)})" for key in after if key[:-1] == level]
+        lines.extend(f"({key[-1]} {counts(key)})" for key in after if key[:-1] == level)
         lines.append(")")
-        for master, instance, pins in modules[module]:
+        for master, instance, pins in modules[levels[level]]:
             if master in modules:
                 continue
             annotated = [(pin, counts(level + (net,))) for pin, net in pins]
@@ -329,8 +335,17 @@ def window(early, late, path, levels, modules):
             if annotated:
                 lines.append(f"(INSTANCE {instance} (NET " + " ".join(f"({pin} {value})" for pin, value in annotated) + "))")
                 written += len(annotated)
-        lines += [")"] * len(level)
+        for child in sorted(key for key in levels if key[:-1] == level):
+            emit(child)
+        lines.append(")")
+
+    root = min(levels, key=len)
+    lines.extend(f"(INSTANCE {name}" for name in root[:-1])
+    emit(root)
+    lines.extend([")"] * (len(root) - 1))
     lines.append(")")
+    if len(emitted) != len(levels):
+        raise CheckError(f"{late}: levels outside the scope {'/'.join(root)}")
     if written == 0:
         raise CheckError(f"{late} gives no activity to any cell pin")
     Path(path).write_text("\n".join(lines) + "\n")
