@@ -59,7 +59,13 @@ The full run passed every check in about 45 minutes at 4 threads::
 Not checked
 -----------
 
-The deck again ran on 36 of the 169 windows with the default draw, so the
-slice's own run still does not see every window. A second draw is recorded
-below once it has run. The power and drop figures rest on the macros'
+The deck again ran on 36 of the 169 windows with the default draw. Two more
+draws of the same GDS passed too, each on 36 windows::
+
+    signoff run signoff/cr_slice.toml --only drc --seed 2 -j 3 --out ...
+    signoff run signoff/cr_slice.toml --only drc --seed 3 -j 3 --out ...
+    SIGNOFF PARTIAL cr_slice (not signed off): 1 passed; not run: ...
+
+The three draws overlap, so some windows of the slice have still not been
+checked by the deck. The power and drop figures rest on the macros'
 typical-only model (22.5 of 32.5 mW) and are estimates.
