@@ -484,8 +484,9 @@ them. Each step is a make call of its own, with its log in
      - the slice flow from synthesis to GDS, then its views, one session a corner
    * - ``signoff-slice``
      - ``signoff run signoff/cr_slice.toml --out build/signoff/cr_slice``
-   * - ``top-gds``
-     - the top flow from synthesis to GDS, against the slice views and GDS
+   * - ``top-eco``
+     - the top flow from synthesis to GDS, against the slice views and GDS,
+       then the ECO on the routed top
    * - ``signoff-top``
      - ``signoff run signoff/sarabande_cr.toml --out build/signoff/sarabande_cr``
    * - ``check-four-state`` to ``check-withdrawn``
@@ -584,7 +585,8 @@ The edited comment gave::
 Top stages
 ~~~~~~~~~~
 
-The top's stages, from ``top-synth`` to ``top-gds``, are stamped in the same
+The top's stages, from ``top-synth`` to ``top-gds`` and the ECO
+(``top-eco``), are stamped in the same
 way, with ``TOP_``-named lists in ``flow/sarabande_cr/rules.mk`` and stamps in
 ``build/sarabande_cr/stamps``. They differ from the slice in a few points:
 
@@ -598,6 +600,9 @@ way, with ``TOP_``-named lists in ``flow/sarabande_cr/rules.mk`` and stamps in
   appears or goes away reruns the stage like a changed one.
 * Top synthesis stops at the netlist, so ``1_synth.odb`` belongs to the
   floorplan stage.
+* The ECO reads the base variant's final database, SDC and SPEF and writes
+  the ``eco`` variant (``flow/sarabande_cr/eco.tcl``), which sign-off and
+  the checks judge.
 * ORFS runs one make level below the stamp (``top-orfs-STAGE``). Its output
   goes to ``build/sarabande_cr/STAGE.log``, with the last 30 lines shown on a
   failure, and a stage that does not run leaves its log as it was.

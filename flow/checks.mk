@@ -3,6 +3,7 @@ CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_SLICE_FINAL = build/cr_slice/results/asap7/cr_slice/eco/6_final.odb
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
+CHECK_TOP_FINAL = build/sarabande_cr/results/asap7/sarabande_cr/eco
 
 .PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing check-idle-power \
   check-floorplan check-withdrawn
@@ -14,7 +15,7 @@ check-four-state:
 # SLVT SHARE
 # One netlist or database a level. Given the slice and the top, the top is
 # also judged flat with every slice instance counted.
-CHECK_SLVT_NETLISTS = $(CHECK_SLICE_FINAL) $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_SLVT_NETLISTS = $(CHECK_SLICE_FINAL) $(CHECK_TOP_FINAL)/6_final.odb
 
 check-slvt:
 	python3 scripts/check_slvt.py $(or $(NETLIST),$(CHECK_SLVT_NETLISTS))
@@ -29,7 +30,7 @@ check-ir-sum:
 # The chains are stitched after global placement, so a placed database
 # (3_place.odb) can stand in for the routed one while the flow runs.
 CHECK_SCAN_SLICE = $(CHECK_SLICE_FINAL)
-CHECK_SCAN_TOP = $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_SCAN_TOP = $(CHECK_TOP_FINAL)/6_final.odb
 
 check-scan-shift:
 	python3 scripts/sim_scan_shift.py --slice $(CHECK_SCAN_SLICE) --top $(CHECK_SCAN_TOP) --out $(CHECK_OUT)/scan --timeout 14400
@@ -43,8 +44,8 @@ CHECK_SLICE_NETLIST = $(CHECK_SLICE_VIEWS)/cr_slice.v
 CHECK_SLICE_SPEF = $(CHECK_SLICE_VIEWS)/cr_slice_{view}.spef
 CHECK_TOP_SIGNOFF = build/signoff/sarabande_cr
 CHECK_TOP_EXTRACTED = $(and $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v),$(wildcard $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef))
-CHECK_TOP_NETLIST = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_RESULTS)/6_final.v)
-CHECK_TOP_SPEF = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/parasitics/{corner}.spef,$(CHECK_TOP_RESULTS)/6_final.spef)
+CHECK_TOP_NETLIST = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_FINAL)/6_final.v)
+CHECK_TOP_SPEF = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/parasitics/{corner}.spef,$(CHECK_TOP_FINAL)/6_final.spef)
 CHECK_TOP_SDC = flow/sarabande_cr/sarabande_cr.sdc
 CHECK_FLAT = python3 scripts/check_flat_sta.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' \
   --slice-netlist $(CHECK_SLICE_NETLIST) --slice-spef '$(CHECK_SLICE_SPEF)' --sdc $(CHECK_TOP_SDC) --threads 4
@@ -68,9 +69,9 @@ check-idle-power:
 check-floorplan:
 	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \
 	  --slice $(CHECK_SLICE_FINAL) --slice-config flow/cr_slice/config.mk \
-	  --top $(CHECK_TOP_RESULTS)/6_final.odb --top-config flow/sarabande_cr/config.mk
+	  --top $(CHECK_TOP_FINAL)/6_final.odb --top-config flow/sarabande_cr/config.mk
 
 # WITHDRAWN MACRO
 check-withdrawn:
 	python3 scripts/check_withdrawn.py $(addprefix $(CHECK_SLICE_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_SLICE_FINAL) \
-	  $(CHECK_SLICE_NETLIST) $(addprefix $(CHECK_TOP_RESULTS)/,1_2_yosys.v 3_place.odb 6_final.odb)
+	  $(CHECK_SLICE_NETLIST) $(addprefix $(CHECK_TOP_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_TOP_FINAL)/6_final.odb

@@ -19,7 +19,7 @@ orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) 
 # OPEN and PARTIAL too, so its last line decides.
 SIGNOFF_CORES = 4
 SIGNOFF_LOGS = build/signoff/make
-SIGNOFF_STEPS = slice-views signoff-slice top-gds signoff-top \
+SIGNOFF_STEPS = slice-views signoff-slice top-eco signoff-top \
   check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
   check-idle-power check-floorplan check-withdrawn
 

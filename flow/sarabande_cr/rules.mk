@@ -1,5 +1,7 @@
 TOP_WORK = $(CURDIR)/build/sarabande_cr
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/sarabande_cr/eco
 TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
@@ -47,6 +49,9 @@ TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_ct
 TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
+TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl \
+  $(TOP_WORK)/reports/asap7/sarabande_cr/base/5_route_drc.rpt \
+  $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 
 # STAGE RESULTS
 # A rerun removes the stage's own files and those of every later stage.
@@ -61,8 +66,10 @@ TOP_cts_RESULTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 TOP_grt_RESULTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_route_RESULTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 TOP_finish_RESULTS = $(addprefix $(TOP_RESULTS)/6_final.,odb v sdc def spef gds)
+TOP_eco_RESULTS = $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb v sdc def spef gds)
 
-TOP_finish_CLEAN = $(TOP_RESULTS)/6_*
+TOP_eco_CLEAN = $(TOP_ECO_RESULTS)/6_*
+TOP_finish_CLEAN = $(TOP_RESULTS)/6_* $(TOP_eco_CLEAN)
 TOP_route_CLEAN = $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_finish_CLEAN)
 TOP_grt_CLEAN = $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/route.guide $(TOP_route_CLEAN)
 TOP_cts_CLEAN = $(TOP_RESULTS)/4_* $(TOP_grt_CLEAN)
@@ -70,7 +77,7 @@ TOP_place_CLEAN = $(TOP_RESULTS)/3_* $(TOP_cts_CLEAN)
 TOP_floorplan_CLEAN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/2_* $(TOP_place_CLEAN)
 TOP_synth_CLEAN = $(TOP_RESULTS)/1_* $(TOP_RESULTS)/mem*.json $(TOP_RESULTS)/clock_period.txt $(TOP_floorplan_CLEAN)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
 top-synth: platform
 	mkdir -p $(TOP_WORK)
@@ -94,6 +101,23 @@ top-route: top-grt
 top-gds: top-route
 	$(call stage,TOP,finish,$(MAKE) --no-print-directory top-orfs-finish)
 	python3 scripts/check_withdrawn.py $(TOP_RESULTS)/6_final.odb
+
+top-eco: top-gds
+	$(call stage,TOP,eco,$(MAKE) --no-print-directory top-write-eco)
+	python3 scripts/check_withdrawn.py $(TOP_ECO_RESULTS)/6_final.odb
+
+# ECO ON THE ROUTED TOP
+# eco.tcl patches the base variant's final database into 6_1_fill of the eco
+# variant, and the flow's own report and GDS steps take it from there. The
+# script writes its database last, so a missing one shows the end of its log.
+top-write-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+	  test -s $(TOP_ECO_RESULTS)/6_1_fill.odb || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_1_merge.log; exit 1; }
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
 # ORFS runs one level down, so the stamp's lines reach the terminal and the
 # log of a stage is written only when the stage runs. Under make -n this
@@ -141,10 +165,11 @@ top-bumps:
 
 # The picture is taken from the final database once it exists, else from
 # the placed one.
-TOP_PICTURE_STAGE = $(if $(wildcard $(TOP_RESULTS)/6_final.odb),6_final,3_place)
+TOP_PICTURE_ODB = $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
+TOP_PICTURE_STAGE = $(basename $(notdir $(TOP_PICTURE_ODB)))
 
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE=$(TOP_WORK)/$(TOP_PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE=$(TOP_WORK)/$(TOP_PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 flow/sarabande_cr/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 
 top-check-floorplan:

@@ -101,7 +101,8 @@ Two faults of the installed OpenROAD shape the top flow. FastRoute blocks
 every layer over a slice, M7 too, so the top is routed globally with CUGR,
 and the placer's routability mode, which uses the same blockage, is off.
 The flow's repair after global routing stops on CUGR's routes (RSZ-0074), so
-the top's timing is repaired after the clock tree only.
+the top's timing is repaired after the clock tree, and again by an ECO on the
+routed top (`make top-eco`) from the extracted parasitics.
 
 ## Use
 
@@ -119,15 +120,15 @@ The whole build and sign-off is
 
     make signoff
 
-It rebuilds both levels from the committed files (slice to GDS and views, top
-to GDS), runs `signoff run` on each level in full and then every project
+It rebuilds both levels from the committed files (slice to GDS, ECO and
+views, top to GDS and ECO), runs `signoff run` on each level in full and then every project
 check, and lists every failed step. It takes hours, and its failures are the
 next work. Each flow stage reruns only when the content of its inputs changes
 (doc/checks.rst, *Stage stamps*).
 
 Other targets: `make cases` (regenerate the cases), `make bench` (all
-testbench runs in Verilator), `make slice-gds`, `make slice-views` and `make
-top-gds` (implementation), `make top-picture`, and the project's own checks
+testbench runs in Verilator), `make slice-gds`, `make slice-views`, `make
+top-gds` and `make top-eco` (implementation), `make top-picture`, and the project's own checks
 of the targets that `signoff` does not measure (`make check-four-state`,
 `check-slvt`, `check-clock-tree`, `check-flat-timing`, `check-ir-sum`,
 `check-idle-power`, `check-scan-shift`, `check-floorplan`,
