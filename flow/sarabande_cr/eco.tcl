@@ -5,10 +5,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # extraction of it. The SDC is read again once the parasitics are in, so
 # that its port budgets count from the routed tree's mean arrival, and the
 # SPEF after it once more, since loads set after a SPEF are timed wrongly.
+#
+# The flow's cells that are not to be used stay barred here too, or repair
+# picks the weakest buffers (HB1xp67) for long wires (270 of them in the
+# first ECO of run sarabande_cr-2, with setup at -820 ps after routing).
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
 source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -102,9 +107,24 @@ dict for {name net} $clock_nets {
   puts "eco: $name, [llength $sinks] sinks in [llength $groups] groups"
 }
 
+# PARASITICS FOR REPAIR
+# Every net gets a placement estimate, and the SPEF then replaces it on the
+# routed nets, so that the resizer estimates each net it changes or adds
+# from placement. Without the estimate a new net has no wire at all
+# (EST-0027, wire load models, of which the kit has none). The clock split
+# above runs before the estimate, since insert_buffer stops on the mixed
+# state (EST-0104). A split net keeps the SPEF of its whole routed wire,
+# which overstates its load.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+
 # Repair after global routing is skipped in the flow, so long nets keep the
 # buffering that placement gave them. Here the routed parasitics show them.
-repair_design -slew_margin 10 -cap_margin 10
+# A new net is judged by its placement estimate, while FastRoute's
+# incremental route goes round the slices, so the margins are 20%.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
