@@ -77,6 +77,13 @@ insertion at SS), flat timing fails by up to 18.85 ps of hold at FF, the IR
 sum is 0.68%, SLVT is 14.8% flat, and the idle-power check could not build
 its gate-level bench (Verilator's internal error).
 
+Runs ``cr_slice-6`` and ``sarabande_cr-2`` (the top after its ECO stage)
+were judged by every check again. The idle-power check now builds and passes
+on the whole hierarchy (5.6% of full load), scan shift passes on both final
+databases, and the IR sum is 0.67%. Flat timing misses setup by 38.45 ps at
+SS and one scan input's hold by 2.41 ps at FF, and the clock tree fails on
+skew (261.6 ps at SS), which one register on a copy of a tap buffer sets.
+
 Trial on the inputs of the routed top
 -------------------------------------
 
@@ -415,9 +422,16 @@ On the placed slice, which has no clock tree, the same gates read only 9.4%,
 so the routed netlist is needed to see this fault. The clock tree is most of
 what an idle slice with an open gate burns.
 
+On the whole hierarchy of run ``sarabande_cr-2`` (the top's final netlist
+and sign-off SPEF at TT, every slice as the views' netlist and SPEF), the
+Verilator build took 15 minutes, and the check read::
+
+    note  idle: window 538 to 1044 ns (506 ns), standard cells 16.652 mW, macros 8.250 mW, 99.4% of pins annotated
+    PASS  sarabande_cr: idle standard-cell power 16.652 mW is 5.6% of the workload's 298.509 mW (at most 15%)
+
 The check covers only the bench's two runs, at the typical corner, and counts
-no glitches, since the simulation has no delays. The top, with its strips and
-its own clock tree, has not been measured.
+no glitches, since the simulation has no delays. The idle window is the
+bench's, 506 ns long, so slower idle effects than that are not seen.
 
 Scan shift
 ----------

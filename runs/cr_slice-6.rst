@@ -56,6 +56,21 @@ The full run passed every check in about 45 minutes at 4 threads::
       wire_length_um=1.9336e+05 power_mw=32.546 period_ns=0.941 setup_slack_ns=0.008084 hold_slack_ns=0.00591
     SIGNOFF PASS cr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+Rebuilt
+-------
+
+The build folder was lost with its machine, and every slice stage ran again
+from the committed files on a new one (``make slice-views NUM_CORES=8``,
+synthesis to views in about 90 minutes, then ``make signoff-slice
+SIGNOFF_CORES=4`` in 30). Nothing was compared with the old files, which are
+gone, but the flow's figures and sign-off's came out the same: base setup
++8.28 ps in the flow's report, ``net6057`` again the only net the ECO split,
+and::
+
+    figures: ... synth_cells=46239 die_area_um2=15695 core_area_um2=15159 cell_area_um2=6286.3
+      wire_length_um=1.9336e+05 power_mw=32.546 period_ns=0.941 setup_slack_ns=0.008084 hold_slack_ns=0.00591
+    SIGNOFF PASS cr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Not checked
 -----------
 

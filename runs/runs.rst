@@ -207,3 +207,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 (deck)
      - 6,286
      - 420 vias of the context cluster brought to 72 nm of M4 (M4.W.3); views unchanged; 28 checks pass
+   * - second routed top with the ECO stage, full sign-off
+     - sarabande_cr-2
+     - GDS, ECO, sign-off
+     - -36.6
+     - -104.6
+     - 1.0
+     - 135 (CUGR)
+     - 0 (router), 0 judged (deck)
+     - 3,352
+     - south strip clocked 40 ps ahead; ECO with 388 repair and 36 hold buffers; 123 slew misses, port skew 57.3 ps; flat skew 261.6 ps from one register on a tap clone; idle power 5.6%

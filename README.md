@@ -8,22 +8,28 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr after routing (run sarabande_cr-1)](runs/sarabande_cr-1.png)
+![sarabande_cr after routing and the ECO (run sarabande_cr-2)](runs/sarabande_cr-2.png)
 
 The design is **not signed off**. Both levels have been taken from the frozen
 RTL to a routed database and GDS, and each has had a full `signoff` run in
-both modes. The slice is signed off: after an ECO for its last slew misses,
-its run ends `SIGNOFF PASS cr_slice: 27 passed` (run cr_slice-5). The top's
-first full run (sarabande_cr-1) passes 17 checks and fails 12: setup and hold
-misses of up to 19 ps, slew on 218 pins after routing, clock-pin slew on one
-branch of its tree, one router short at a slice edge, 343 M4 width markers of
-the DRC deck, and the equivalence and RTL comparisons around the scan
-stitching and registers that synthesis merged. Its power, IR and levels
-checks could not read the slice's report, which the slice's second run was
-rewriting at the time. They pass in a run of those checks afterwards, where
-the levels check reads the slice's PASS (run sarabande_cr-1). Every open item
-stands in `signoff/pending`, and the run records in `runs/` say what each run
-showed and what was not run.
+both modes. The slice is signed off: `SIGNOFF PASS cr_slice: 28 passed`
+(run cr_slice-6, again on a clean rebuild). The top's second full run
+(sarabande_cr-2, after the ECO stage on the routed top) ends `SIGNOFF FAIL`
+with 23 checks passed. Three of its failures (drc, lvs, rtl) were only rows
+of `signoff/pending` left from the first run, under which nothing failed any
+more, and the record check failed on `runs/signoff.csv`, which held the first
+run's figures; those rows are gone and the figures recorded since. The DRC
+deck found no marker in its judged rules on the 348 of 1,740 windows it drew.
+Its remaining misses are setup -36.6 ps at SS on 3 of 9,352 endpoints (the
+reset copy `bus_reset_n_q` to the command bus), 123 pins over the slew limit,
+and port skew of 57.3 ps against 47.05 ps on 2 of 2,122 port registers, which
+the ECO's clock split caused. Equivalence, RTL comparison, LVS, routing, IR,
+power, hold at every corner and clock-pin slew pass there. Flat across the
+hierarchy, clk_dsp skew reads 261.6 ps, because the clock-tree stage hung one
+register on a copy of a tap buffer that the balancing delay cells do not
+reach (`signoff/pending`, row `clock-tree`). Every open item stands in
+`signoff/pending`, and the run records in `runs/` say what each run showed
+and what was not run.
 
 ## RTL freeze
 
@@ -44,25 +50,25 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | cr_slice-5, sign-off slack check |
-| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | cr_slice-5, sign-off slack check |
-| clk_dsp setup, top, routed, SS, extracted | 941 ps | -8.9 ps on 2 of 9,352 endpoints (reset copy to the command bus) | sarabande_cr-1, sign-off slack check |
-| clk_dsp hold, top, routed, FF, extracted | 0 ps | -18.7 ps on 269 endpoints, slice outputs into `cr_out_merge`; -5.4 ps at SS on one scan input | sarabande_cr-1, sign-off slack check |
-| setup and hold across the hierarchy, flat | 0 ps | setup -8.87 ps at SS; hold -12.61 ps at SS, -18.85 ps at FF, -3.77 ps in shift mode | sarabande_cr-1, `make check-flat-timing` |
-| cfg_clk | 8 ns | +717 ps setup at SS and +7.7 ps hold at FF on the endpoints it captures | sarabande_cr-1, sign-off slack check |
-| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps after the ECO (334.3 ps before); top: 218 pins over slew, worst 882 ps, and one scan output without a port buffer | cr_slice-5, sarabande_cr-1, sign-off electrical check |
-| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.2% (1,776 of 21,618); flat 14.8% (60,488 of 408,634) | cr_slice-5, sarabande_cr-1, `make check-slvt` |
-| slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-5, `make check-floorplan` |
-| clk_dsp skew | at most 100 ps, flat | 98.2 ps at SS, 83.2 ps at FF, over 41,349 sinks | sarabande_cr-1, `make check-clock-tree` |
-| clk_dsp insertion delay | at most 595 ps, flat | 557.2 ps at SS, 401.7 ps at FF | sarabande_cr-1, `make check-clock-tree` |
-| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.68% on VSS and 0.56% on VDD, summed: slice 0.20% and 0.15%, top 0.48% and 0.41% at the workload's 284 mW | cr_slice-5, sarabande_cr-1, `make check-ir-sum` |
-| idle standard-cell power | at most 15% of full load | not measured: Verilator stops with an internal error while it builds the gate-level bench (see `signoff/pending`) | sarabande_cr-1, `make check-idle-power` |
-| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,326) shift their traced length; the top was the placed database of sarabande_cr-1 | `make check-scan-shift` |
+| clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | cr_slice-6, sign-off slack check |
+| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | cr_slice-6, sign-off slack check |
+| clk_dsp setup, top, routed, SS, extracted | 941 ps | -36.6 ps on 3 of 9,352 endpoints (reset copy to the command bus) | sarabande_cr-2, sign-off slack check |
+| clk_dsp hold, top, routed, FF, extracted | 0 ps | met at SS, TT and FF in both modes | sarabande_cr-2, sign-off slack check |
+| setup and hold across the hierarchy, flat | 0 ps | setup -38.45 ps at SS; hold +20.50 ps at SS, +0.22 ps at FF, -2.41 ps in shift mode at FF (one scan input) | sarabande_cr-2, `make check-flat-timing` |
+| cfg_clk | 8 ns | +3.58 ns setup at SS and +8.6 ps hold at FF in its path group | sarabande_cr-2, sign-off timing reports |
+| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 123 pins over slew at SS (worst 653 ps), capacitance and fanout met | cr_slice-6, sarabande_cr-2, sign-off electrical check |
+| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.1% (1,860 of 22,931); flat 14.8% (60,572 of 409,947) | cr_slice-6, sarabande_cr-2, `make check-slvt` |
+| slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-6, `make check-floorplan` |
+| clk_dsp skew | at most 100 ps, flat | 261.6 ps at SS, 177.3 ps at FF over 41,349 sinks, set by one register on a tap clone (98.2 ps at SS in sarabande_cr-1) | sarabande_cr-2, `make check-clock-tree` |
+| clk_dsp insertion delay | at most 595 ps, flat | 576.1 ps at SS, 412.1 ps at FF | sarabande_cr-2, `make check-clock-tree` |
+| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.669% on VSS and 0.606% on VDD, summed: slice 0.201% and 0.145%, top 0.469% and 0.461% at the workload's 284.24 mW (estimate) | cr_slice-6, sarabande_cr-2, `make check-ir-sum` |
+| idle standard-cell power | at most 15% of full load | 5.6%: 16.652 mW idle against 298.509 mW at full load, standard cells of the whole hierarchy at TT (estimate) | sarabande_cr-2, `make check-idle-power` |
+| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,326) shift their traced length, on both levels' final databases | cr_slice-6, sarabande_cr-2, `make check-scan-shift` |
 | no unknown control output after reset | none | none over 9,336 clk_dsp edges | `make check-four-state` |
 | throughput | 32 symbols per cycle | 32 | bench workload |
 | loop update | within 16 cycles | 16 | bench workload |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62, the same as derived for the withdrawn queue | bench workload |
-| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-5, sarabande_cr-1 |
+| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-6, sarabande_cr-2 |
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
 | slice cells | 27,000 planned | 46,239 after synthesis | cr_slice-5 |
 | top cells | 14,000 planned | 15,777 after synthesis, the slices counted as eight | sarabande_cr-1 |
