@@ -72,7 +72,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
 | slice cells | 27,000 planned | 46,239 after synthesis | cr_slice-5 |
 | top cells | 14,000 planned | 15,777 after synthesis, the slices counted as eight | sarabande_cr-1 |
-| landing checks | all pass | 12 passed, 0 failed in 52 minutes on a clean clone with 4 cores, at 48b3490 | `make check` |
+| landing checks | all pass | 12 passed, 0 failed in 31 minutes on a clean clone with 12 cores, at 820456b | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
