@@ -411,4 +411,9 @@ column, east along the middle channel, so that a slice leaves reset one cycle
 after the column west of it. The top's units leave reset with column 0. Each
 group of them (the command bus with its DSP-side port, the statistics, the
 north strip and the south strip) has its own copy of that stage beside it, so
-that no register drives the reset across the die.
+that no register drives the reset across the die. Along the middle channel
+the command bus carries the reset with its stages: the stage of column 0 takes
+the bus's copy, and each stage further east registers the reset of the stage
+west of it, so that a bus stage leaves reset in the same cycle as the slices of
+its column. When the reset is asserted, the stage of column c runs on for c
+cycles, and whatever it passes west is dropped at a stage already in reset.

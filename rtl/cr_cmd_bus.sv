@@ -52,6 +52,25 @@ module cr_cmd_bus (
 
   assign top_valid = top_valid_q;
 
+  // RESET STAGES
+  // The reset travels east with the stages, one register a column, so that
+  // each stage's reset is driven from beside it and a stage leaves reset
+  // together with the slices of its column. Stage 0 takes the bus's reset
+  // itself. One copy for all four stages missed setup at the east end of
+  // the middle channel (run sarabande_cr-2). The copies are kept, since
+  // synthesis merges equal registers.
+  logic stage_rst_n [COLUMNS];
+
+  assign stage_rst_n[0] = rst_n;
+
+  for (genvar c = 1; c < COLUMNS; c++) begin : g_reset
+    (* keep *) logic reset_n_q;
+
+    (* keep *) always_ff @(posedge clk) reset_n_q <= stage_rst_n[c-1];
+
+    assign stage_rst_n[c] = reset_n_q;
+  end
+
   // OUTBOUND STAGES
   // One register stage for each slice column. hit_q addresses the north
   // (bit 0) or south (bit 1) slice of the stage's own column, and pass_q
@@ -85,7 +104,7 @@ module cr_cmd_bus (
 
   for (genvar c = 1; c < COLUMNS; c++) begin : g_outbound
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stage_rst_n[c]) begin
         hit_q[c] <= '0;
         pass_q[c] <= 1'b0;
       end else begin
@@ -130,7 +149,7 @@ module cr_cmd_bus (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stage_rst_n[c]) begin
         return_valid_q[c] <= 1'b0;
       end else begin
         return_valid_q[c] <= slice_rsp_valid[c] | slice_rsp_valid[c + COLUMNS] | east_valid[c];

@@ -54,3 +54,7 @@ max = 78
 [[goal]]
 figure = "bench_loop_update_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 168200
