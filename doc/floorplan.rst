@@ -202,10 +202,8 @@ the output registers of the north row stayed 100 um from their pins and
 missed the 443 ps that the output budget leaves them
 (``sarabande_cr-place-8``).
 
-The placer runs without its routability mode. That mode calls FastRoute,
-which in this version blocks every layer over a slice, M7 included, and so
-finds congestion that the router would not. Global routing is given CUGR
-(``-use_cugr``), which keeps M7 open over the slices.
+The placer runs without its routability mode, which it has not been tried
+with since the slice obstruction below was understood.
 
 Routing layers
 --------------
@@ -214,6 +212,49 @@ The slices route on M1 to M6 and offer their supply pins on M6. The top routes
 signals on M2 to M7. Over a slice only M7 is free for signals, and it runs
 vertically, which is the direction of the row-crossing data. M8 and M9 carry
 only the top's power.
+
+The slice abstract (``write_abstract_lef -bloat_occupied_layers``) obstructs
+M1 to M6 over the whole slice and nothing on M7, and its pins lie on M4 and
+M5 (signals) and M6 (supplies). FastRoute, the global router of this
+OpenROAD, nevertheless found no M7 over a slice: it blocks the layer above a
+macro's highest obstruction too. ``make top-route-probe``
+(``flow/sarabande_cr/route_probe.tcl``) shows it on the floorplan with one
+net from the middle channel straight north across ``u_slice_2``, 134.19 um,
+and no other signal net::
+
+    abstract fastroute: wirelength: 261 um, M1 2 M2 12 M3 4
+    abstract cugr: wirelength: 137 um, M1 2 M2 2 M3 2 M4 4 M5 2 M6 2 M7 1
+    no_m6 fastroute: wirelength: 134 um, M1 2 M2 2 M3 2 M4 2 M5 2 M6 2 M7 1
+    blockages fastroute: wirelength: 134 um, M1 2 M2 2 M3 2 M4 2 M5 2 M6 2 M7 1
+
+With the abstract as written, FastRoute goes round the slice on M2 and M3
+(261 um); CUGR crosses on M7. With the M6 obstruction left out of the
+abstract, FastRoute crosses on M7 as well, and it still does when that
+obstruction stands as a routing blockage of the top instead of the macro's.
+A copy of the abstract whose M6 obstruction covered only the slice's M6
+straps (0.288 um every 2.7 um) gave the same 261 um detour in the same probe,
+run once outside the make target. The abstract
+is therefore right, and the tool causes the blockage.
+
+The top reads a routing copy of the abstract without its M6 obstruction
+(``route_abstract.py``, written at run time from the slice's views), and
+``slice_blockages.tcl`` puts that obstruction back as a routing blockage of
+the top over each slice once the grid is built; while the grid is built a
+blockage over each slice and its keep-out stands in for it, so that the M6
+straps stop where they stopped before (the vertical channels' M6 straps
+end 0.24 um shorter at a slice's east side). FastRoute then serves
+placement, repair after global routing, the clock layers and the ECO's
+incremental route alike, and CUGR is no longer used. The signed-off views and
+sign-off read the abstract as written.
+
+On the placed top of run ``sarabande_cr-2``, FastRoute alone routed
+globally with no overflow but 614,086 um of wire, while CUGR routed
+541,070 um with an overflow of 135 on 498 nets: CUGR's 65,322 um2 of M7
+guides over the slices became 618 um2 in FastRoute's detours. In the same
+run the ECO's incremental FastRoute route went round the slices, and of the
+123 slew misses at sign-off, 116 were on nets whose pins span a slice and
+101 ran more than 1.5 times their pins' half-perimeter
+(``scripts/slew_classes.py``, run record ``sarabande_cr-3``).
 
 Power grid
 ----------

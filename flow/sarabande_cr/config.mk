@@ -12,7 +12,11 @@ SLICE_VIEWS ?= $(PROJECT_DIR)/build/cr_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/cr_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/cr_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/cr_slice_fast.lib
-export ADDITIONAL_LEFS = $(SLICE_LEF)
+# The flow reads a copy of the abstract whose M6 obstruction slice_blockages.tcl puts
+# back as a blockage of the top over each slice (route_abstract.py)
+SLICE_ROUTE_LEF ?= $(PROJECT_DIR)/build/sarabande_cr/route_abstract/cr_slice.lef
+export TOP_SLICE_OBSTRUCTIONS ?= $(PROJECT_DIR)/build/sarabande_cr/route_abstract/cr_slice_obstructions.tcl
+export ADDITIONAL_LEFS = $(SLICE_ROUTE_LEF)
 
 # SYNTHESIS
 # The slice is a black box here. Its body is still elaborated, so the macro
@@ -65,6 +69,7 @@ export TOP_SCAN_WEST_LENGTH = 1200
 
 # POWER GRID
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/slice_blockages.tcl
 export TOP_STRAPS_PER_SLICE = 24
 
 # PLACEMENT AND ROUTING
@@ -76,19 +81,17 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_finish.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 export TOP_STRIP_REGISTER_ROWS = 4
 
-# FastRoute, which the placer's routability mode calls, blocks every layer
-# over a slice although M7 is free there, so it finds congestion that the
-# router would not. The placer runs without it, and global routing uses CUGR,
-# which keeps M7 open over the slices (run sarabande_cr-place-3).
+# FastRoute blocks the layer above a macro's highest obstruction, and so
+# found no M7 over a slice until the top read the slice's M6 obstruction as
+# its own blockage (route_abstract.py, slice_blockages.tcl, doc/floorplan.rst). FastRoute then
+# serves placement, repair after global routing, the clock layers and the
+# ECO alike.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
-export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
-# Repair after global routing stops on CUGR's routes (RSZ-0074, a net's tree
-# not built from its guides), so timing is repaired after the clock tree only.
-export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -verbose
 
 # CLOCK TREE
 # A trunk along the middle channel with one tap for each group of sinks, a

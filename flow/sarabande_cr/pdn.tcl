@@ -53,6 +53,24 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# SLICE KEEP-OUT ON M6
+# The flow reads the slice abstract without its M6 obstruction
+# (route_abstract.py), so the grid would no longer stop its M6 straps at the
+# slices' keep-out as it does on the layers that the slice blocks. A
+# temporary M6 blockage over each slice and its keep-out stands in for it
+# while the grid is built; slice_blockages.tcl, after the grid, puts the
+# abstract's own obstruction in its place.
+set ::top_pdn_blockages {}
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set keepout [expr {round(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cr_slice"} continue
+    set box [$inst getBBox]
+    lappend ::top_pdn_blockages [odb::dbObstruction_create $block $m6 \
+        [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+}
+
 # SLICE GRID
 # Each slice offers its M6 straps as pins, joined to the M7 straps above it
 define_pdn_grid -name slice -macro -cells cr_slice -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}

@@ -6,6 +6,11 @@ TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
 TOP_SLICE_GDS ?= $(TOP_SLICE_WORK)/results/asap7/cr_slice/eco/6_final.gds
+# The top routes against a copy of the abstract whose M6 obstruction is a
+# blockage of the top instead (route_abstract.py says why)
+TOP_ROUTE_ABSTRACT = $(TOP_WORK)/route_abstract
+TOP_ROUTE_LEF = $(TOP_ROUTE_ABSTRACT)/cr_slice.lef
+TOP_ROUTE_OBSTRUCTIONS = $(TOP_ROUTE_ABSTRACT)/cr_slice_obstructions.tcl
 
 # The platform makefile overwrites DONT_USE_CELLS, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and SDFH stays free for resizing.
@@ -19,6 +24,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	SLICE_LEF=$(TOP_SLICE_LEF) \
+	SLICE_ROUTE_LEF=$(TOP_ROUTE_LEF) \
+	TOP_SLICE_OBSTRUCTIONS=$(TOP_ROUTE_OBSTRUCTIONS) \
 	SLICE_GDS=$(TOP_SLICE_GDS) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -34,12 +41,13 @@ TOP_FLOW = $(CURDIR)/flow/sarabande_cr
 TOP_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/sarabande_cr.sdc $(PLATFORM_COPY)/WITHDRAWN.txt \
   $(CURDIR)/flow/platform/copy_platform.py
 TOP_SETTINGS = DONT_USE_CELLS=$(TOP_DONT_USE) FLOW_HOME=$(FLOW_HOME)
-TOP_VIEW_INPUTS = $(TOP_SLICE_LEF) $(wildcard $(TOP_SLICE_VIEWS)/cr_slice_slow.lib $(TOP_SLICE_VIEWS)/cr_slice_fast.lib)
+TOP_VIEW_INPUTS = $(TOP_SLICE_LEF) $(TOP_ROUTE_LEF) $(TOP_ROUTE_OBSTRUCTIONS) \
+  $(TOP_FLOW)/route_abstract.py $(wildcard $(TOP_SLICE_VIEWS)/cr_slice_slow.lib $(TOP_SLICE_VIEWS)/cr_slice_fast.lib)
 
 TOP_synth_INPUTS = $(or $(filter %.sv %.v,$(shell MAKEFLAGS= $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null)), \
   $(error ORFS gave no VERILOG_FILES for sarabande_cr)) $(TOP_FLOW)/synth_blackbox.tcl
 TOP_floorplan_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-  $(addprefix $(TOP_FLOW)/,outline.py slices.tcl pins.tcl pdn.tcl) $(CURDIR)/flow/cr_slice/scan_swap.tcl
+  $(addprefix $(TOP_FLOW)/,outline.py slices.tcl pins.tcl pdn.tcl slice_blockages.tcl) $(CURDIR)/flow/cr_slice/scan_swap.tcl
 TOP_place_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
   $(addprefix $(TOP_FLOW)/,place_setup.tcl middle_channel.tcl strip_registers.tcl \
   place_finish.tcl scan_stitch.tcl place_repair.tcl)
@@ -77,13 +85,13 @@ TOP_place_CLEAN = $(TOP_RESULTS)/3_* $(TOP_cts_CLEAN)
 TOP_floorplan_CLEAN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/2_* $(TOP_place_CLEAN)
 TOP_synth_CLEAN = $(TOP_RESULTS)/1_* $(TOP_RESULTS)/mem*.json $(TOP_RESULTS)/clock_period.txt $(TOP_floorplan_CLEAN)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
+.PHONY: top-route-abstract top-route-probe top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
 top-synth: platform
 	mkdir -p $(TOP_WORK)
 	$(call stage,TOP,synth,$(MAKE) --no-print-directory top-orfs-synth)
 
-top-floorplan: top-synth
+top-floorplan: top-synth top-route-abstract
 	$(call stage,TOP,floorplan,$(MAKE) --no-print-directory top-orfs-floorplan)
 
 top-place: top-floorplan
@@ -105,6 +113,32 @@ top-gds: top-route
 top-eco: top-gds
 	$(call stage,TOP,eco,$(MAKE) --no-print-directory top-write-eco)
 	python3 scripts/check_withdrawn.py $(TOP_ECO_RESULTS)/6_final.odb
+
+# The routing copy is written whenever the abstract or the script changes;
+# the stages that read it go by its content.
+top-route-abstract: $(TOP_ROUTE_LEF)
+
+$(TOP_ROUTE_LEF) $(TOP_ROUTE_OBSTRUCTIONS) &: $(TOP_SLICE_LEF) $(TOP_FLOW)/route_abstract.py
+	mkdir -p $(TOP_ROUTE_ABSTRACT)
+	python3 $(TOP_FLOW)/route_abstract.py $(TOP_SLICE_LEF) --layers M6 --lef $(TOP_ROUTE_LEF) --tcl $(TOP_ROUTE_OBSTRUCTIONS)
+
+# Probe of global routing over a slice (route_probe.tcl) on the floorplan,
+# with the abstract as written and with its routing copy, by either router
+TOP_PROBE = $(TOP_WORK)/route_probe
+TOP_PROBE_RUN = PROBE_DEF=$(TOP_PROBE)/floorplan.def PLATFORM_DIR=$(PLATFORM_COPY) \
+	openroad -exit -no_init -threads 2 $(TOP_FLOW)/route_probe.tcl
+
+top-route-probe: top-route-abstract
+	mkdir -p $(TOP_PROBE)
+	echo 'read_db $(TOP_RESULTS)/2_floorplan.odb; write_def $(TOP_PROBE)/floorplan.def' | tr ';' '\n' > $(TOP_PROBE)/write_def.tcl
+	openroad -exit -no_init $(TOP_PROBE)/write_def.tcl > $(TOP_PROBE)/write_def.log 2>&1
+	set -e; for run in "abstract fastroute $(TOP_SLICE_LEF) -" "abstract cugr $(TOP_SLICE_LEF) -" \
+	    "no_m6 fastroute $(TOP_ROUTE_LEF) -" "blockages fastroute $(TOP_ROUTE_LEF) $(TOP_ROUTE_OBSTRUCTIONS)"; do \
+	  set -- $$run; \
+	  PROBE_LEF=$$3 PROBE_BLOCKAGES=$$(test "$$4" = - || echo $$4) PROBE_ROUTER=$$2 $(TOP_PROBE_RUN) > $(TOP_PROBE)/$$1_$$2.log 2>&1 \
+	    || { tail -20 $(TOP_PROBE)/$$1_$$2.log; exit 1; }; \
+	  echo "$$1 $$2: $$(grep -h 'GRT-0018' $(TOP_PROBE)/$$1_$$2.log | sed 's/.*Total //'), $$(grep -h 'guides by layer' $(TOP_PROBE)/$$1_$$2.log | sed 's/.*: //')"; \
+	done
 
 # ECO ON THE ROUTED TOP
 # eco.tcl patches the base variant's final database into 6_1_fill of the eco

@@ -103,12 +103,14 @@ with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout
 and Python 3.11. The flow never writes into the installed platform. `make
 platform` copies it under `build/` without the withdrawn macro.
 
-Two faults of the installed OpenROAD shape the top flow. FastRoute blocks
-every layer over a slice, M7 too, so the top is routed globally with CUGR,
-and the placer's routability mode, which uses the same blockage, is off.
-The flow's repair after global routing stops on CUGR's routes (RSZ-0074), so
-the top's timing is repaired after the clock tree, and again by an ECO on the
-routed top (`make top-eco`) from the extracted parasitics.
+One fault of the installed OpenROAD shapes the top flow. FastRoute blocks
+the layer above a macro's highest obstruction, so with the slice abstract as
+written it finds no M7 over a slice (`make top-route-probe`,
+doc/floorplan.rst). The top therefore reads a routing copy of the abstract
+whose M6 obstruction stands as a routing blockage of the top over each slice
+instead, and FastRoute serves placement, repair after global routing, the
+clock layers and the ECO (`make top-eco`). Sign-off and the hand-off views
+read the abstract as written.
 
 ## Use
 
