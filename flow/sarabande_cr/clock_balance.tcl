@@ -1,5 +1,5 @@
 # The flow sources this file inside a procedure
-global block slice_insertion slice_insertion_fast
+global block slice_insertion slice_insertion_fast top_clock_frame
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -66,10 +66,67 @@ proc top_mean_arrival {sinks {property arrival_max_rise}} {
   return [expr {$sum / [llength $sinks]}]
 }
 
+# DRIVERS OF EACH TAP
+# The tree builder may copy a tap while it builds the tap's tree (driver
+# cloning), and hangs the copy on the tap's input net beside it, with part of
+# the tap's sinks. Such a copy must get the tap's delay line, or its sinks are
+# clocked a whole delay line early (run sarabande_cr-2: 262 ps of flat skew
+# from one register). The drivers of a tap are therefore found by query: the
+# tap, and every buffer on its input net that is not one of the root, trunk,
+# branch and tap buffers of pre_cts.tcl (top_clock_frame) and that reaches
+# no such buffer downstream (a wire repeater on a branch reaches taps).
+proc top_reaches_tap {inst} {
+  global top_clock_frame
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach cell $frontier {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[dict exists $top_clock_frame [$load getName]]} {
+            return 1
+          }
+          if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+proc top_tap_drivers {tap} {
+  global top_clock_frame
+  set drivers [list $tap]
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst eq $tap || [dict exists $top_clock_frame [$inst getName]]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [top_reaches_tap $inst]} continue
+    lappend drivers $inst
+  }
+  return $drivers
+}
+
 set taps {}
+set tap_drivers {}
 foreach inst [$block getInsts] {
-  if {[string match clktap_* [$inst getName]]} {
-    dict set taps [$inst getName] [top_tap_sinks $inst]
+  if {[dict exists $top_clock_frame [$inst getName]] && [string match clktap_* [$inst getName]]} {
+    set drivers [top_tap_drivers $inst]
+    dict set tap_drivers [$inst getName] $drivers
+    set sinks {}
+    foreach driver $drivers {
+      lappend sinks {*}[top_tap_sinks $driver]
+    }
+    dict set taps [$inst getName] $sinks
+    if {[llength $drivers] > 1} {
+      puts "clock_balance: [$inst getName] has [llength $drivers] drivers: [lmap d $drivers {$d getName}]"
+    }
   }
 }
 
@@ -118,17 +175,20 @@ for {set round 0} {$round < $::env(TOP_CLOCK_DELAY_MAX)} {incr round} {
     set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 15.0}]
     if {$target - [top_tap_advance $name] - $mean < $step / 2.0} continue
     set tap [$block findInst $name]
-    set input [$tap findITerm A]
-    set upstream [$input getNet]
+    set upstream [[$tap findITerm A] getNet]
     set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
     set cell [odb::dbInst_create $block $delay_master ${name}_delay_$count]
     # A net may not share its cell's name, which Yosys refuses in the netlist
     set net [odb::dbNet_create $block ${name}_delay_${count}_net]
     $net setSigType CLOCK
-    $input disconnect
     [$cell findITerm A] connect $upstream
     [$cell findITerm Y] connect $net
-    $input connect $net
+    # Every driver of the tap moves behind the new cell
+    foreach driver [dict get $tap_drivers $name] {
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $net
+    }
     lassign [$tap getLocation] x y
     $cell setLocation [expr {$x - ($count + 1) * [$delay_master getWidth]}] $y
     $cell setPlacementStatus PLACED
