@@ -78,12 +78,19 @@ set cfg_scan_in [get_ports {scan_in[33]}]
 set cfg_scan_out [get_ports {scan_out[33]}]
 set dsp_scan_in [lsearch -all -inline -not [get_ports scan_in*] $cfg_scan_in]
 set dsp_scan_out [lsearch -all -inline -not [get_ports scan_out*] $cfg_scan_out]
+# The flow repairs the scan inputs' hold with 15 ps more than sign-off asks.
+# A chain's first flop can sit 50 ps behind the mean arrival that the budget
+# counts from, and that mean moves by some ps between views: flat, over the
+# slices' registers as well, it came 3.4 ps earlier at FF than in the top's
+# own sign-off, which left shift-mode hold at -2.41 ps on scan_in[32] where
+# the top's own read +1.0 ps (run sarabande_cr-2).
+set scan_hold_margin [expr {$sdc_mode eq "implement" ? 15 : 0}]
 set_input_delay {*}$dsp_outside -max [expr {0.1 * $dsp_period}] $dsp_scan_in
-set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
+set_input_delay {*}$dsp_outside -min [expr {-$scan_hold_margin}] $dsp_scan_in
 set_output_delay {*}$dsp_outside -max [expr {0.1 * $dsp_period}] $dsp_scan_out
 set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
 set_input_delay {*}$cfg_outside -max [expr {0.1 * $cfg_period}] $cfg_scan_in
-set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+set_input_delay {*}$cfg_outside -min [expr {-$scan_hold_margin}] $cfg_scan_in
 set_output_delay {*}$cfg_outside -max [expr {0.1 * $cfg_period}] $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 
