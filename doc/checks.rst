@@ -226,11 +226,32 @@ for, with the clock tree built and every clock propagated.
 The slice comes from its views, which the top was built against:
 ``build/cr_slice/views/cr_slice.v`` and ``cr_slice_slow.spef`` or
 ``cr_slice_fast.spef`` (``{view}`` in the SPEF name). The top's netlist and
-SPEF are taken as a pair, from ``signoff``'s ``layout/final.v`` and
-``parasitics/SS.spef`` and ``FF.spef`` where it has written both, else from
-the flow's ``6_final.v`` and ``6_final.spef``, which then serves both
-corners, since ASAP7 has one RC set. The check fails unless the slice SPEF
-reaches all eight instances.
+SPEF are ``signoff``'s ``layout/final.v`` and ``parasitics/SS.spef``,
+``TT.spef`` and ``FF.spef``. The check fails unless the slice SPEF reaches
+all eight instances.
+
+Current inputs
+--------------
+
+Until run ``sarabande_cr-2`` the top's netlist and SPEF were taken from
+``signoff``'s folder whenever it held them, even from a run on an older
+database, and else from the flow. Now every check that reads files derived
+from a final database first runs ``scripts/check_current.py``: the
+databases must be those that the files describe, and the files must be
+there and not older than them. A record tells what a file describes:
+``signoff``'s ``report.json`` lists the SHA-256 of every input it read, and a
+stage stamp lists the hash of every input of its stage. So the flat timing,
+clock-tree and idle-power checks need ``build/signoff/sarabande_cr/report.json``
+to record the top's current ``eco/6_final.odb`` and the slice views' stamp to
+record the slice's current one (run ``make signoff-top`` first); the IR sum
+needs both levels' reports to record their current final databases; the
+others read the final databases themselves and need only find them. It fails
+on ``tests/cases/current_bad/``, whose report records the hash of an earlier
+database (``make check`` runs this as ``current-bad``)::
+
+    FAIL  tests/cases/current_bad/report.json describes another tests/cases/current_bad/final.odb than the build holds; rerun the step that writes it
+    FAIL  tests/cases/current_bad/missing.v is missing
+
 
 Two settings are added to the SDC:
 

@@ -18,12 +18,16 @@ check-four-state:
 CHECK_SLVT_NETLISTS = $(CHECK_SLICE_FINAL) $(CHECK_TOP_FINAL)/6_final.odb
 
 check-slvt:
+	$(CHECK_CURRENT_SLICE_ODB)
+	$(CHECK_CURRENT_TOP_ODB)
 	python3 scripts/check_slvt.py $(or $(NETLIST),$(CHECK_SLVT_NETLISTS))
 
 # IR DROP OVER THE LEVELS
 CHECK_IR_REPORTS = build/signoff/cr_slice/report.json build/signoff/sarabande_cr/report.json
 
 check-ir-sum:
+	python3 scripts/check_current.py --record $(CHECK_SLICE_FINAL) build/signoff/cr_slice/report.json \
+	  --record $(CHECK_TOP_FINAL)/6_final.odb build/signoff/sarabande_cr/report.json
 	python3 scripts/check_ir_sum.py $(CHECK_IR_REPORTS)
 
 # SCAN SHIFT
@@ -33,27 +37,42 @@ CHECK_SCAN_SLICE = $(CHECK_SLICE_FINAL)
 CHECK_SCAN_TOP = $(CHECK_TOP_FINAL)/6_final.odb
 
 check-scan-shift:
+	$(CHECK_CURRENT_SLICE_ODB)
+	$(CHECK_CURRENT_TOP_ODB)
 	python3 scripts/sim_scan_shift.py --slice $(CHECK_SCAN_SLICE) --top $(CHECK_SCAN_TOP) --out $(CHECK_OUT)/scan --timeout 14400
 
 # FLAT TIMING AND CLOCK TREE
-# The top's netlist and SPEF come as a pair from sign-off's folder where it
-# has written both, else from the flow's results. Every slice instance gets
-# the netlist and SPEF of the slice views, which the top was built against.
+# The top's netlist and SPEF are those that sign-off extracted from the final
+# database, and every slice instance gets the netlist and SPEF of the slice
+# views, which the top was built against. Each check first makes sure that
+# these describe the databases that the build holds now: sign-off's report
+# and the views' stamp must record the current final databases, and the
+# files must be there and not older than them. Run make signoff-top first.
 CHECK_SLICE_VIEWS = build/cr_slice/views
 CHECK_SLICE_NETLIST = $(CHECK_SLICE_VIEWS)/cr_slice.v
 CHECK_SLICE_SPEF = $(CHECK_SLICE_VIEWS)/cr_slice_{view}.spef
 CHECK_TOP_SIGNOFF = build/signoff/sarabande_cr
-CHECK_TOP_EXTRACTED = $(and $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v),$(wildcard $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef))
-CHECK_TOP_NETLIST = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_FINAL)/6_final.v)
-CHECK_TOP_SPEF = $(if $(CHECK_TOP_EXTRACTED),$(CHECK_TOP_SIGNOFF)/parasitics/{corner}.spef,$(CHECK_TOP_FINAL)/6_final.spef)
+CHECK_TOP_NETLIST = $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_TOP_SPEF = $(CHECK_TOP_SIGNOFF)/parasitics/{corner}.spef
+CHECK_CURRENT_SLICE = python3 scripts/check_current.py --record $(CHECK_SLICE_FINAL) build/cr_slice/stamps/views \
+  --files $(CHECK_SLICE_NETLIST) $(foreach view,slow typical fast,$(subst {view},$(view),$(CHECK_SLICE_SPEF)))
+CHECK_CURRENT_TOP = python3 scripts/check_current.py --record $(CHECK_TOP_FINAL)/6_final.odb $(CHECK_TOP_SIGNOFF)/report.json \
+  --files $(CHECK_TOP_NETLIST) $(foreach corner,SS TT FF,$(subst {corner},$(corner),$(CHECK_TOP_SPEF)))
+# The checks that read the final databases themselves need only find them
+CHECK_CURRENT_SLICE_ODB = python3 scripts/check_current.py --files $(CHECK_SLICE_FINAL)
+CHECK_CURRENT_TOP_ODB = python3 scripts/check_current.py --files $(CHECK_TOP_FINAL)/6_final.odb
 CHECK_TOP_SDC = flow/sarabande_cr/sarabande_cr.sdc
 CHECK_FLAT = python3 scripts/check_flat_sta.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' \
   --slice-netlist $(CHECK_SLICE_NETLIST) --slice-spef '$(CHECK_SLICE_SPEF)' --sdc $(CHECK_TOP_SDC) --threads 4
 
 check-clock-tree:
+	$(CHECK_CURRENT_SLICE)
+	$(CHECK_CURRENT_TOP)
 	$(CHECK_FLAT) --check clock-tree --out $(CHECK_OUT)/clock_tree
 
 check-flat-timing:
+	$(CHECK_CURRENT_SLICE)
+	$(CHECK_CURRENT_TOP)
 	$(CHECK_FLAT) --check timing --out $(CHECK_OUT)/flat_timing
 
 # IDLE POWER
@@ -62,11 +81,15 @@ CHECK_SLICE_SPEF_TT = $(subst {view},typical,$(CHECK_SLICE_SPEF))
 CHECK_TOP_SPEF_TT = $(subst {corner},TT,$(CHECK_TOP_SPEF))
 
 check-idle-power:
+	$(CHECK_CURRENT_SLICE)
+	$(CHECK_CURRENT_TOP)
 	python3 scripts/check_idle_power.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) \
 	  --slice-spef $(CHECK_SLICE_SPEF_TT) --top-spef $(CHECK_TOP_SPEF_TT) --threads 4 --out $(CHECK_OUT)/idle_power
 
 # FLOORPLAN AND UTILIZATION OF THE ROUTED LEVELS
 check-floorplan:
+	$(CHECK_CURRENT_SLICE_ODB)
+	$(CHECK_CURRENT_TOP_ODB)
 	openroad -python -exit -no_init -threads 4 scripts/check_floorplan.py \
 	  --slice $(CHECK_SLICE_FINAL) --slice-config flow/cr_slice/config.mk \
 	  --top $(CHECK_TOP_FINAL)/6_final.odb --top-config flow/sarabande_cr/config.mk

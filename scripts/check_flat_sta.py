@@ -171,6 +171,11 @@ def judge_timing(lines, label, estimate):
             results["unloaded"] = int(words[1])
         elif words[0] == "SPEF":
             continue
+        elif words[0] == "RESET_COPY" and len(words) in (3, 4):
+            if words[2] == "none":
+                print(f"note  {label}: reset copy {words[1]} starts no timed path")
+            else:
+                print(f"note  {label}: reset copy {words[1]}: worst slack {float(words[2]):.2f} ps at {words[3]}")
         elif words[0] == "NOTE":
             print(f"note  {label}: {line[5:]}")
         else:

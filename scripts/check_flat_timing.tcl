@@ -40,6 +40,23 @@ report_tns -min -digits 2
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 2 > $check_report.setup
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 2 > $check_report.hold
 
+# RESET COPIES
+# The worst setup slack from each reset register of the top (the column
+# stages, the copies of the top's units and the command bus's stages), which
+# drive the synchronous resets across the die. Reported, not judged apart:
+# their paths are in the slack above.
+foreach reg [get_cells -quiet -filter "is_sequential == true" {*reset_n_q*}] {
+  set name [get_full_name $reg]
+  set paths [find_timing_paths -from $reg -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "RESET_COPY $name none"
+  } else {
+    set path [lindex $paths 0]
+    puts [format "RESET_COPY %s %.2f %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # UNTIMED
 foreach pin [check_unclocked] {
   puts "UNCLOCKED [get_full_name $pin]"
