@@ -16,5 +16,6 @@ check:
 -include flow/sarabande_cr/rules.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/views.mk
 -include model/rules.mk
 -include tb/rules.mk

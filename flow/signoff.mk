@@ -15,11 +15,11 @@ orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) 
 
 # FULL SIGN-OFF
 # Every step runs whatever failed before it, so one run lists all the work
-# left. A level is signed off only by SIGNOFF PASS, and signoff exits 0 for
+# left. Each step's verdict goes to results.txt, which make release reads. A level is signed off only by SIGNOFF PASS, and signoff exits 0 for
 # OPEN and PARTIAL too, so its last line decides.
 SIGNOFF_CORES = 4
 SIGNOFF_LOGS = build/signoff/make
-SIGNOFF_STEPS = slice-views signoff-slice top-eco signoff-top \
+SIGNOFF_STEPS = slice-views slice-handoff signoff-slice top-eco signoff-top \
   check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
   check-idle-power check-floorplan check-withdrawn
 
@@ -27,14 +27,17 @@ SIGNOFF_STEPS = slice-views signoff-slice top-eco signoff-top \
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
+	rm -f $(SIGNOFF_LOGS)/results.txt; \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) TOP_CORES=$(SIGNOFF_CORES) \
 	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 	    echo "PASS  $$step ($$(( $$(date +%s) - start )) s)"; \
+	    echo "PASS $$step" >> $(SIGNOFF_LOGS)/results.txt; \
 	  else \
 	    failed="$$failed $$step"; \
+	    echo "FAIL $$step" >> $(SIGNOFF_LOGS)/results.txt; \
 	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(SIGNOFF_LOGS)/$$step.log"; \
 	    grep -E '^(FAIL|SIGNOFF|stage )' $(SIGNOFF_LOGS)/$$step.log | tail -5 | sed 's/^/      /'; \
 	  fi; \

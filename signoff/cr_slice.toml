@@ -59,3 +59,13 @@ reason = "scan flops are swapped in after floorplan and the four chains are stit
 what = "unread_input"
 names = ["cmd_addr[0]", "cmd_addr[1]"]
 reason = "cmd_addr is the byte address of 32-bit words, and the interface note ignores its bits 1:0"
+
+# Hand-off views: the committed timing models and abstract equal the ones
+# that make slice-handoff writes from the rebuilt slice views
+[[rebuilt]]
+committed = "views/cr_slice/*.lib"
+built = "build/handoff/cr_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/cr_slice/*.lef"
+built = "build/handoff/cr_slice/*.lef"
