@@ -53,10 +53,14 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # CLOCK SINKS WITH SLOW EDGES
-# Some leaf nets were routed on M3 and M4 and reach sinks 50 um or more from
-# their driver. Their edges at the clock pins are wire-limited (up to 193 ps
-# at every corner in run sarabande_cr-1), so a larger driver would not help.
-# Each such net gets a buffer beside every local group of its sinks.
+# A leaf net whose sinks lie far from its driver has wire-limited edges at
+# the far clock pins (up to 193 ps at every corner in run sarabande_cr-1), so
+# a larger driver would not help. The net's sinks are split into local
+# groups, and each group away from the driver gets a copy of the driver
+# beside it, fed from the driver's own inputs, so that every sink keeps the
+# same number of stages from the root. A buffer in front of a group instead
+# added a stage, and 43.5 ps of clock delay to two port registers, in run
+# sarabande_cr-2.
 set slow_slew 55.0
 set clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -83,47 +87,93 @@ proc split_sinks {sinks span} {
   return [concat [split_sinks [lrange $sorted 0 $half-1] $span] [split_sinks [lrange $sorted $half end] $span]]
 }
 
+proc group_distance {group x y} {
+  set sum 0.0
+  foreach sink $group {
+    set sum [expr {$sum + abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+  }
+  return [expr {$sum / [llength $group]}]
+}
+
 set touched [dict create]
+set clone_count 0
 dict for {name net} $clock_nets {
+  set db_net [sta::sta_to_db_net $net]
+  set driver_iterm {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_iterm $iterm
+    }
+  }
+  if {$driver_iterm eq "" || [llength [$db_net getBTerms]] > 0} {
+    puts "eco: $name has no cell driver of its own, left as it is"
+    continue
+  }
+  set driver [$driver_iterm getInst]
   set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       set box [[$iterm getInst] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    lappend sinks [list $pin $x $y]
+    lappend sinks [list $iterm $x $y]
   }
   set groups [split_sinks $sinks [expr {20 * $dbu}]]
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group] * $dbu)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group] * $dbu)}]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap sink $group {lindex $sink 0}] \
-      -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net]
+  # The group nearest the driver stays on it
+  lassign [$driver getLocation] driver_x driver_y
+  set groups [lsort -command [list apply {{x y a b} {
+    set da [group_distance $a $x $y]
+    set db [group_distance $b $x $y]
+    expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+  }} $driver_x $driver_y] $groups]
+  set rule [$db_net getNonDefaultRule]
+  foreach group [lrange $groups 1 end] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    set clone [odb::dbInst_create $block [$driver getMaster] eco_clock_clone_$clone_count]
+    set clone_net [odb::dbNet_create $block eco_clock_clone_${clone_count}_net]
+    incr clone_count
+    $clone_net setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $clone_net setNonDefaultRule $rule
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    [$clone findITerm [[$driver_iterm getMTerm] getName]] connect $clone_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$x - [[$clone getMaster] getWidth] / 2}] [expr {$y - [[$clone getMaster] getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    dict set touched [$clone_net getName] 1
   }
-  dict set touched [[sta::sta_to_db_net $net] getName] 1
-  puts "eco: $name, [llength $sinks] sinks in [llength $groups] groups"
+  dict set touched [$db_net getName] 1
+  puts "eco: $name, [llength $sinks] sinks in [llength $groups] groups, [expr {[llength $groups] - 1}] copies of [$driver getName] ([[$driver getMaster] getName])"
 }
 
 # PARASITICS FOR REPAIR
 # Every net gets a placement estimate, and the SPEF then replaces it on the
 # routed nets, so that the resizer estimates each net it changes or adds
 # from placement. Without the estimate a new net has no wire at all
-# (EST-0027, wire load models, of which the kit has none). The clock split
-# above runs before the estimate, since insert_buffer stops on the mixed
-# state (EST-0104). A split net keeps the SPEF of its whole routed wire,
-# which overstates its load.
+# (EST-0027, wire load models, of which the kit has none). A split net keeps
+# the SPEF of its whole routed wire, which overstates its load.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base/6_final.spef
 }
 
-# Repair after global routing is skipped in the flow, so long nets keep the
-# buffering that placement gave them. Here the routed parasitics show them.
-# A new net is judged by its placement estimate, while FastRoute's
-# incremental route goes round the slices, so the margins are 20%.
+# The flow repaired on global routing's estimate; here the routed
+# parasitics show what that left. A new net is judged by its placement
+# estimate, which the routed wire can exceed, so the margins are 20%.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

@@ -57,7 +57,7 @@ TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_ct
 TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
-TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl \
+TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl \
   $(TOP_WORK)/reports/asap7/sarabande_cr/base/5_route_drc.rpt \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 
@@ -142,13 +142,21 @@ top-route-probe: top-route-abstract
 
 # ECO ON THE ROUTED TOP
 # eco.tcl patches the base variant's final database into 6_1_fill of the eco
-# variant, and the flow's own report and GDS steps take it from there. The
-# script writes its database last, so a missing one shows the end of its log.
+# variant, which the flow's report step extracts into 6_final (6_1_fill is
+# kept as 6_0_eco). eco_finish.tcl repairs that once more from its
+# extraction into a new 6_1_fill, and the flow's own report and GDS steps
+# take it from there.
+# Each script writes its database last, so a missing one shows the end of
+# its log.
 top-write-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
 	  test -s $(TOP_ECO_RESULTS)/6_1_fill.odb || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > /dev/null; \
+	  test -s $(TOP_ECO_RESULTS)/6_1_fill.odb || { tail -20 $(TOP_ECO_LOGS)/6_0_eco_finish.log; exit 1; }
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_1_merge.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -1,0 +1,287 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# SECOND ECO ROUND ON THE ROUTED TOP
+# eco.tcl repairs the base variant from the flow's SPEF and estimates the
+# nets it adds from placement. Those nets can come out of the router longer
+# than estimated: in run sarabande_cr-3 its result signed off at -54.5 ps
+# setup on 4 endpoints, 34 slew misses and 2 hold misses of -12.6 ps at FF,
+# and its router left 3 shorts with the slice obstruction. This round works
+# on that result, as the flow's report step wrote it with its extraction of
+# the routed wires: it repairs again, reroutes only what it changed and the
+# nets of the router's last violations, and puts the slice abstract's own M6
+# obstruction back in place of the top's blockages, so that the final
+# database holds the abstract that sign-off reads. Extracting in this
+# session instead left the router 807,576 violations after its first pass
+# (against 12,185 in the first round), so the extraction comes from the
+# report step's session.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS OF THE ROUTED WIRES
+# The kit has one set of extraction rules, which serves both corners. The
+# SDC is read once more after the SPEF, as in eco.tcl, since loads set after
+# a SPEF are timed wrongly.
+set spef $::env(RESULTS_DIR)/6_eco_round1.spef
+file copy -force $::env(RESULTS_DIR)/6_final.spef $spef
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc eco_summary {label} {
+  puts "eco_finish: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/6_eco_finish_$label.rpt
+  set handle [open $::env(REPORTS_DIR)/6_eco_finish_$label.rpt]
+  puts "eco_finish: [llength [regexp -all -inline -line {\(VIOLATED\)$} [read $handle]]] slew or capacitance violations"
+  close $handle
+}
+eco_summary before
+
+# REPAIR
+# New nets get a placement estimate and routed nets their extraction, as in
+# eco.tcl.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# DETOURS ROUND THE SLICES
+# Over a slice no horizontal layer is free (M2, M4 and M6 are the slice's,
+# M8 the grid's), so a net whose pins face each other across a slice must go
+# round it through the channel above or below the slice row. The resizer
+# judges a wire by its straight length and buffers it on the straight line,
+# in the vertical channels, so such a net keeps its slow edge however often
+# it is repaired: of the 34 slew misses of the first round, the worst were
+# single wires of about 235 um between buffers 132 um apart. Each such net
+# that misses its slew gets a buffer in the channel that its route takes,
+# halfway between its pins, and its far loads move behind it.
+set detour_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cr_slice"} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+set row_edges [lsort -integer -unique [concat [$core yMin] [$core yMax] \
+  {*}[lmap box $slice_boxes {lindex $box 1}] {*}[lmap box $slice_boxes {lindex $box 3}]]]
+
+# The slice that a horizontal line at y between x0 and x1 runs over, if any
+proc eco_crossed_slice {x0 x1 y} {
+  global slice_boxes
+  foreach box $slice_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$y > $by0 && $y < $by1 && min($x0, $x1) < $bx0 && max($x0, $x1) > $bx1} {
+      return $box
+    }
+  }
+  return {}
+}
+
+set detour_pins {}
+set handle [open $::env(REPORTS_DIR)/6_eco_finish_before.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+    lappend detour_pins $pin
+  }
+}
+close $handle
+set detoured 0
+set detour_nets [dict create]
+foreach pin_name [lsort -unique $detour_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[dict exists $detour_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+  dict set detour_nets [$net getName] 1
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] > 0} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  # Loads across a slice from the driver
+  set far {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {[llength [eco_crossed_slice $dx $lx [expr {($dy + $ly) / 2}]]] > 0} {
+      lappend far [list $iterm $lx $ly]
+    }
+  }
+  if {[llength $far] == 0} continue
+  set lx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  set ly [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  set box [eco_crossed_slice $dx $lx [expr {($dy + $ly) / 2}]]
+  lassign $box bx0 by0 bx1 by1
+  # The channel below or above the slice row, whichever is nearer the pins
+  set y [expr {($dy + $ly) / 2}]
+  set below [lindex $row_edges [expr {[lsearch $row_edges $by0] - 1}]]
+  set above [lindex $row_edges [expr {[lsearch $row_edges $by1] + 1}]]
+  if {$y - $by0 <= $by1 - $y} {
+    set channel_y [expr {($below + $by0) / 2}]
+  } else {
+    set channel_y [expr {($by1 + $above) / 2}]
+  }
+  set x [expr {($dx + $lx) / 2}]
+  set buffer [odb::dbInst_create $block $detour_master eco_detour_buffer_$detoured]
+  set buffer_net [odb::dbNet_create $block eco_detour_net_$detoured]
+  incr detoured
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  $buffer setLocation [expr {$x - [$detour_master getWidth] / 2}] [expr {$channel_y - [$detour_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco_finish: %s, %d of %d loads across a slice, buffer at (%.1f, %.1f) um" [$net getName] \
+    [llength $far] [llength $loads] [expr {$x / double($dbu)}] [expr {$channel_y / double($dbu)}]]
+}
+puts "eco_finish: $detoured buffers for nets that go round a slice"
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -setup_margin 0
+eco_summary repaired
+
+# LEGALIZATION, as in eco.tcl: cells that kept their master stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The nets of changed cells and those of the first round's last router
+# violations lose their wires and are routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set handle [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
+foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+    dict set touched $name 1
+    puts "eco_finish: $name has a violation of the first round's route"
+  }
+}
+close $handle
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco_finish: $changed new, resized or moved cells, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_finish_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_finish_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "eco_finish: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# SLICE ABSTRACT
+# The routing copy of the abstract lacks the M6 obstruction, which
+# slice_blockages.tcl placed as blockages of the top. The master gets it
+# back and the blockages go, so that the database holds the abstract as
+# written (sign-off compares it with the slice's LEF).
+source $::env(TOP_SLICE_OBSTRUCTIONS)
+set db [ord::get_db]
+set master [$db findMaster cr_slice]
+set tech_dbu [[$db getTech] getDbUnitsPerMicron]
+set rects {}
+foreach obstruction $::top_slice_obstructions {
+  lassign $obstruction layer x0 y0 x1 y1
+  odb::dbBox_create $master [[$db getTech] findLayer $layer] [expr {round($x0 * $tech_dbu)}] \
+    [expr {round($y0 * $tech_dbu)}] [expr {round($x1 * $tech_dbu)}] [expr {round($y1 * $tech_dbu)}]
+  lappend rects [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $master} continue
+  lassign [$inst getOrigin] origin_x origin_y
+  foreach blockage [$block getObstructions] {
+    set box [$blockage getBBox]
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] == $origin_x + $x0 && [$box yMin] == $origin_y + $y0
+          && [$box xMax] == $origin_x + $x1 && [$box yMax] == $origin_y + $y1} {
+        odb::dbObstruction_destroy $blockage
+        incr removed
+      }
+    }
+  }
+}
+set expected [expr {[llength $rects] * [llength [lsearch -all [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $master}}] 1]]}]
+if {$removed != $expected} {
+  error "eco_finish: removed $removed slice blockages of the top, expected $expected"
+}
+puts "eco_finish: [llength $rects] obstructions back in the slice abstract, $removed blockages of the top removed"
+
+# RESULTS
+# The database is written last, because the stage takes it as the sign that
+# the round ran to its end.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
