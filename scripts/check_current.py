@@ -18,18 +18,11 @@ With --files alone it asks only that the files be there.
 """
 
 import argparse
-import hashlib
 import json
 import os
 import sys
 
-
-def file_hash(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+from filehash import file_hash
 
 
 def recorded_hash(record, kind, database):

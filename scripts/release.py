@@ -17,12 +17,13 @@ Usage: release.py --version V --views build/views --out FOLDER --checks results.
 """
 
 import argparse
-import hashlib
 import json
 import os
 import shutil
 import subprocess
 import sys
+
+from filehash import file_hash
 
 LEVELS = ("cr_slice", "sarabande_cr")
 CORNERS = ("SS", "TT", "FF")
@@ -38,14 +39,6 @@ FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "cell_area_um2", "plac
 
 class ReleaseError(Exception):
     pass
-
-
-def file_hash(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def git(*args):
