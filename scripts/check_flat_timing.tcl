@@ -45,8 +45,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # stages, the copies of the top's units and the command bus's stages), which
 # drive the synchronous resets across the die. Reported, not judged apart:
 # their paths are in the slack above.
-foreach reg [get_cells -quiet -filter "is_sequential == true" {*reset_n_q*}] {
+foreach reg [all_registers -cells] {
   set name [get_full_name $reg]
+  if {![string match *reset_n_q* $name] || [string first / $name] >= 0} continue
   set paths [find_timing_paths -from $reg -path_delay max -group_path_count 1]
   if {[llength $paths] == 0} {
     puts "RESET_COPY $name none"
