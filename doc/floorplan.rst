@@ -368,6 +368,72 @@ insertion delay, measured flat across the hierarchy.
 ``cfg_clk`` reaches only ``cr_regs`` and the synchronizers in the west column.
 Its tree is local and is not balanced with ``clk_dsp``.
 
+Top clock routing layers
+------------------------
+
+The top's tree is built and balanced with the RC of M6 (``set_wire_rc -clock
+-layer M6`` in ``pre_cts.tcl``), and the platform's global-route settings give
+clock nets M5 to M7. Global routing keeps to that range only on the nets
+above the leaves: in the guides of run ``sarabande_cr-3`` the trunk
+(``clktrunk_1_out``, 137 um on M6), the branches (``clkbranch_1_out``, 87 um
+on M5) and the tap nets run on M5 and M6, while a leaf net such as
+``clknet_leaf_1_clktap_south_0_out`` runs 102 um on M2 along the south strip.
+The leaf nets are routed on the signal layers, as for any net that reaches
+register pins. ``scripts/clock_wire_layers.py`` gives the routed clock wire
+by layer:
+
+.. list-table:: Routed clock wire by layer (um and share)
+   :header-rows: 1
+
+   * - layer
+     - ``sarabande_cr-2``, base (CUGR)
+     - ``sarabande_cr-3``, base (FastRoute)
+     - ``sarabande_cr-3``, after the first ECO round
+   * - M2
+     - 497 (3.2%)
+     - 3,538 (26.4%)
+     - 3,516 (25.9%)
+   * - M3
+     - 4,110 (26.3%)
+     - 3,478 (25.9%)
+     - 3,206 (23.7%)
+   * - M4
+     - 4,005 (25.6%)
+     - 1,301 (9.7%)
+     - 1,286 (9.5%)
+   * - M5
+     - 2,025 (12.9%)
+     - 2,208 (16.5%)
+     - 2,467 (18.2%)
+   * - M6
+     - 4,296 (27.4%)
+     - 2,859 (21.3%)
+     - 3,016 (22.3%)
+   * - M7
+     - 718 (4.6%)
+     - 28 (0.2%)
+     - 62 (0.5%)
+   * - all, nets
+     - 15,651, 659
+     - 13,413, 651
+     - 13,553, 672
+
+With FastRoute the trunk, branches and taps are where the tree assumed, and
+the clock wire is 14% shorter, but six tenths of it are leaf wire on M2 to
+M4, so the leaves are slower than the tree's estimate. The slowest leaves
+are the long ones along the strips: the ECO found 8 clock nets whose edge
+exceeds 55 ps at a sink and gave each far group of sinks a copy of its
+driver (``eco.tcl``), and the port-skew miss of ``sarabande_cr-2`` is gone.
+
+A trial with smaller sink clusters (``-sink_clustering_size 12
+-sink_clustering_max_diameter 20``, run from the placed database of
+``sarabande_cr-3`` to global routing) made 209 leaf nets instead of 92 and
+cut the longest leaf from 131.7 to 65.0 um, but left as much leaf guide on
+M2 to M4 (7,961 um against 6,837), took 2,907 hold buffers and left one
+endpoint at -144.9 ps after repair at global routing. It was not taken. The
+leaf wire stays on the signal layers, and the tree builder's estimate of it
+is the open cause of the leaves' slow edges.
+
 Slice clock tree
 ----------------
 
