@@ -12,12 +12,52 @@ power domains.
 
 Every data and register port is registered next to its pin, in the strips
 or in the west column, so none of their paths reaches a slice or an SRAM
-macro. The design is not signed off, and no view below has been built yet.
+macro. The design is not signed off (README, ``signoff/pending``), and no
+release has been made yet: the views below are built by ``make views`` from
+the final databases, but have not been built from those of run
+``sarabande_cr-3``.
 
 Views
 -----
 
 The Makefile builds every view from a clean checkout and the installed tools.
+``make views`` gathers them under ``build/views/LEVEL`` for both levels, from
+the final (ECO) databases and the extraction and constraints that
+``signoff`` read, once both levels' sign-off reports record the final
+databases that the build holds.
+
+.. list-table:: Views and the targets that make them
+   :header-rows: 1
+
+   * - file
+     - target
+   * - ``LEVEL.gds`` (the top's with the slice GDS merged)
+     - ``make slice-eco``, ``make top-eco``
+   * - ``cr_slice.lef``, ``cr_slice_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - ``make slice-handoff`` (from ``make slice-views``); committed in
+       ``views/cr_slice`` and held equal to the rebuilt ones by the slice's
+       sign-off (``[[rebuilt]]``)
+   * - ``sarabande_cr.lef``, ``sarabande_cr_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - ``make top-write-views`` (part of ``make views``), one ORFS session a
+       corner
+   * - ``LEVEL.v`` and ``LEVEL.pg.v`` (with supply pins)
+     - ``make signoff-slice``, ``make signoff-top`` (``layout/`` of each run)
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the same (``parasitics/``)
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - the same (``timing/MODE/CORNER/effective.sdc``)
+
+``make release`` (``scripts/release.py``) refuses a tree with uncommitted
+changes, checks that both sign-off reports describe the final databases of
+the build, copies the views into ``build/release/sarabande_cr-VERSION`` and
+writes ``manifest.json`` and ``manifest.txt``: each file with its size and
+SHA-256, the commit, each level's verdict with its figures, each step of the
+last ``make signoff`` (its ``results.txt``) and every row of
+``signoff/pending``. It calls the release signed off only when both levels
+gave ``SIGNOFF PASS`` and every step passed, and fails on a missing view,
+report or step result.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +219,37 @@ shift at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The
 scan flop has only an inverted output, so the value inverts from each flop to
 the next, and the chain order is in the netlist. In functional operation
 ``scan_en`` and ``test_mode`` are low.
+
+Slice timing views against flat timing
+--------------------------------------
+
+The top's sign-off times each slice by its Liberty view; ``make
+check-flat-timing`` times the same databases flat, with the slice's netlist
+and SPEF in every instance. On run ``sarabande_cr-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with the slice views (sign-off)
+     - flat
+   * - setup WNS at SS, func
+     - +9.86 ps
+     - -13.76 ps
+   * - hold WNS at FF, func
+     - +5.21 ps
+     - +2.08 ps
+   * - hold WNS at FF, shift
+     - +5.21 ps
+     - +3.41 ps
+
+The largest difference found is on a boundary path: the column-2 reset
+copy to ``u_slice_6``'s reset pin, which the view meets and which misses
+flat by 13.76 ps at ``evt_flags[2]`` inside the slice, behind the slice's
+own reset buffers. Path by path differences on other boundary paths have
+not been measured. Flat hold inside a slice read some ps worse than alone
+in earlier runs as well, so a chip team should keep that margin when it
+times the block by its views.
 
 Estimates and open items
 ------------------------

@@ -217,3 +217,23 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 judged (deck)
      - 3,352
      - south strip clocked 40 ps ahead; ECO with 388 repair and 36 hold buffers; 123 slew misses, port skew 57.3 ps; flat skew 261.6 ps from one register on a tap clone; idle power 5.6%
+   * - slice sign-off again, with hand-off views
+     - cr_slice-6
+     - sign-off
+     - 8.1
+     - 0
+     - 5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,286
+     - same database; 30 checks pass with the new ``[[rebuilt]]`` entry and die-area goal
+   * - third routed top: bus reset pipelined, FastRoute with slice blockages, two ECO rounds, full sign-off
+     - sarabande_cr-3
+     - GDS, ECO, sign-off
+     - 9.9
+     - 0
+     - 5.2
+     - 0 (FastRoute)
+     - 1 (router), 0 judged (deck)
+     - 3,510
+     - 3 slew misses, port skew 47.69 ps at FF (limit 47.05), one short 0.05 um into a slice obstruction; flat setup -13.76 ps, flat skew 113.6 ps, insertion 588.3 ps at SS

@@ -58,6 +58,8 @@ def main():
     failures = []
     newest = 0.0
     for database, record in args.record:
+        # Records name their files relative to the project's root
+        database = os.path.relpath(database)
         kind = "report" if record.endswith(".json") else "stamp"
         if not os.path.isfile(database):
             failures.append(f"{database} is missing")
