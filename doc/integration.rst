@@ -57,7 +57,14 @@ SHA-256, the commit, each level's verdict with its figures, each step of the
 last ``make signoff`` (its ``results.txt``) and every row of
 ``signoff/pending``. It calls the release signed off only when both levels
 gave ``SIGNOFF PASS`` and every step passed, and fails on a missing view,
-report or step result.
+report or step result. On the databases of run ``sarabande_cr-3``, with
+one view moved away and then with every view in place but no ``make
+signoff`` run behind them, it gave::
+
+    FAIL  release: 1 views missing, such as build/views/sarabande_cr/sarabande_cr_typical.lib (run make views)
+    FAIL  release: no results of make signoff at build/signoff/make/results.txt
+
+No release has been made.
 
 .. list-table::
    :header-rows: 1

@@ -8,17 +8,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+from filehash import file_hash
+
 
 class StampError(Exception):
     pass
 
 
-def file_hash(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def shown(path):

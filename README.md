@@ -122,10 +122,11 @@ The test command, which CI runs on every landing, is
     make check
 
 It runs the model's self-test, checks that the committed cases match the
-generator, runs `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, takes the slice through placement, checks the placed database
-and the floorplan, synthesizes the top, and runs `signoff run --early` at both
-levels.
+generator, copies the platform and sees the current-inputs check fail on its
+bad case, and then three groups side by side on half the cores each: `signoff
+run --only lock,design,bench,coverage,mutants` at both levels; the slice
+through placement with its placed-database and floorplan checks and `signoff
+run --early`; and the top's synthesis with its `signoff run --early`.
 
 The whole build and sign-off is
 
