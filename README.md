@@ -58,6 +58,8 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | setup and hold across the hierarchy, flat | 0 ps | setup -13.76 ps at SS on 1 endpoint (the column-2 reset copy into `u_slice_6`); hold +14.69 ps at SS, +2.08 ps at FF, +3.41 ps in shift mode at FF | sarabande_cr-3, `make check-flat-timing` |
 | cfg_clk | 8 ns | +3.59 ns setup at SS and +10.1 ps hold at FF in its path group | sarabande_cr-3, sign-off timing reports |
 | slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 3 pins over slew at SS (worst 438.5 ps, nets across a slice), capacitance and fanout met | cr_slice-6, sarabande_cr-3, sign-off electrical check |
+| port skew at the top's port registers | at most 47.05 ps | 47.69 ps at FF on 7 of 2,121 port registers (north strip, slice 6); met at SS and TT | sarabande_cr-3, sign-off clocks check |
+| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; 1 router short, an M6 wire 0.05 um into the obstruction of `u_slice_0` | sarabande_cr-3, sign-off drc, lvs and routing checks |
 | SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 6.8% (1,610 of 23,783); flat 14.7% (60,322 of 410,799) | cr_slice-6, sarabande_cr-3, `make check-slvt` |
 | slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-6, `make check-floorplan` |
 | clk_dsp skew | at most 100 ps, flat | 113.6 ps at SS, 103.4 ps at FF over 41,349 sinks, the south strip clocked 40 ps early by design | sarabande_cr-3, `make check-clock-tree` |
@@ -73,7 +75,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | cr_slice-6, sign-off size check |
 | top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,703 after synthesis, the slices counted as eight | sarabande_cr-3, sign-off size check |
-| landing checks | all pass | 12 passed, 0 failed in 31 minutes on a clean clone with 12 cores, at 820456b | `make check` |
+| landing checks | all pass | 14 passed, 0 failed in 13 min 9 s on a clean clone with 12 cores, at d9371f9 (31 minutes one step after another at 820456b) | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
