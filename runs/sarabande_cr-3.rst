@@ -221,10 +221,12 @@ The router went from 3,745 violations after its first pass to 123, 100, 18,
 ``u_slice_0``; the round took 31 minutes at 14 threads. A first version of
 the round extracted the parasitics in its own session, and its router had
 807,576 violations after the first pass; it was stopped, and the round now
-reads the report step's SPEF. The second round ran by hand as ``make
-top-write-eco`` runs it (``eco_finish.tcl`` in an ORFS session on the
-first round's final database, then the report and GDS steps), and the eco
-stage's stamp was adopted for the result (``STAGE_ADOPT=1``).
+reads the report step's SPEF. The second round was run outside make
+with the commands that ``make top-write-eco`` now runs after the first
+round (``eco_finish.tcl`` in an ORFS session on the first round's final
+database, then the report and GDS steps), and the eco stage's stamp was
+adopted for the result (``STAGE_ADOPT=1``); a clean build runs both rounds
+in the stage.
 
 Sign-off
 --------
