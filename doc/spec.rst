@@ -415,5 +415,7 @@ that no register drives the reset across the die. Along the middle channel
 the command bus carries the reset with its stages: the stage of column 0 takes
 the bus's copy, and each stage further east registers the reset of the stage
 west of it, so that a bus stage leaves reset in the same cycle as the slices of
-its column. When the reset is asserted, the stage of column c runs on for c
+its column. A bus stage's reset register and its column's slice reset
+register hold the same value but stay two registers, each beside what it
+drives. When the reset is asserted, the stage of column c runs on for c
 cycles, and whatever it passes west is dropped at a stage already in reset.

@@ -50,7 +50,11 @@ module sarabande_cr (
     .rst_n       (cfg_reset_n)
   );
 
-  always_ff @(posedge clk_dsp) begin
+  // The column resets are kept too: synthesis merged column_reset_n_q[2]
+  // with the command bus's reset copy of the same stage, and the merged
+  // register, beside the bus stage, missed setup flat at u_slice_6 by
+  // 13.76 ps (run sarabande_cr-3, flat timing at SS).
+  (* keep *) always_ff @(posedge clk_dsp) begin
     column_reset_n_q <= {column_reset_n_q[2:0], dsp_reset_n};
   end
 
