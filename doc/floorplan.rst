@@ -356,6 +356,19 @@ pins of the two slices of that column. A slice's clock pin is at mid-height of
 its west edge, so both branches are 67.6 um long and the two rows are
 symmetric.
 
+Each slice has its own tap buffer beside its clock pin, fed by a slice branch
+buffer beside the trunk repeater, so that the 67.6 um to the pin is a tap net
+above the leaves and routes on the clock layers. Up to run
+``sarabande_cr-3`` one tap beside the repeater drove both pins of a column
+as a leaf net, over 67.5 um of M3 each way; the far slice of each pair was
+clocked 25 to 32 ps after the near one, whose pin the ECO had given a copy of
+the tap. The top's other sinks between the strips are two groups for each
+column, above and below the trunk: one group for the whole vertical channel
+(about 230 um) reached its far sinks 40 ps after its mean at placement.
+The balance counts a slice's insertion delay from its timing model with the
+SDC's late derate (1.05), as the top's own arrivals are counted; without it
+the slices sat about 10 ps later flat than balanced.
+
 Each slice gates its whole tree at one clock gate beside its clock pin, and
 its own insertion delay comes from its timing model. The top's own sinks are
 the strip registers (eight gated groups in the north strip), the command bus

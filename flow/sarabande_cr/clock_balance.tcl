@@ -21,6 +21,17 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
   error "clock_balance: no clock tree paths in $::env(TOP_SLICE_LIB_FAST)"
 }
 set slice_insertion_fast [expr {($fast_min + $fast_max) / 2.0}]
+# The top's arrivals carry the SDC's timing derates, and the slice's clock
+# tree paths do not. Without them the slices sat about 10 ps later flat
+# than balanced (run sarabande_cr-3: 191.5 ps from the model, 205 ps flat
+# behind the pin of u_slice_0 at SS).
+set sdc_text [read [open $::env(TOP_SDC)]]
+if {![regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $sdc_text -> late_derate] ||
+    ![regexp {set_timing_derate\s+-early\s+-cell_delay\s+([0-9.]+)} $sdc_text -> early_derate]} {
+  error "clock_balance: no cell delay derates in $::env(TOP_SDC)"
+}
+set slice_insertion [expr {$slice_insertion * $late_derate}]
+set slice_insertion_fast [expr {$slice_insertion_fast * $early_derate}]
 
 # SINKS OF EACH TAP
 # The tree below a tap is walked through buffers, inverters and clock gates
@@ -226,4 +237,4 @@ dict for {name sinks} $taps {
   puts [format "clock_balance: %-18s %5d sinks, %2d delay cells, slow mean %6.1f ps, %6.1f to %6.1f, fast mean %6.1f ps" \
     $name [llength $sinks] $count [top_mean_arrival $sinks] $low $high [top_mean_arrival $sinks arrival_min_rise]]
 }
-puts [format "clock_balance: slice insertion %.1f ps (%.1f to %.1f), target %.1f ps" $slice_insertion $slice_min $slice_max $target]
+puts [format "clock_balance: slice insertion %.1f ps (%.1f to %.1f, derated by %.2f), target %.1f ps" $slice_insertion $slice_min $slice_max $late_derate $target]

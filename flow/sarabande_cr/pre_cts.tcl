@@ -32,6 +32,7 @@ proc top_column_x {c} {
 }
 set south_top [expr {$core_y + $strip}]
 set north_bottom [expr {$core_y + $strip + 2 * $slice_height + $channel}]
+global trunk_y
 set trunk_y [expr {$core_y + $strip + $slice_height + $channel / 2.0}]
 
 proc top_place {inst x y} {
@@ -94,25 +95,30 @@ foreach iterm $sinks {
 }
 set root [top_buffer clkroot $trunk_master $clock_net [expr {$core_x + 1.0}] $trunk_y]
 set upstream [[$root findITerm Y] getNet]
-# Each repeater drives the next and a branch buffer beside it, which feeds
-# the column's taps, so that the trunk stays lightly loaded. Slice taps hang
-# on the repeater itself, since the slices are the latest group.
-set trunk {}
+# Each repeater drives the next and two branch buffers beside it: one feeds
+# the taps of the column's own groups, the other the taps of its two slices,
+# so that the trunk stays lightly loaded. With the slice taps beside the
+# slice pins on the repeater itself, the 135 um of wire to them slowed each
+# trunk stage by about 11 ps, and raised the balance target by 41 ps to
+# 565.4 ps at placement (the first trial of run sarabande_cr-4).
 set branch {}
+set slice_branch {}
 for {set c 0} {$c < 4} {incr c} {
   set x [expr {[top_column_x $c] - $channel / 2.0 - 1.0}]
   set repeater [top_buffer clktrunk_$c $trunk_master $upstream $x $trunk_y]
   set upstream [[$repeater findITerm Y] getNet]
-  lappend trunk $upstream
   set branch_buffer [top_buffer clkbranch_$c $trunk_master $upstream $x [expr {$trunk_y - 1.08}]]
   lappend branch [[$branch_buffer findITerm Y] getNet]
+  set slice_buffer [top_buffer clkslices_$c $trunk_master $upstream $x [expr {$trunk_y + 1.08}]]
+  lappend slice_branch [[$slice_buffer findITerm Y] getNet]
 }
 
 # GROUPS
-# Every sink of clk_dsp joins one group: the west column, or for each column
-# its slice pair, clock gates, north strip, south strip or middle channel.
+# Every sink of clk_dsp joins one group: a slice, the west column, or for
+# each column its clock gates, north strip, south strip, or the channels
+# above or below the trunk.
 proc top_sink_group {iterm} {
-  global core_x column_width slice_width channel south_top north_bottom dbu
+  global core_x column_width slice_width channel south_top north_bottom trunk_y dbu
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   lassign [$inst getLocation] x y
@@ -120,7 +126,7 @@ proc top_sink_group {iterm} {
   set y [expr {$y / double($dbu)}]
   if {$master eq "cr_slice"} {
     regexp {(\d+)$} [$inst getName] -> index
-    return [list slice [expr {$index % 4}]]
+    return [list slice $index]
   }
   if {$x < [top_column_x 0] - $channel} {
     return [list west 0]
@@ -136,7 +142,14 @@ proc top_sink_group {iterm} {
   if {$y <= $south_top} {
     return [list south $c]
   }
-  return [list middle $c]
+  # The channels between the strips are split at the trunk, since a tree
+  # over a whole vertical channel (230 um) reached its far sinks 40 ps after
+  # its mean at placement and 60 ps after it once routed, with a leaf net
+  # along the channel (run sarabande_cr-3, clktap_middle_2).
+  if {$y >= $trunk_y} {
+    return [list upper $c]
+  }
+  return [list lower $c]
 }
 
 set groups [dict create]
@@ -147,13 +160,23 @@ foreach iterm $sinks {
 
 # TAPS
 # Each group hangs on its column's branch through a tap buffer, placed at
-# the middle of its sinks in the strips and the west column, and beside the
-# repeater in the channels. The tree builder grows each group's tree below
-# its tap, and clock_balance.tcl delays the taps to one arrival.
+# the middle of its sinks, and a slice's tap on the column's slice branch,
+# placed beside the slice's clock pin. The tree builder grows each group's tree
+# below its tap, and clock_balance.tcl delays the taps to one arrival.
+# One tap in the middle channel for both slices of a column drove their pins
+# over 67.5 um of M3 each, since global routing keeps the clock layers only
+# above the leaves, and a slice pin is a leaf: the far slice of each pair was
+# clocked 25 to 32 ps after the near one, which had a copy of the tap beside
+# its pin from the ECO (run sarabande_cr-3). The tap beside the pin moves
+# that wire above the tap, onto the clock layers.
 set tap_nets {}
 dict for {group iterms} $groups {
   lassign [split $group _] kind c
-  if {$kind in {north south west gate}} {
+  if {$kind eq "slice"} {
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {[$box xMin] / double($dbu) - [$tap_master getWidth] / double($dbu) - 1.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  } else {
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
@@ -163,12 +186,9 @@ dict for {group iterms} $groups {
     }
     set x [expr {$sum_x / [llength $iterms]}]
     set y [expr {$sum_y / [llength $iterms]}]
-  } else {
-    set x [expr {[top_column_x $c] - $channel / 2.0 + 1.0}]
-    set y $trunk_y
   }
   if {$kind eq "slice"} {
-    set tap [top_buffer clktap_$group $tap_master [lindex $trunk $c] $x $y]
+    set tap [top_buffer clktap_$group $tap_master [lindex $slice_branch [expr {$c % 4}]] $x $y]
   } else {
     set tap [top_buffer clktap_$group $tap_master [lindex $branch $c] $x $y]
   }
@@ -176,7 +196,7 @@ dict for {group iterms} $groups {
   foreach iterm $iterms {
     $iterm connect $tap_net
   }
-  # A slice tap drives its two clock pins directly
+  # A slice tap drives its clock pin directly
   if {$kind ne "slice"} {
     lappend tap_nets [$tap_net getName]
   }
