@@ -525,7 +525,9 @@ them. Each step is a make call of its own, with its log in
    * - ``signoff-top``
      - ``signoff run signoff/sarabande_cr.toml --out build/signoff/sarabande_cr``
    * - ``check-four-state`` to ``check-withdrawn``
-     - the checks of the table above, in its order
+     - the checks of the table above, side by side once ``signoff-top`` is
+       done (each reads only the final databases and the sign-off reports),
+       listed in the table's order
 
 A failed step does not stop the run. Each step prints one ``PASS`` or
 ``FAIL`` line with its time, a failure also the last ``FAIL``, ``SIGNOFF``
@@ -535,8 +537,9 @@ missing input, a crash or a time-out, fails like any other. A sign-off step
 passes only on ``SIGNOFF PASS``, because ``signoff`` exits 0 for ``OPEN`` and
 ``PARTIAL`` too.
 
-Every tool gets 4 threads (``SIGNOFF_CORES``): ``NUM_CORES`` and
-``TOP_CORES`` of the flows, ``signoff -j`` and the checks' own settings. The
+Every flow and sign-off step gets 4 threads (``SIGNOFF_CORES``):
+``NUM_CORES`` and ``TOP_CORES`` of the flows and ``signoff -j``; the checks
+keep their own settings (at most 4 threads each). The
 run takes hours. In ``cr_slice-3`` detailed routing of the slice alone took
 83 minutes and the slice's sign-off 31, and the checks add about an hour for
 the gate-level idle-power bench and the top's scan simulation.

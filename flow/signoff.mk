@@ -19,15 +19,19 @@ orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) 
 # OPEN and PARTIAL too, so its last line decides.
 SIGNOFF_CORES = 4
 SIGNOFF_LOGS = build/signoff/make
-SIGNOFF_STEPS = slice-views slice-handoff signoff-slice top-eco signoff-top \
-  check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
+# The own checks read only the final databases and sign-off's reports, and
+# none reads another's results, so they run side by side once sign-off is
+# done (each takes at most 4 threads); one after another they took about
+# 70 minutes.
+SIGNOFF_STEPS = slice-views slice-handoff signoff-slice top-eco signoff-top
+SIGNOFF_CHECKS = check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
   check-idle-power check-floorplan check-withdrawn
 
 .PHONY: signoff signoff-slice signoff-top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
-	rm -f $(SIGNOFF_LOGS)/results.txt; \
+	rm -f $(SIGNOFF_LOGS)/results.txt $(SIGNOFF_LOGS)/*.verdict; \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
@@ -39,6 +43,26 @@ signoff:
 	    failed="$$failed $$step"; \
 	    echo "FAIL $$step" >> $(SIGNOFF_LOGS)/results.txt; \
 	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(SIGNOFF_LOGS)/$$step.log"; \
+	    grep -E '^(FAIL|SIGNOFF|stage )' $(SIGNOFF_LOGS)/$$step.log | tail -5 | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	      echo "PASS  $$step ($$(( $$(date +%s) - start )) s)" > $(SIGNOFF_LOGS)/$$step.verdict; \
+	    else \
+	      echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(SIGNOFF_LOGS)/$$step.log" > $(SIGNOFF_LOGS)/$$step.verdict; \
+	    fi ) & \
+	done; \
+	wait; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  if grep -q '^PASS' $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null; then \
+	    cat $(SIGNOFF_LOGS)/$$step.verdict; \
+	    echo "PASS $$step" >> $(SIGNOFF_LOGS)/results.txt; \
+	  else \
+	    failed="$$failed $$step"; \
+	    echo "FAIL $$step" >> $(SIGNOFF_LOGS)/results.txt; \
+	    cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || echo "FAIL  $$step, no verdict"; \
 	    grep -E '^(FAIL|SIGNOFF|stage )' $(SIGNOFF_LOGS)/$$step.log | tail -5 | sed 's/^/      /'; \
 	  fi; \
 	done; \

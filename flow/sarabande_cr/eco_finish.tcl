@@ -100,22 +100,14 @@ proc eco_crossed_slice {x0 x1 y} {
   return {}
 }
 
-set detour_pins {}
-set handle [open $::env(REPORTS_DIR)/6_eco_finish_before.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-    lappend detour_pins $pin
-  }
-}
-close $handle
+# Puts a buffer in the channel for the loads of a signal net that lie across
+# a slice from its driver; returns whether it did
 set detoured 0
-set detour_nets [dict create]
-foreach pin_name [lsort -unique $detour_pins] {
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[dict exists $detour_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
-  dict set detour_nets [$net getName] 1
+proc eco_detour {net} {
+  global block dbu detour_master row_edges detoured
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
@@ -125,7 +117,9 @@ foreach pin_name [lsort -unique $detour_pins] {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || [llength [$net getBTerms]] > 0} continue
+  if {$driver eq ""} {
+    return 0
+  }
   lassign [[$driver getInst] getLocation] dx dy
   # Loads across a slice from the driver
   set far {}
@@ -135,10 +129,16 @@ foreach pin_name [lsort -unique $detour_pins] {
       lappend far [list $iterm $lx $ly]
     }
   }
-  if {[llength $far] == 0} continue
+  if {[llength $far] == 0} {
+    return 0
+  }
   set lx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
   set ly [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
   set box [eco_crossed_slice $dx $lx [expr {($dy + $ly) / 2}]]
+  if {[llength $box] == 0} {
+    # The far loads' middle is not across a slice, though each load is
+    set box [eco_crossed_slice $dx [lindex $far 0 1] [expr {($dy + [lindex $far 0 2]) / 2}]]
+  }
   lassign $box bx0 by0 bx1 by1
   # The channel below or above the slice row, whichever is nearer the pins
   set y [expr {($dy + $ly) / 2}]
@@ -164,6 +164,26 @@ foreach pin_name [lsort -unique $detour_pins] {
   $buffer setPlacementStatus PLACED
   puts [format "eco_finish: %s, %d of %d loads across a slice, buffer at (%.1f, %.1f) um" [$net getName] \
     [llength $far] [llength $loads] [expr {$x / double($dbu)}] [expr {$channel_y / double($dbu)}]]
+  return 1
+}
+
+# The nets that miss their slew first
+set detour_pins {}
+set handle [open $::env(REPORTS_DIR)/6_eco_finish_before.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+    lappend detour_pins $pin
+  }
+}
+close $handle
+set detour_nets [dict create]
+foreach pin_name [lsort -unique $detour_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[dict exists $detour_nets [$net getName]]} continue
+  dict set detour_nets [$net getName] 1
+  eco_detour $net
 }
 puts "eco_finish: $detoured buffers for nets that go round a slice"
 estimate_parasitics -placement
@@ -173,6 +193,38 @@ foreach corner $::env(CORNERS) {
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+
+# The repair buffers long wires on the straight line too, and made 3 new
+# nets across u_slice_0 that missed their slew once routed (run
+# sarabande_cr-3). Every net on a cell that the repair added, resized or
+# moved gets the channel rule as well, and the repair then sizes what the
+# new buffers drive, until no such net is left.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set count $detoured
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    eco_detour $net
+  }
+  puts "eco_finish: pass $pass after repair, [expr {$detoured - $count}] more buffers for nets that go round a slice"
+  if {$detoured == $count} break
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
 eco_summary repaired
@@ -259,16 +311,20 @@ foreach obstruction $::top_slice_obstructions {
   lappend rects [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
+# slice_blockages.tcl widened the M6 blockage to the slice's east edge, so a
+# blockage is the slice's when it starts at an obstruction's corner and lies
+# within the slice.
 set removed 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $master} continue
   lassign [$inst getOrigin] origin_x origin_y
+  set outline [$inst getBBox]
   foreach blockage [$block getObstructions] {
     set box [$blockage getBBox]
     foreach rect $rects {
       lassign $rect layer x0 y0 x1 y1
       if {[[$box getTechLayer] getName] eq $layer && [$box xMin] == $origin_x + $x0 && [$box yMin] == $origin_y + $y0
-          && [$box xMax] == $origin_x + $x1 && [$box yMax] == $origin_y + $y1} {
+          && [$box xMax] >= $origin_x + $x1 && [$box yMax] == $origin_y + $y1 && [$box xMax] <= [$outline xMax]} {
         odb::dbObstruction_destroy $blockage
         incr removed
       }
