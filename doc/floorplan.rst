@@ -369,6 +369,16 @@ The balance counts a slice's insertion delay from its timing model with the
 SDC's late derate (1.05), as the top's own arrivals are counted; without it
 the slices sat about 10 ps later flat than balanced.
 
+With the tap nets on the clock layers the long ones come out faster once
+routed than the tree's M6 estimate: in the base variant of run
+``sarabande_cr-4`` the slices' registers were clocked from 452.9 ps and the
+south strip's from 442.2 ps at SS, 25 to 35 ps before their balanced
+arrival, while the groups beside the trunk kept theirs (latest 561.9 ps),
+119.7 ps of flat skew. The ECO's first round (``eco.tcl``) therefore
+balances every tap again on the routed parasitics, by the same rule as
+``clock_balance.tcl``: in that run it added 66 delay cells, up to 6 in front
+of one tap, to a target of 545.3 ps.
+
 Each slice gates its whole tree at one clock gate beside its clock pin, and
 its own insertion delay comes from its timing model. The top's own sinks are
 the strip registers (eight gated groups in the north strip), the command bus

@@ -171,6 +171,187 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base/6_final.spef
 }
 
+# CLOCK BALANCE ON THE ROUTED WIRES
+# clock_balance.tcl delays the taps to one arrival at placement, with every
+# clock net estimated on M6. Routed, the long tap nets came out faster than
+# that estimate: flat across the hierarchy at SS the slices' registers were
+# clocked from 452.9 ps and the south strip's from 442.2 ps, 25 to 35 ps
+# before their balanced arrival, while the groups beside the trunk kept
+# theirs (latest 561.9 ps), 119.7 ps of flat skew in the base variant of run
+# sarabande_cr-4. Each tap is balanced again here on the routed parasitics
+# by the rule of clock_balance.tcl: the target is the latest group's mean
+# plus its advance, and a tap gets a delay cell in front of it and its copies
+# per round until its group's mean is within half a cell of the target less
+# its advance. The frame's buffers are known by the names that pre_cts.tcl
+# gives them.
+proc eco_frame {name} {
+  return [regexp {^(clkroot|clktrunk_[0-9]+|clkbranch_[0-9]+|clkslices_[0-9]+|clktap_[a-z]+_[0-9]+)$} $name]
+}
+
+proc eco_tap_sinks {tap} {
+  set sinks {}
+  set frontier [list [[$tap findITerm Y] getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* $name])} {
+          lappend sinks $iterm
+        } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+# A buffer on a tap's input net beside the tap is one of its copies, unless
+# it leads to another part of the frame (a repeater of the branch)
+proc eco_reaches_frame {inst} {
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach cell $frontier {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[eco_frame [$load getName]]} {
+            return 1
+          }
+          if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+proc eco_tap_drivers {tap} {
+  set drivers [list $tap]
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst eq $tap || [eco_frame [$inst getName]]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [eco_reaches_frame $inst]} continue
+    lappend drivers $inst
+  }
+  return $drivers
+}
+
+proc eco_tap_advance {name} {
+  switch -glob $name {
+    clktap_gate_* { return $::env(TOP_CLOCK_INPUT_ADVANCE) }
+    clktap_slice_* { return $::env(TOP_CLOCK_SLICE_ADVANCE) }
+    clktap_south_* { return $::env(TOP_CLOCK_OUTPUT_ADVANCE) }
+    default { return 0.0 }
+  }
+}
+
+# The slice's registers count with the middle of its model's clock tree
+# paths, under the SDC's late derate
+set lib_text [read [open $::env(TOP_SLICE_LIB_SLOW)]]
+set sdc_text [read [open $::env(TOP_SDC)]]
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_min] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_max] ||
+    ![regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $sdc_text -> late_derate]} {
+  error "eco: no clock tree paths in $::env(TOP_SLICE_LIB_SLOW) or no late derate in $::env(TOP_SDC)"
+}
+set ::eco_slice_insertion [expr {($slice_min + $slice_max) / 2.0 * $late_derate}]
+
+proc eco_mean_arrival {sinks} {
+  set sum 0.0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {[[$inst getMaster] isBlock]} {
+      set value [expr {$value + $::eco_slice_insertion}]
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clktap_* [$inst getName]] && [eco_frame [$inst getName]]} {
+    set drivers [eco_tap_drivers $inst]
+    set sinks {}
+    foreach driver $drivers {
+      lappend sinks {*}[eco_tap_sinks $driver]
+    }
+    dict set taps [$inst getName] [list $drivers $sinks]
+  }
+}
+set means [dict create]
+set target 0.0
+dict for {name entry} $taps {
+  dict set means $name [eco_mean_arrival [lindex $entry 1]]
+  set target [expr {max($target, [dict get $means $name] + [eco_tap_advance $name])}]
+}
+set delay_master [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_BUFFER)]
+set added [dict create]
+set steps [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  dict for {name mean} $means {
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 15.0}]
+    if {$target - [eco_tap_advance $name] - $mean < $step / 2.0} continue
+    set tap [$block findInst $name]
+    set upstream [[$tap findITerm A] getNet]
+    set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    set cell [odb::dbInst_create $block $delay_master eco_${name}_delay_$count]
+    set net [odb::dbNet_create $block eco_${name}_delay_${count}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm Y] connect $net
+    foreach driver [lindex [dict get $taps $name] 0] {
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    dict set touched [$upstream getName] 1
+    dict set touched [$net getName] 1
+    lassign [$tap getLocation] x y
+    $cell setLocation [expr {$x - ($count + 1) * [$delay_master getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    dict set added $name [expr {$count + 1}]
+    incr changed
+  }
+  if {$changed == 0} break
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+  }
+  dict for {name entry} $taps {
+    set mean [eco_mean_arrival [lindex $entry 1]]
+    if {$mean > [dict get $means $name] + 1.0} {
+      dict set steps $name [expr {$mean - [dict get $means $name]}]
+    }
+    dict set means $name $mean
+  }
+}
+dict for {name mean} $means {
+  set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+  puts [format "eco: %-18s %5d sinks, %d delay cells added, mean %6.1f ps, advance %4.1f ps" $name \
+    [llength [lindex [dict get $taps $name] 1]] $count $mean [eco_tap_advance $name]]
+}
+puts [format "eco: clock balance on the routed wires, slice insertion %.1f ps, target %.1f ps" $::eco_slice_insertion $target]
+
 # The flow repaired on global routing's estimate; here the routed
 # parasitics show what that left. A new net is judged by its placement
 # estimate, which the routed wire can exceed, so the margins are 20%.
