@@ -232,31 +232,62 @@ Slice timing views against flat timing
 
 The top's sign-off times each slice by its Liberty view; ``make
 check-flat-timing`` times the same databases flat, with the slice's netlist
-and SPEF in every instance. On run ``sarabande_cr-3``:
+and SPEF in every instance:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - with the slice views (sign-off)
-     - flat
+     - ``sarabande_cr-3``, views (sign-off)
+     - ``sarabande_cr-3``, flat
+     - ``sarabande_cr-4``, views (sign-off)
+     - ``sarabande_cr-4``, flat
    * - setup WNS at SS, func
      - +9.86 ps
      - -13.76 ps
+     - -1.32 ps (an output port); +13.6 ps on register paths
+     - -54.51 ps
    * - hold WNS at FF, func
      - +5.21 ps
      - +2.08 ps
+     - +7.93 ps
+     - +3.54 ps
    * - hold WNS at FF, shift
      - +5.21 ps
      - +3.41 ps
+     - +7.93 ps
+     - +3.54 ps
 
-The largest difference found is on a boundary path: the column-2 reset
-copy to ``u_slice_6``'s reset pin, which the view meets and which misses
-flat by 13.76 ps at ``evt_flags[2]`` inside the slice, behind the slice's
-own reset buffers. Path by path differences on other boundary paths have
-not been measured. Flat hold inside a slice read some ps worse than alone
-in earlier runs as well, so a chip team should keep that margin when it
-times the block by its views.
+The largest differences are on boundary paths into a slice, where the
+view's setup at the input pin is more optimistic than the path flat to the
+register behind the slice's own input buffers. In ``sarabande_cr-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - view (sign-off)
+     - flat
+     - difference
+   * - ``column_reset_n_q[3]`` to ``u_slice_7/rst_n``, flat to
+       ``evt_flags[2]``
+     - +13.6 ps
+     - -54.51 ps
+     - 68.1 ps
+   * - ``u_in_dist.accepted`` to ``u_slice_4/in_valid``, flat to
+       ``stage0_data[82]``
+     - +69.7 ps
+     - -49.69 ps
+     - 119.4 ps
+
+In ``sarabande_cr-3`` the column-2 reset copy to ``u_slice_6``'s reset pin
+met the view with the top's worst slack or more and missed flat by 13.76
+ps. Other boundary paths have not been compared path by path, and the cause
+of the gap (the input slew that the view was made with against the top's
+long drive, or the slice's clock insertion in the view against flat) has not
+been isolated. Until it is, a chip team that times the block by its views
+should keep at least 120 ps of margin on setup at the slices' ``rst_n`` and
+``in_valid`` inputs, and the few ps of hold seen here.
 
 Estimates and open items
 ------------------------

@@ -237,3 +237,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 1 (router), 0 judged (deck)
      - 3,510
      - 3 slew misses, port skew 47.69 ps at FF (limit 47.05), one short 0.05 um into a slice obstruction; flat setup -13.76 ps, flat skew 113.6 ps, insertion 588.3 ps at SS
+   * - fourth routed top: a clock tap beside each slice pin, column resets kept, the taps balanced again on the routed wires, make signoff
+     - sarabande_cr-4
+     - GDS, ECO, sign-off
+     - -1.3
+     - -1.3
+     - 7.9
+     - 0 (FastRoute)
+     - 0 (router), 0 judged (deck)
+     - 3,530
+     - 4 slew misses, clock-pin slew 73.3 ps at TT on 3 pins, port skew 47.14 ps at FF; flat skew 82.5 ps and insertion 572.3 ps pass; flat setup -54.51 ps; idle power 5.9%

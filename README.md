@@ -8,33 +8,37 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr after routing and its two ECO rounds (run sarabande_cr-3)](runs/sarabande_cr-3.png)
+![sarabande_cr after routing and its two ECO rounds (run sarabande_cr-4)](runs/sarabande_cr-4.png)
 
 The design is **not signed off**. Both levels have been taken from the RTL
 to a routed database and GDS, and each has had a full `signoff` run in both
 modes. The slice is signed off: `SIGNOFF PASS cr_slice: 30 passed` (run
 cr_slice-6's database, signed off again with its hand-off views and the
-die-area goal). The top's third full run (sarabande_cr-3: the command bus
-reset pipelined, one global router, a second ECO round) ends `SIGNOFF FAIL`
-with 25 checks passed: setup +9.9 ps and hold +5.2 ps at every corner in
-both modes, DRC, LVS, equivalence, RTL comparison, IR, power and the slice
-abstract pass. Its open items are 3 pins over the slew limit at SS (worst
-438.5 ps), port skew 0.64 ps over its limit at FF on 7 of 2,121 port
-registers, and one router short of an M6 wire 0.05 um into a slice
-obstruction. The `slack` check failed only on its stale pending row and
-`record` on the figures that moved, which were recorded again. Flat across
-the hierarchy, clk_dsp skew reads 113.6 ps at SS and 103.4 ps at FF against
-100 ps, with the south strip clocked 40 ps early by design. Every open item
-stands in `signoff/pending`, and the run records in `runs/` say what each
-run showed and what was not run.
+die-area goal in the `make signoff` run of sarabande_cr-4). The top's fourth
+full run (sarabande_cr-4: a clock tap beside each slice pin, the column
+resets kept apart, the taps balanced again on the routed wires) ends
+`SIGNOFF FAIL` with 25 checks passed: hold +7.9 ps at FF, DRC, LVS,
+routing (no router violation), equivalence, RTL comparison, IR, power and
+the slice abstract pass. Its open items are setup -1.3 ps on one output
+(`scan_out[28]` from slice 7) at SS, 4 pins over the slew limit at SS
+(worst 351.7 ps), clock-pin slew of 73.3 ps against 60 ps at TT on 3 pins,
+and port skew 0.09 ps over its limit at FF on 4 of 2,122 port registers.
+Flat across the hierarchy the clk_dsp tree passes (skew 82.5 ps at SS,
+80.7 ps at FF, insertion 572.3 ps), and setup misses by 54.51 ps at SS on
+paths from the top's channel registers into the slices, which the slice
+views meet. Every open item stands in `signoff/pending`, and the run
+records in `runs/` say what each run showed and what was not run.
 
 ## RTL freeze
 
-The RTL was frozen at commit 809d08a. One change has been made since, at
-893a473: the command bus carries its reset east with its stages, because
+The RTL was frozen at commit 809d08a. Two changes have been made since: at
+893a473 the command bus carries its reset east with its stages, because
 sign-off of run sarabande_cr-2 failed setup on the one reset copy that drove
-all four stages. The results of run sarabande_cr-3 come from that RTL;
-earlier runs' from the frozen one. An RTL change needs a reason from a
+all four stages; at 04587bf the column resets are kept as registers of their
+own, because synthesis had merged the column-2 reset with the bus's copy of
+the same stage and the merged register missed setup flat in run
+sarabande_cr-3. Run sarabande_cr-4 comes from that RTL, sarabande_cr-3 from
+893a473 and earlier runs from the frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
 reason.
 
@@ -53,28 +57,28 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 |---|---|---|---|
 | clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | cr_slice-6, sign-off slack check |
 | clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | cr_slice-6, sign-off slack check |
-| clk_dsp setup, top, routed, SS, extracted | 941 ps | +9.9 ps in func mode, +702.1 ps in shift mode | sarabande_cr-3, sign-off slack check |
-| clk_dsp hold, top, routed, FF, extracted | 0 ps | +5.2 ps at FF in both modes (strip register to strip register), +32.2 ps at SS | sarabande_cr-3, sign-off slack check |
-| setup and hold across the hierarchy, flat | 0 ps | setup -13.76 ps at SS on 1 endpoint (the column-2 reset copy into `u_slice_6`); hold +14.69 ps at SS, +2.08 ps at FF, +3.41 ps in shift mode at FF | sarabande_cr-3, `make check-flat-timing` |
-| cfg_clk | 8 ns | +3.59 ns setup at SS and +10.1 ps hold at FF in its path group | sarabande_cr-3, sign-off timing reports |
-| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 3 pins over slew at SS (worst 438.5 ps, nets across a slice), capacitance and fanout met | cr_slice-6, sarabande_cr-3, sign-off electrical check |
-| port skew at the top's port registers | at most 47.05 ps | 47.69 ps at FF on 7 of 2,121 port registers (north strip, slice 6); met at SS and TT | sarabande_cr-3, sign-off clocks check |
-| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; 1 router short, an M6 wire 0.05 um into the obstruction of `u_slice_0` | sarabande_cr-3, sign-off drc, lvs and routing checks |
-| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 6.8% (1,610 of 23,783); flat 14.7% (60,322 of 410,799) | cr_slice-6, sarabande_cr-3, `make check-slvt` |
+| clk_dsp setup, top, routed, SS, extracted | 941 ps | -1.3 ps in func mode on 1 of 1,124 output endpoints (`u_slice_7/scan_out[0]` to `scan_out[28]`), every register path met; +656.6 ps in shift mode | sarabande_cr-4, sign-off slack check |
+| clk_dsp hold, top, routed, FF, extracted | 0 ps | +7.9 ps at FF in both modes (strip register to strip register), +24.0 ps at SS | sarabande_cr-4, sign-off slack check |
+| setup and hold across the hierarchy, flat | 0 ps | setup -54.51 ps at SS, TNS -3,184.98 ps (channel registers into the slices: `column_reset_n_q[3]` to `u_slice_7`, `u_in_dist.accepted` to `u_slice_4`); hold +20.52 ps at SS, +3.54 ps at FF, +3.54 ps in shift mode at FF | sarabande_cr-4, `make check-flat-timing` |
+| cfg_clk | 8 ns | +3.64 ns setup at SS and +10.5 ps hold at FF in its path group | sarabande_cr-4, sign-off timing reports |
+| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 4 pins over slew at SS (worst 351.7 ps, 3 of them nets across a slice), capacitance and fanout met | cr_slice-6, sarabande_cr-4, sign-off electrical check |
+| port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 47.14 ps at FF on 4 of 2,122 port registers (north strip, column 3), met at SS and TT; clock-pin slew 73.3 ps at TT on 3 pins of one leaf net | sarabande_cr-4, sign-off clocks check |
+| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; no router violation | sarabande_cr-4, sign-off drc, lvs and routing checks |
+| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 9.1% (2,177 of 23,969); flat 14.8% (60,889 of 410,985) | cr_slice-6, sarabande_cr-4, `make check-slvt` |
 | slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-6, `make check-floorplan` |
-| clk_dsp skew | at most 100 ps, flat | 113.6 ps at SS, 103.4 ps at FF over 41,349 sinks, the south strip clocked 40 ps early by design | sarabande_cr-3, `make check-clock-tree` |
-| clk_dsp insertion delay | at most 595 ps, flat | 588.3 ps at SS, 421.3 ps at FF | sarabande_cr-3, `make check-clock-tree` |
-| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.689% on VSS and 0.545% on VDD, summed: slice 0.201% and 0.145%, top 0.489% and 0.399% at the workload's 284.62 mW (estimate) | cr_slice-6, sarabande_cr-3, `make check-ir-sum` |
-| idle standard-cell power | at most 15% of full load | 5.5%: 16.380 mW idle against 299.111 mW at full load, standard cells of the whole hierarchy at TT, over the bench's 506 ns idle window (estimate) | sarabande_cr-3, `make check-idle-power` |
-| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,327) shift their traced length, on both levels' final databases | cr_slice-6, sarabande_cr-3, `make check-scan-shift` |
+| clk_dsp skew | at most 100 ps, flat | 82.5 ps at SS, 80.7 ps at FF over 41,353 sinks | sarabande_cr-4, `make check-clock-tree` |
+| clk_dsp insertion delay | at most 595 ps, flat | 572.3 ps at SS, 406.6 ps at FF | sarabande_cr-4, `make check-clock-tree` |
+| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.646% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.500% at the workload's 285.94 mW (estimate) | cr_slice-6, sarabande_cr-4, `make check-ir-sum` |
+| idle standard-cell power | at most 15% of full load | 5.9%: 17.669 mW idle against 300.340 mW at full load, standard cells of the whole hierarchy at TT, over the bench's 506 ns idle window (estimate) | sarabande_cr-4, `make check-idle-power` |
+| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | cr_slice-6, sarabande_cr-4, `make check-scan-shift` |
 | no unknown control output after reset | none | none over 9,336 clk_dsp edges, on the RTL of 893a473 | `make check-four-state` |
 | throughput | 32 symbols per cycle | 32 | bench workload |
 | loop update | within 16 cycles | 16 | bench workload |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62, the same as derived for the withdrawn queue | bench workload |
-| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-6, sarabande_cr-3 |
+| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-6, sarabande_cr-4 |
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | cr_slice-6, sign-off size check |
-| top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,703 after synthesis, the slices counted as eight | sarabande_cr-3, sign-off size check |
+| top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight | sarabande_cr-4, sign-off size check |
 | landing checks | all pass | 14 passed, 0 failed in 13 min 9 s on a clean clone with 12 cores, at d9371f9 (31 minutes one step after another at 820456b) | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
@@ -136,7 +140,9 @@ The whole build and sign-off is
 
 It rebuilds both levels from the committed files (slice to GDS, ECO and
 views, top to GDS and ECO), runs `signoff run` on each level in full and then every project
-check, and lists every failed step. It takes hours, and its failures are the
+check, side by side, and lists every failed step. From a clean build it
+takes hours; on a current build (run sarabande_cr-4, 14 cores) the two
+sign-off runs took 9 and 25 minutes and the checks 26. Its failures are the
 next work. Each flow stage reruns only when the content of its inputs changes
 (doc/checks.rst, *Stage stamps*).
 
