@@ -64,7 +64,18 @@ signoff`` run behind them, it gave::
     FAIL  release: 1 views missing, such as build/views/sarabande_cr/sarabande_cr_typical.lib (run make views)
     FAIL  release: no results of make signoff at build/signoff/make/results.txt
 
-No release has been made.
+On run ``sarabande_cr-4``, after its ``make signoff`` and ``make views``
+at commit 8a481a3, ``make release RELEASE=0.4`` wrote a release folder of
+34 files that is not signed off, and said why::
+
+    release 0.4: not signed off, 34 files in build/release/sarabande_cr-0.4
+      not signed off: sarabande_cr: SIGNOFF FAIL (routing, slack, clocks, electrical, record)
+      not signed off: make signoff step signoff-top failed
+      not signed off: make signoff step check-flat-timing failed
+      not signed off: pending: sarabande_cr:slack
+
+No signed-off release has been made; release 1.0 waits for both levels at
+``SIGNOFF PASS`` and every own check passing.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +293,23 @@ register behind the slice's own input buffers. In ``sarabande_cr-4``:
 
 In ``sarabande_cr-3`` the column-2 reset copy to ``u_slice_6``'s reset pin
 met the view with the top's worst slack or more and missed flat by 13.76
-ps. Other boundary paths have not been compared path by path, and the cause
-of the gap (the input slew that the view was made with against the top's
-long drive, or the slice's clock insertion in the view against flat) has not
-been isolated. Until it is, a chip team that times the block by its views
-should keep at least 120 ps of margin on setup at the slices' ``rst_n`` and
-``in_valid`` inputs, and the few ps of hold seen here.
+ps.
+
+The cause is the input edge. The slice's timing views hold scalar setup and
+hold constraints on every input, written with an ideal input edge, since
+the slice's SDC assumes that a top register or repeater drives each input
+within a few um of the pin. The top does not keep to that: on the final
+database of ``sarabande_cr-4`` at SS (a session of the top with the slice's
+slow view, outside make), 854 of the 1,488 slice input pins see edges over
+60 ps, 202 over 200 ps and 36 over the 320 ps limit, the worst
+``u_slice_4/in_data[120]`` at 475.9 ps from an ``INVx2``; ``u_slice_4/in_valid``
+gets 438.1 ps from a ``NOR2x1``, and the slice's input buffer behind it
+then takes 203 ps flat. The views cannot see that delay, and sign-off's
+slew check does not reach these pins, because the views' pins carry no
+slew limit. Until the top drives every slice input as the slice assumes
+(or the views carry that limit), a chip team that times the block by its
+views should not trust setup at the slices' inputs: the gaps measured here
+reach 119.4 ps.
 
 Estimates and open items
 ------------------------

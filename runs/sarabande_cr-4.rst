@@ -285,8 +285,16 @@ What the next run changes
 * The second ECO round applies the channel rule to every net across a
   slice, not only to misses and its own cells, and the clock split gives a
   copy to the nearest group too when it lies far from its driver.
-* The slice's input timing view against flat on ``rst_n`` and ``in_valid``
-  is measured path by path before the top's budgets lean on it.
+* The top drives every slice input as the slice's SDC assumes, a repeater
+  within a few um of the pin, or the slice views carry a slew limit on their
+  inputs so that the top's repair and sign-off see it. A session of the top
+  with the slice's slow view on this run's final database (outside make)
+  found 854 of the 1,488 slice input pins with edges over 60 ps at SS, 36 of
+  them over the 320 ps limit (worst ``u_slice_4/in_data[120]``, 475.9 ps),
+  which the views' scalar input constraints, written with an ideal edge, do
+  not see: ``u_slice_4/in_valid`` gets 438.1 ps from a ``NOR2x1`` and the
+  slice's input buffer behind it takes 203 ps flat. That is the 68 and 119
+  ps between the views and flat above (doc/integration.rst).
 * The tap walk, driver query and advance of ``clock_balance.tcl`` and the
   first ECO round's routed balance move into one file that both source; they
   are two copies now, since ``clock_balance.tcl`` is an input of the

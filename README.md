@@ -26,7 +26,10 @@ and port skew 0.09 ps over its limit at FF on 4 of 2,122 port registers.
 Flat across the hierarchy the clk_dsp tree passes (skew 82.5 ps at SS,
 80.7 ps at FF, insertion 572.3 ps), and setup misses by 54.51 ps at SS on
 paths from the top's channel registers into the slices, which the slice
-views meet. Every open item stands in `signoff/pending`, and the run
+views meet: the views' input constraints assume a sharp edge at each slice
+input, while the top drives 854 of the 1,488 slice input pins with edges
+over 60 ps and 36 over the 320 ps slew limit, which sign-off's slew check
+does not reach on a slice view's pins (doc/integration.rst). Every open item stands in `signoff/pending`, and the run
 records in `runs/` say what each run showed and what was not run.
 
 ## RTL freeze
@@ -61,7 +64,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | clk_dsp hold, top, routed, FF, extracted | 0 ps | +7.9 ps at FF in both modes (strip register to strip register), +24.0 ps at SS | sarabande_cr-4, sign-off slack check |
 | setup and hold across the hierarchy, flat | 0 ps | setup -54.51 ps at SS, TNS -3,184.98 ps (channel registers into the slices: `column_reset_n_q[3]` to `u_slice_7`, `u_in_dist.accepted` to `u_slice_4`); hold +20.52 ps at SS, +3.54 ps at FF, +3.54 ps in shift mode at FF | sarabande_cr-4, `make check-flat-timing` |
 | cfg_clk | 8 ns | +3.64 ns setup at SS and +10.5 ps hold at FF in its path group | sarabande_cr-4, sign-off timing reports |
-| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 4 pins over slew at SS (worst 351.7 ps, 3 of them nets across a slice), capacitance and fanout met | cr_slice-6, sarabande_cr-4, sign-off electrical check |
+| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 4 pins over slew at SS (worst 351.7 ps, 3 of them nets across a slice), capacitance and fanout met; not reached by that check: 36 slice input pins over 320 ps at SS (worst 475.9 ps), from a session of the top with the slice's slow view outside make | cr_slice-6, sarabande_cr-4, sign-off electrical check |
 | port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 47.14 ps at FF on 4 of 2,122 port registers (north strip, column 3), met at SS and TT; clock-pin slew 73.3 ps at TT on 3 pins of one leaf net | sarabande_cr-4, sign-off clocks check |
 | DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; no router violation | sarabande_cr-4, sign-off drc, lvs and routing checks |
 | SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 9.1% (2,177 of 23,969); flat 14.8% (60,889 of 410,985) | cr_slice-6, sarabande_cr-4, `make check-slvt` |
