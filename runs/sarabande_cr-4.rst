@@ -295,6 +295,13 @@ What the next run changes
   not see: ``u_slice_4/in_valid`` gets 438.1 ps from a ``NOR2x1`` and the
   slice's input buffer behind it takes 203 ps flat. That is the 68 and 119
   ps between the views and flat above (doc/integration.rst).
+  OpenSTA takes no slew limit on a pin from the SDC (``set_max_transition``
+  on ``u_slice_4/in_valid``: "unsupported object type Pin"), but it does
+  take one from the view: with ``max_transition : 60`` added to that pin of a
+  copy of the slice's slow view, the same session reported
+  ``u_slice_4/in_valid`` at 438.07 ps against 60 (and the pins of slices 5
+  and 0 at 149.69 and 81.56 ps), so a limit in the views reaches the top's
+  repair and sign-off's slew check.
 * The tap walk, driver query and advance of ``clock_balance.tcl`` and the
   first ECO round's routed balance move into one file that both source; they
   are two copies now, since ``clock_balance.tcl`` is an input of the
