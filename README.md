@@ -18,8 +18,10 @@ die-area goal in the `make signoff` run of sarabande_cr-4). The top's fourth
 full run (sarabande_cr-4: a clock tap beside each slice pin, the column
 resets kept apart, the taps balanced again on the routed wires) ends
 `SIGNOFF FAIL` with 25 checks passed: hold +7.9 ps at FF, DRC, LVS,
-routing (no router violation), equivalence, RTL comparison, IR, power and
-the slice abstract pass. Its open items are setup -1.3 ps on one output
+equivalence, RTL comparison, IR, power and the slice abstract pass, and the
+router left no violation (the routing check failed only on its pending row
+of run 3, since removed; `record` on the figures that moved, since
+recorded again). Its open items are setup -1.3 ps on one output
 (`scan_out[28]` from slice 7) at SS, 4 pins over the slew limit at SS
 (worst 351.7 ps), clock-pin slew of 73.3 ps against 60 ps at TT on 3 pins,
 and port skew 0.09 ps over its limit at FF on 4 of 2,122 port registers.
@@ -29,8 +31,8 @@ paths from the top's channel registers into the slices, which the slice
 views meet: the views' input constraints assume a sharp edge at each slice
 input, while the top drives 854 of the 1,488 slice input pins with edges
 over 60 ps and 36 over the 320 ps slew limit, which sign-off's slew check
-does not reach on a slice view's pins (doc/integration.rst). Every open item stands in `signoff/pending`, and the run
-records in `runs/` say what each run showed and what was not run.
+does not reach on a slice view's pins (doc/integration.rst). Every open
+item stands in `signoff/pending`, and the run records in `runs/` say what each run showed and what was not run.
 
 ## RTL freeze
 
