@@ -34,7 +34,7 @@ SLICE_grt_INPUTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
 SLICE_route_INPUTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/route.guide
 SLICE_finish_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
 SLICE_eco_INPUTS = $(addprefix $(SLICE_RESULTS)/6_final.,odb sdc spef) $(SLICE_FLOW)/eco.tcl
-SLICE_views_INPUTS = $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_FLOW)/views.tcl
+SLICE_views_INPUTS = $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/view_inputs.tcl
 
 # STAGE RESULTS
 # A rerun removes the stage's own files and those of every later stage.

@@ -22,6 +22,8 @@ set ::clock_tree_built 1
 set ::cr_slice_views 1
 read_sdc $::env(CR_SLICE_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] view_inputs.tcl]
+cr_view_input_edges
 
 # PARASITICS
 # The kit has one set of extraction rules, so the three SPEF files hold the
@@ -34,6 +36,7 @@ read_spef $views/cr_slice_$corner.spef
 # TIMING MODEL
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cr_slice_$corner $views/cr_slice_$corner.lib
+cr_view_input_limits $views/cr_slice_$corner.lib
 report_checks -path_delay max -digits 1 -format end -group_path_count 3
 report_checks -path_delay min -digits 1 -format end -group_path_count 3
 report_clock_latency -digits 1
