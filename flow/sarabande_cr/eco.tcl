@@ -122,15 +122,20 @@ dict for {name net} $clock_nets {
     lappend sinks [list $iterm $x $y]
   }
   set groups [split_sinks $sinks [expr {20 * $dbu}]]
-  # The group nearest the driver stays on it
+  # The group nearest the driver stays on it, unless that group too lies
+  # more than 20 um away: then every group gets a copy and the driver goes.
+  # Left on its driver 80 um away in the middle channel, such a group broke
+  # the 60 ps clock-pin limit at TT on 3 pins in run sarabande_cr-4.
   lassign [$driver getLocation] driver_x driver_y
   set groups [lsort -command [list apply {{x y a b} {
     set da [group_distance $a $x $y]
     set db [group_distance $b $x $y]
     expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
   }} $driver_x $driver_y] $groups]
+  set keep_driver [expr {[group_distance [lindex $groups 0] $driver_x $driver_y] <= 20 * $dbu}]
+  set copied [expr {$keep_driver ? [lrange $groups 1 end] : $groups}]
   set rule [$db_net getNonDefaultRule]
-  foreach group [lrange $groups 1 end] {
+  foreach group $copied {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     set clone [odb::dbInst_create $block [$driver getMaster] eco_clock_clone_$clone_count]
@@ -157,7 +162,11 @@ dict for {name net} $clock_nets {
     dict set touched [$clone_net getName] 1
   }
   dict set touched [$db_net getName] 1
-  puts "eco: $name, [llength $sinks] sinks in [llength $groups] groups, [expr {[llength $groups] - 1}] copies of [$driver getName] ([[$driver getMaster] getName])"
+  puts "eco: $name, [llength $sinks] sinks in [llength $groups] groups, [llength $copied] copies of [$driver getName] ([[$driver getMaster] getName])[expr {$keep_driver ? {} : {, driver removed}}]"
+  if {!$keep_driver} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $db_net
+  }
 }
 
 # PARASITICS FOR REPAIR
@@ -178,185 +187,52 @@ foreach corner $::env(CORNERS) {
 # clocked from 452.9 ps and the south strip's from 442.2 ps, 25 to 35 ps
 # before their balanced arrival, while the groups beside the trunk kept
 # theirs (latest 561.9 ps), 119.7 ps of flat skew in the base variant of run
-# sarabande_cr-4. Each tap is balanced again here on the routed parasitics
-# by the rule of clock_balance.tcl: the target is the latest group's mean
-# plus its advance, and a tap gets a delay cell in front of it and its copies
-# per round until its group's mean is within half a cell of the target less
-# its advance. The frame's buffers are known by the names that pre_cts.tcl
-# gives them.
-proc eco_frame {name} {
-  return [regexp {^(clkroot|clktrunk_[0-9]+|clkbranch_[0-9]+|clkslices_[0-9]+|clktap_[a-z]+_[0-9]+)$} $name]
-}
+# sarabande_cr-4. Each tap is balanced again here on the routed parasitics,
+# with the procedures of the tree stage (clock_taps.tcl).
+source $::env(TOP_DIR)/clock_taps.tcl
+top_read_slice_insertion $::env(TOP_SLICE_LIB_SLOW) $::env(TOP_SLICE_LIB_FAST) $::env(TOP_SDC)
+set taps [top_taps $block]
 
-proc eco_tap_sinks {tap} {
-  set sinks {}
-  set frontier [list [[$tap findITerm Y] getNet]]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set name [$master getName]
-        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* $name])} {
-          lappend sinks $iterm
-        } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $sinks
-}
-
-# A buffer on a tap's input net beside the tap is one of its copies, unless
-# it leads to another part of the frame (a repeater of the branch)
-proc eco_reaches_frame {inst} {
-  set frontier [list $inst]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach cell $frontier {
-      foreach output [$cell getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach iterm [[$output getNet] getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set load [$iterm getInst]
-          if {[eco_frame [$load getName]]} {
-            return 1
-          }
-          if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
-            lappend next $load
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return 0
-}
-
-proc eco_tap_drivers {tap} {
-  set drivers [list $tap]
-  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {$inst eq $tap || [eco_frame [$inst getName]]} continue
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [eco_reaches_frame $inst]} continue
-    lappend drivers $inst
-  }
-  return $drivers
-}
-
-proc eco_tap_advance {name} {
-  switch -glob $name {
-    clktap_gate_* { return $::env(TOP_CLOCK_INPUT_ADVANCE) }
-    clktap_slice_* { return $::env(TOP_CLOCK_SLICE_ADVANCE) }
-    clktap_south_* { return $::env(TOP_CLOCK_OUTPUT_ADVANCE) }
-    default { return 0.0 }
-  }
-}
-
-# The slice's registers count with the middle of its model's clock tree
-# paths, under the SDC's late derate
-set lib_text [read [open $::env(TOP_SLICE_LIB_SLOW)]]
-set sdc_text [read [open $::env(TOP_SDC)]]
-if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_min] ||
-    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_max] ||
-    ![regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $sdc_text -> late_derate]} {
-  error "eco: no clock tree paths in $::env(TOP_SLICE_LIB_SLOW) or no late derate in $::env(TOP_SDC)"
-}
-set ::eco_slice_insertion [expr {($slice_min + $slice_max) / 2.0 * $late_derate}]
-
-proc eco_mean_arrival {sinks} {
-  set sum 0.0
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    if {[[$inst getMaster] isBlock]} {
-      set value [expr {$value + $::eco_slice_insertion}]
-    }
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / [llength $sinks]}]
-}
-
-set taps [dict create]
-foreach inst [$block getInsts] {
-  if {[string match clktap_* [$inst getName]] && [eco_frame [$inst getName]]} {
-    set drivers [eco_tap_drivers $inst]
-    set sinks {}
-    foreach driver $drivers {
-      lappend sinks {*}[eco_tap_sinks $driver]
-    }
-    dict set taps [$inst getName] [list $drivers $sinks]
-  }
-}
+# The target is the latest plain group as routed. An advanced group that
+# arrives later than the target less its advance keeps its arrival: taking the
+# target from it (run sarabande_cr-4: clktap_gate_0, 545.3 ps against 525 ps
+# at the tree) delayed every plain group, so the channel registers launched
+# into the slices later and flat setup lost up to 45 ps.
 set means [dict create]
 set target 0.0
+set target_tap ""
 dict for {name entry} $taps {
-  dict set means $name [eco_mean_arrival [lindex $entry 1]]
-  set target [expr {max($target, [dict get $means $name] + [eco_tap_advance $name])}]
+  dict set means $name [top_mean_arrival [lindex $entry 1]]
+  puts [format "eco: %-18s routed mean %6.1f ps, advance %4.1f ps" $name [dict get $means $name] [top_tap_advance $name]]
+  if {[top_tap_advance $name] == 0.0 && [dict get $means $name] > $target} {
+    set target [dict get $means $name]
+    set target_tap $name
+  }
 }
-set delay_master [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_BUFFER)]
-set added [dict create]
-set steps [dict create]
-for {set round 0} {$round < 8} {incr round} {
-  set changed 0
-  dict for {name mean} $means {
-    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 15.0}]
-    if {$target - [eco_tap_advance $name] - $mean < $step / 2.0} continue
-    set tap [$block findInst $name]
-    set upstream [[$tap findITerm A] getNet]
-    set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-    set cell [odb::dbInst_create $block $delay_master eco_${name}_delay_$count]
-    set net [odb::dbNet_create $block eco_${name}_delay_${count}_net]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $upstream
-    [$cell findITerm Y] connect $net
-    foreach driver [lindex [dict get $taps $name] 0] {
-      set input [$driver findITerm A]
-      $input disconnect
-      $input connect $net
-    }
-    dict set touched [$upstream getName] 1
-    dict set touched [$net getName] 1
-    lassign [$tap getLocation] x y
-    $cell setLocation [expr {$x - ($count + 1) * [$delay_master getWidth]}] $y
-    $cell setPlacementStatus PLACED
-    dict set added $name [expr {$count + 1}]
-    incr changed
-  }
-  if {$changed == 0} break
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base/6_final.spef
-  }
-  dict for {name entry} $taps {
-    set mean [eco_mean_arrival [lindex $entry 1]]
-    if {$mean > [dict get $means $name] + 1.0} {
-      dict set steps $name [expr {$mean - [dict get $means $name]}]
-    }
-    dict set means $name $mean
-  }
+if {$target_tap eq ""} {
+  error "eco: no plain clock group found for the routed balance"
+}
+set refresh "estimate_parasitics -placement
+foreach corner {$::env(CORNERS)} { read_spef -corner \$corner {$base/6_final.spef} }"
+lassign [top_balance_taps $block $taps $means $target 8 eco_ $refresh] means added balance_touched
+foreach name [dict keys $balance_touched] {
+  dict set touched $name 1
 }
 dict for {name mean} $means {
   set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
   puts [format "eco: %-18s %5d sinks, %d delay cells added, mean %6.1f ps, advance %4.1f ps" $name \
-    [llength [lindex [dict get $taps $name] 1]] $count $mean [eco_tap_advance $name]]
+    [llength [lindex [dict get $taps $name] 1]] $count $mean [top_tap_advance $name]]
 }
-puts [format "eco: clock balance on the routed wires, slice insertion %.1f ps, target %.1f ps" $::eco_slice_insertion $target]
+puts [format "eco: clock balance on the routed wires, slice insertion %.1f ps, target %.1f ps (%s)" \
+  $::top_slice_insertion $target $target_tap]
 
 # The flow repaired on global routing's estimate; here the routed
 # parasitics show what that left. A new net is judged by its placement
 # estimate, which the routed wire can exceed, so the margins are 20%.
+# The setup margin is 10 ps: an output met by 5 ps here read -1.3 ps at
+# sign-off in run sarabande_cr-4.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
 eco_summary repaired

@@ -167,15 +167,27 @@ proc eco_detour {net} {
   return 1
 }
 
-# The nets that miss their slew first
+# The nets that miss their slew first, and those within the repair's 20%
+# margin of the kit's 320 ps limit: in run sarabande_cr-4, 3 of the 4 nets
+# that missed at sign-off met the limit on the flow's extraction, so this
+# round left them alone. The design limit is tightened for one report and
+# set back to the kit's default after it.
+set slew_limit 320.0
+set_max_transition [expr {0.8 * $slew_limit}] [current_design]
+report_check_types -max_slew -violators -digits 1 > $::env(REPORTS_DIR)/6_eco_finish_near.rpt
+set_max_transition $slew_limit [current_design]
 set detour_pins {}
-set handle [open $::env(REPORTS_DIR)/6_eco_finish_before.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-    lappend detour_pins $pin
+foreach report {6_eco_finish_before.rpt 6_eco_finish_near.rpt} {
+  set handle [open $::env(REPORTS_DIR)/$report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend detour_pins $pin
+    }
   }
+  close $handle
 }
-close $handle
+puts "eco_finish: [llength [lsort -unique $detour_pins]] pins over [expr {0.8 * $slew_limit}] ps slew or another limit"
+
 set detour_nets [dict create]
 foreach pin_name [lsort -unique $detour_pins] {
   set pin [get_pins -quiet $pin_name]
@@ -191,8 +203,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+# The margin is 30% here: u_out_merge.g_slice[3].data_q[126]/D met the limit
+# on the flow's extraction and read 331.0 ps at sign-off (run sarabande_cr-4).
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 
 # The repair buffers long wires on the straight line too, and made 3 new
 # nets across u_slice_0 that missed their slew once routed (run
@@ -223,7 +237,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 20
 }
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0

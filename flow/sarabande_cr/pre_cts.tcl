@@ -41,14 +41,12 @@ proc top_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# The root, trunk, branch and tap buffers form the frame of the tree, which
-# clock_balance.tcl tells apart from the cells that the tree builder adds.
-set ::top_clock_frame [dict create]
-
+# The root, trunk, branch, slice and tap buffers form the frame of the tree,
+# which clock_taps.tcl tells apart from the cells that the tree builder adds
+# by these names (top_frame).
 proc top_buffer {name master input_net x y} {
   global block
   set inst [odb::dbInst_create $block $master $name]
-  dict set ::top_clock_frame $name 1
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net

@@ -52,12 +52,12 @@ TOP_place_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESUL
   $(addprefix $(TOP_FLOW)/,place_setup.tcl middle_channel.tcl strip_registers.tcl \
   place_finish.tcl scan_stitch.tcl place_repair.tcl)
 TOP_cts_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-  $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_summary.tcl clock_balance.tcl)
+  $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_summary.tcl clock_balance.tcl clock_taps.tcl)
 TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
-TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl \
+TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/clock_taps.tcl \
   $(TOP_WORK)/reports/asap7/sarabande_cr/base/5_route_drc.rpt \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 
