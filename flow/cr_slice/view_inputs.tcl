@@ -5,11 +5,19 @@
 # wire sees none of the slower edge: run sarabande_cr-4 drove 854 of 1,488
 # slice input pins with edges over 60 ps at SS (36 over 320 ps), and the slice
 # inputs' setup read 68 to 119 ps better in the views than flat across the
-# hierarchy. The views are therefore written with the limit's edge at every
-# data input for late paths (setup), an ideal edge for early paths (hold), and
-# each data input pin carries the limit as max_transition, which the top's
-# repair and sign-off's slew check then hold it to.
-set ::cr_view_input_slew 60.0
+# hierarchy, while sign-off's slew check never reached those pins, since the
+# views carried no limit.
+#
+# The views are written with a 60 ps edge at every data input for late paths
+# (setup) and an ideal edge for early paths (hold), and each data input pin
+# carries the kit's 320 ps slew limit as max_transition, which the top's
+# repair and sign-off's slew check then hold it to. A 60 ps limit on the pins
+# was tried first: the top's placement added 1,837 more buffers in its 10 um
+# channels, cells drifted up to 250 um from their nets, and setup at global
+# routing fell from +15.1 ps (run sarabande_cr-4) to -573.5 ps. Edges between
+# 60 and 320 ps are therefore seen only by the flat timing check.
+set ::cr_view_input_edge 60.0
+set ::cr_view_input_slew 320.0
 
 proc cr_view_input_edges {} {
   set inputs {}
@@ -18,7 +26,7 @@ proc cr_view_input_edges {} {
       lappend inputs $port
     }
   }
-  set_input_transition -max $::cr_view_input_slew $inputs
+  set_input_transition -max $::cr_view_input_edge $inputs
   set_input_transition -min 0 $inputs
 }
 
