@@ -375,9 +375,16 @@ routed than the tree's M6 estimate: in the base variant of run
 south strip's from 442.2 ps at SS, 25 to 35 ps before their balanced
 arrival, while the groups beside the trunk kept theirs (latest 561.9 ps),
 119.7 ps of flat skew. The ECO's first round (``eco.tcl``) therefore
-balances every tap again on the routed parasitics, by the same rule as
-``clock_balance.tcl``: in that run it added 66 delay cells, up to 6 in front
-of one tap, to a target of 545.3 ps.
+balances every tap again on the routed parasitics, with the procedures of
+the tree stage (``clock_taps.tcl``). In that run its target was the latest
+group's mean plus its advance, 545.3 ps, set by a strip clock gate's group
+(``clktap_gate_0``, 520.3 ps plus 25 ps), against 525.0 ps at the tree: it
+added 66 delay cells, up to 6 in front of one tap, and clocked every group
+beside the trunk later, so that the channel registers that launch into the
+slices lost up to 45 ps of setup flat. From run ``sarabande_cr-5`` the routed
+balance takes its target from the latest plain group as routed, and an
+advanced group that arrives later than the target less its advance keeps its
+arrival.
 
 Each slice gates its whole tree at one clock gate beside its clock pin, and
 its own insertion delay comes from its timing model. The top's own sinks are

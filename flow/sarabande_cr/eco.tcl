@@ -28,17 +28,8 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc eco_summary {label} {
-  puts "eco: $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/6_eco_$label.rpt
-  set handle [open $::env(REPORTS_DIR)/6_eco_$label.rpt]
-  puts "eco: [llength [regexp -all -inline -line {\(VIOLATED\)$} [read $handle]]] slew or capacitance violations"
-  close $handle
-}
-eco_summary before
+source $::env(TOP_DIR)/eco_common.tcl
+eco_summary 6_eco before
 
 # EDITS
 # The fillers go first, so that new cells find room, and global routing
@@ -235,77 +226,18 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
-eco_summary repaired
+eco_summary 6_eco repaired
 
-# LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# LEGALIZATION: only new and resized cells move (eco_common.tcl)
+eco_legalize $block $before
 
 # ROUTING
 # Every net on a new, resized or moved cell loses its wire and is routed
-# again, the split clock nets with them.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-# The router of the base variant ended with a few shorts at slice pins,
-# where it dropped a via into the slice's obstruction. Those nets are routed
-# again too.
-set handle [open [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]]
-foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-  if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
-    dict set touched $name 1
-    puts "eco: $name has a violation of the base route"
-  }
-}
-close $handle
-
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: $changed new, resized or moved cells, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# again, the split clock nets with them. The router of the base variant
+# ended with a few shorts at slice pins, where it dropped a via into the
+# slice's obstruction; those nets are routed again too.
+eco_reroute $block $before $touched [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt] \
+  "the base route" 6_eco
 
 # RESULTS
 # The database is written last, because the stage takes it as the sign that

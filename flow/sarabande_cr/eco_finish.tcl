@@ -39,17 +39,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-proc eco_summary {label} {
-  puts "eco_finish: $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/6_eco_finish_$label.rpt
-  set handle [open $::env(REPORTS_DIR)/6_eco_finish_$label.rpt]
-  puts "eco_finish: [llength [regexp -all -inline -line {\(VIOLATED\)$} [read $handle]]] slew or capacitance violations"
-  close $handle
-}
-eco_summary before
+source $::env(TOP_DIR)/eco_common.tcl
+eco_summary 6_eco_finish before
 
 # REPAIR
 # New nets get a placement estimate and routed nets their extraction, as in
@@ -241,72 +232,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
-eco_summary repaired
+eco_summary 6_eco_finish repaired
 
 # LEGALIZATION, as in eco.tcl: cells that kept their master stay where they are
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $before
 
 # ROUTING
 # The nets of changed cells and those of the first round's last router
 # violations lose their wires and are routed again.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-set handle [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
-foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-  if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
-    dict set touched $name 1
-    puts "eco_finish: $name has a violation of the first round's route"
-  }
-}
-close $handle
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco_finish: $changed new, resized or moved cells, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_finish_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_finish_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  error "eco_finish: the design has unrouted nets"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+eco_reroute $block $before [dict create] $::env(REPORTS_DIR)/6_eco_route_drc.rpt "the first round's route" 6_eco_finish
 
 # SLICE ABSTRACT
 # The routing copy of the abstract lacks the M6 obstruction, which

@@ -1,0 +1,92 @@
+# ECO ROUND PROCEDURES
+# Shared by the two ECO rounds (eco.tcl and eco_finish.tcl): the summary of
+# slack and electrical misses, the legalization of new and resized cells,
+# and the incremental routing of what changed. A round keeps every cell's
+# master and place from before its edits in a dict (name to master, x, y).
+
+# Slack, TNS and the count of slew and capacitance misses; the misses are
+# written to REPORTS_DIR/<tag>_<label>.rpt
+proc eco_summary {tag label} {
+  puts "[string range $tag 2 end]: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  set report $::env(REPORTS_DIR)/${tag}_$label.rpt
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $report
+  set handle [open $report]
+  puts "[string range $tag 2 end]: [llength [regexp -all -inline -line {\(VIOLATED\)$} [read $handle]]] slew or capacitance violations"
+  close $handle
+}
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized
+# cells move.
+proc eco_legalize {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ROUTING
+# Every net on a new, resized or moved cell, every net in touched (a dict of
+# net names) and every net named in the router violations of drc_report
+# (what) loses its wire; global routing ends its incremental run and the
+# router routes them again. Fill and supply connections follow.
+proc eco_reroute {block before touched drc_report what tag} {
+  set log [string range $tag 2 end]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set handle [open $drc_report]
+  foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+      dict set touched $name 1
+      puts "$log: $name has a violation of $what"
+    }
+  }
+  close $handle
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "$log: $changed new, resized or moved cells, $destroyed wires removed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${tag}_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if {![design_is_routed]} {
+    error "$log: the design has unrouted nets"
+  }
+
+  # FILL
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
