@@ -37,7 +37,7 @@ top-write-views:
 	rm -f $(TOP_VIEWS)/sarabande_cr_*.lib $(TOP_VIEWS)/sarabande_cr.lef
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$${pair##*:}; \
-	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) VIEW_SPEF=$(CURDIR)/$(TOP_SIGNOFF_DIR)/parasitics/$$spef.spef \
 	    VIEW_SLICE_TYPICAL_LIB=$(TOP_SLICE_VIEWS)/cr_slice_typical.lib > /dev/null; \
 	  test -s $(TOP_VIEWS)/sarabande_cr_$$corner.lib || { tail -20 $(TOP_ECO_LOGS)/7_views_$$corner.log; exit 1; }; \

@@ -1,4 +1,4 @@
-# INPUT EDGES OF THE SLICE'S TIMING VIEWS
+# INPUT LIMITS OF THE SLICE'S TIMING VIEWS
 # The slice's SDC assumes that each data input is driven from beside its pin
 # (a BUFx4 driving cell). write_timing_model turns the input constraints into
 # scalars at the port's edge, so a top that drives a slice pin over a long
@@ -8,27 +8,17 @@
 # hierarchy, while sign-off's slew check never reached those pins, since the
 # views carried no limit.
 #
-# The views are written with a 60 ps edge at every data input for late paths
-# (setup) and an ideal edge for early paths (hold), and each data input pin
-# carries the kit's 320 ps slew limit as max_transition, which the top's
-# repair and sign-off's slew check then hold it to. A 60 ps limit on the pins
-# was tried first: the top's placement added 1,837 more buffers in its 10 um
-# channels, cells drifted up to 250 um from their nets, and setup at global
-# routing fell from +15.1 ps (run sarabande_cr-4) to -573.5 ps. Edges between
-# 60 and 320 ps are therefore seen only by the flat timing check.
-set ::cr_view_input_edge 60.0
+# Each data input pin now carries the kit's 320 ps slew limit as
+# max_transition, which the top's ECO and sign-off's slew check hold the top
+# to. The constraints stay those of an ideal edge. Two other forms were tried
+# on the top to global routing: a 60 ps limit (the top's placement added
+# 1,837 more buffers in its 10 um channels, cells drifted up to 250 um from
+# their nets, and setup at global routing fell from +15.1 to -573.5 ps), and
+# constraints written at a 60 ps edge (11.7 to 21.6 ps more setup at SS) with
+# the 320 ps limit (-288.2 ps at global routing). Edges between an ideal one
+# and 320 ps are seen by the flat timing check only, and the top's flow reads
+# copies without the limits up to its ECO (flow/sarabande_cr/flow_views.py).
 set ::cr_view_input_slew 320.0
-
-proc cr_view_input_edges {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ne "clk_dsp"} {
-      lappend inputs $port
-    }
-  }
-  set_input_transition -max $::cr_view_input_edge $inputs
-  set_input_transition -min 0 $inputs
-}
 
 # Adds the limit to each input pin of a written Liberty view except the clock
 proc cr_view_input_limits {path} {

@@ -23,7 +23,6 @@ set ::cr_slice_views 1
 read_sdc $::env(CR_SLICE_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] view_inputs.tcl]
-cr_view_input_edges
 
 # PARASITICS
 # The kit has one set of extraction rules, so the three SPEF files hold the

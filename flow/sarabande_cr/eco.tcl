@@ -29,6 +29,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source $::env(TOP_DIR)/eco_common.tcl
+source $::env(TOP_DIR)/clock_taps.tcl
 eco_summary 6_eco before
 
 # EDITS
@@ -123,7 +124,10 @@ dict for {name net} $clock_nets {
     set db [group_distance $b $x $y]
     expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
   }} $driver_x $driver_y] $groups]
-  set keep_driver [expr {[group_distance [lindex $groups 0] $driver_x $driver_y] <= 20 * $dbu}]
+  # A buffer of the frame (root, trunk, branch, tap) always stays, since the
+  # balance below finds the taps by name.
+  set keep_driver [expr {[top_frame [$driver getName]]
+    || [group_distance [lindex $groups 0] $driver_x $driver_y] <= 20 * $dbu}]
   set copied [expr {$keep_driver ? [lrange $groups 1 end] : $groups}]
   set rule [$db_net getNonDefaultRule]
   foreach group $copied {
@@ -180,7 +184,6 @@ foreach corner $::env(CORNERS) {
 # theirs (latest 561.9 ps), 119.7 ps of flat skew in the base variant of run
 # sarabande_cr-4. Each tap is balanced again here on the routed parasitics,
 # with the procedures of the tree stage (clock_taps.tcl).
-source $::env(TOP_DIR)/clock_taps.tcl
 top_read_slice_insertion $::env(TOP_SLICE_LIB_SLOW) $::env(TOP_SLICE_LIB_FAST) $::env(TOP_SDC)
 set taps [top_taps $block]
 

@@ -19,7 +19,14 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Threads of each top stage; detailed routing may be given more
 TOP_CORES ?= 4
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow reads copies of the slice's Liberty views without their input
+# slew limits from floorplan to finish, and the ECO the views as written
+# (flow_views.py says why).
+TOP_FLOW_VIEWS = $(TOP_WORK)/slice_flow_views
+TOP_SLICE_LIBS = $(TOP_SLICE_VIEWS)/cr_slice_slow.lib $(TOP_SLICE_VIEWS)/cr_slice_fast.lib
+TOP_FLOW_LIBS = $(patsubst $(TOP_SLICE_VIEWS)/%,$(TOP_FLOW_VIEWS)/%,$(TOP_SLICE_LIBS))
+
+TOP_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sarabande_cr/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
@@ -29,6 +36,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_GDS=$(TOP_SLICE_GDS) \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS = $(TOP_ORFS_COMMON) SLICE_LIB_SLOW=$(TOP_FLOW_VIEWS)/cr_slice_slow.lib SLICE_LIB_FAST=$(TOP_FLOW_VIEWS)/cr_slice_fast.lib
+TOP_ECO_ORFS = $(TOP_ORFS_COMMON)
 
 # STAGE INPUTS
 # Every stage reads the configuration, the SDC and the platform copy. The
@@ -42,7 +51,7 @@ TOP_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/sarabande_cr.sdc $(PLATFORM_COPY)
   $(CURDIR)/flow/platform/copy_platform.py
 TOP_SETTINGS = DONT_USE_CELLS=$(TOP_DONT_USE) FLOW_HOME=$(FLOW_HOME)
 TOP_VIEW_INPUTS = $(TOP_SLICE_LEF) $(TOP_ROUTE_LEF) $(TOP_ROUTE_OBSTRUCTIONS) \
-  $(TOP_FLOW)/route_abstract.py $(wildcard $(TOP_SLICE_VIEWS)/cr_slice_slow.lib $(TOP_SLICE_VIEWS)/cr_slice_fast.lib)
+  $(TOP_FLOW)/route_abstract.py $(TOP_FLOW_LIBS) $(TOP_FLOW)/flow_views.py
 
 TOP_synth_INPUTS = $(or $(filter %.sv %.v,$(shell MAKEFLAGS= $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null)), \
   $(error ORFS gave no VERILOG_FILES for sarabande_cr)) $(TOP_FLOW)/synth_blackbox.tcl
@@ -57,7 +66,7 @@ TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_ct
 TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
-TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/clock_taps.tcl \
+TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_SLICE_LIBS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/clock_taps.tcl \
   $(TOP_WORK)/reports/asap7/sarabande_cr/base/5_route_drc.rpt \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 
@@ -85,13 +94,13 @@ TOP_place_CLEAN = $(TOP_RESULTS)/3_* $(TOP_cts_CLEAN)
 TOP_floorplan_CLEAN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/2_* $(TOP_place_CLEAN)
 TOP_synth_CLEAN = $(TOP_RESULTS)/1_* $(TOP_RESULTS)/mem*.json $(TOP_RESULTS)/clock_period.txt $(TOP_floorplan_CLEAN)
 
-.PHONY: top-route-abstract top-route-probe top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
+.PHONY: top-route-abstract top-flow-views top-route-probe top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
 top-synth: platform
 	mkdir -p $(TOP_WORK)
 	$(call stage,TOP,synth,$(MAKE) --no-print-directory top-orfs-synth)
 
-top-floorplan: top-synth top-route-abstract
+top-floorplan: top-synth top-route-abstract top-flow-views
 	$(call stage,TOP,floorplan,$(MAKE) --no-print-directory top-orfs-floorplan)
 
 top-place: top-floorplan
@@ -113,6 +122,14 @@ top-gds: top-route
 top-eco: top-gds
 	$(call stage,TOP,eco,$(MAKE) --no-print-directory top-write-eco)
 	python3 scripts/check_withdrawn.py $(TOP_ECO_RESULTS)/6_final.odb
+
+# The flow's copies of the slice views are written whenever a view or the
+# script changes; the stages that read them go by their content.
+top-flow-views: $(TOP_FLOW_LIBS)
+
+$(TOP_FLOW_VIEWS)/%.lib: $(TOP_SLICE_VIEWS)/%.lib $(TOP_FLOW)/flow_views.py
+	mkdir -p $(TOP_FLOW_VIEWS)
+	python3 $(TOP_FLOW)/flow_views.py $< $@
 
 # The routing copy is written whenever the abstract or the script changes;
 # the stages that read it go by its content.
@@ -151,14 +168,14 @@ top-route-probe: top-route-abstract
 top-write-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
 	  test -s $(TOP_ECO_RESULTS)/6_1_fill.odb || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
 	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > /dev/null; \
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > /dev/null; \
 	  test -s $(TOP_ECO_RESULTS)/6_1_fill.odb || { tail -20 $(TOP_ECO_LOGS)/6_0_eco_finish.log; exit 1; }
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_1_merge.log; exit 1; }
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_report > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_report.log; exit 1; }
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-gds > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_1_merge.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
 # ORFS runs one level down, so the stamp's lines reach the terminal and the

@@ -13,7 +13,6 @@ estimate_parasitics -placement
 set_input_transition 0 [get_ports clk_dsp]
 set_clock_latency -source 0 [all_clocks]
 source [file join [file dirname [info script]] .. cr_slice view_inputs.tcl]
-cr_view_input_edges
 
 write_timing_model -library_name cr_slice_$::env(VIEW_CORNER) $::env(VIEW_DIR)/cr_slice_$::env(VIEW_CORNER).lib
 cr_view_input_limits $::env(VIEW_DIR)/cr_slice_$::env(VIEW_CORNER).lib
