@@ -304,12 +304,48 @@ slow view, outside make), 854 of the 1,488 slice input pins see edges over
 60 ps, 202 over 200 ps and 36 over the 320 ps limit, the worst
 ``u_slice_4/in_data[120]`` at 475.9 ps from an ``INVx2``; ``u_slice_4/in_valid``
 gets 438.1 ps from a ``NOR2x1``, and the slice's input buffer behind it
-then takes 203 ps flat. The views cannot see that delay, and sign-off's
-slew check does not reach these pins, because the views' pins carry no
-slew limit. Until the top drives every slice input as the slice assumes
-(or the views carry that limit), a chip team that times the block by its
-views should not trust setup at the slices' inputs: the gaps measured here
-reach 119.4 ps.
+then takes 203 ps flat. The views of that run could not see that delay,
+and sign-off's slew check did not reach these pins, because the views' pins
+carried no slew limit.
+
+The views now carry the kit's 320 ps limit as ``max_transition`` on every
+data input pin (``flow/cr_slice/view_inputs.tcl``), so that sign-off's slew
+check and the top's ECO repair hold each slice input to it. Their
+constraints are still those of an ideal edge. Two other forms were tried on
+the top, each from the same RTL and floorplan to global routing, outside
+make, against setup +15.1 ps at global routing in ``sarabande_cr-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - setup after placement (SS)
+     - setup at global routing (SS)
+     - cause
+   * - 60 ps limit on the input pins
+     - -511.1 ps
+     - -573.5 ps
+     - the placement's repair added 1,837 more buffers in the 10 um
+       channels, and cells drifted up to 250 um from their nets
+   * - 320 ps limit, setup constraints written at a 60 ps edge (11.7 to
+       21.6 ps more setup at SS)
+     - -189.9 ps
+     - -288.2 ps
+     - a placement-repair buffer drove the west port ``scan_out[8]`` over
+       about 440 um (1,338 ps at the port, which has no slew limit)
+   * - 320 ps limit alone, read by the flow
+     - -92.3 ps
+     - not run
+     - the timing-driven placement's repair buffered about 40 more nets
+       (1,338 against 1,220 buffers)
+
+The top's flow therefore reads copies of the views without the pin limits
+from floorplan to finish (``flow/sarabande_cr/flow_views.py``); these equal
+the views of ``sarabande_cr-4`` byte for byte. The ECO rounds, ``make
+views`` and sign-off read the views as written. An edge between an ideal one
+and 320 ps is seen only by ``make check-flat-timing``: a chip team that
+times the block by its views should not trust setup at the slices' inputs
+to better than the flat gaps above, which reach 119.4 ps.
 
 Estimates and open items
 ------------------------

@@ -247,3 +247,23 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 judged (deck)
      - 3,530
      - 4 slew misses, clock-pin slew 73.3 ps at TT on 3 pins, port skew 47.14 ps at FF; flat skew 82.5 ps and insertion 572.3 ps pass; flat setup -54.51 ps; idle power 5.9%
+   * - slice rebuilt on a new machine, views with input slew limits
+     - cr_slice-6 (rebuild)
+     - sign-off
+     - 8.1
+     - 0
+     - 5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,286
+     - same figures as cr_slice-6; SIGNOFF PASS, 30 checks (run sarabande_cr-5)
+   * - top rebuilt on a new machine, to the routed base variant
+     - sarabande_cr-5
+     - route, finish (base variant)
+     - -28.5
+     - -39.4
+     - not read
+     - 0 (FastRoute)
+     - 0 (router)
+     - not read
+     - the same as the base variant of sarabande_cr-4 at global routing (+15.08 ps) and finish; ECO and sign-off not run

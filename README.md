@@ -31,7 +31,13 @@ paths from the top's channel registers into the slices, which the slice
 views meet: the views' input constraints assume a sharp edge at each slice
 input, while the top drives 854 of the 1,488 slice input pins with edges
 over 60 ps and 36 over the 320 ps slew limit, which sign-off's slew check
-does not reach on a slice view's pins (doc/integration.rst). Every open
+does not reach on a slice view's pins (doc/integration.rst). The slice's views now carry the kit's 320 ps limit on every data
+input pin, which the top's ECO rounds and sign-off read; the top's flow reads
+copies without them (doc/integration.rst). Run sarabande_cr-5 rebuilt both
+levels from the committed files on a new machine: the slice signed off again
+(`SIGNOFF PASS cr_slice: 30 passed`), and the top came out the same as
+sarabande_cr-4 up to its routed base variant; its ECO rounds and sign-off
+with the new views have not run. Every open
 item stands in `signoff/pending`, and the run records in `runs/` say what each run showed and what was not run.
 
 ## RTL freeze
