@@ -253,21 +253,29 @@ and SPEF in every instance:
      - ``sarabande_cr-3``, flat
      - ``sarabande_cr-4``, views (sign-off)
      - ``sarabande_cr-4``, flat
+     - ``sarabande_cr-6``, views (sign-off)
+     - ``sarabande_cr-6``, flat
    * - setup WNS at SS, func
      - +9.86 ps
      - -13.76 ps
      - -1.32 ps (an output port); +13.6 ps on register paths
      - -54.51 ps
+     - +6.49 ps (output ``scan_out[12]``)
+     - -2.04 ps (the same output)
    * - hold WNS at FF, func
      - +5.21 ps
      - +2.08 ps
      - +7.93 ps
      - +3.54 ps
+     - +7.94 ps
+     - +5.10 ps
    * - hold WNS at FF, shift
      - +5.21 ps
      - +3.41 ps
      - +7.93 ps
      - +3.54 ps
+     - +7.94 ps
+     - +5.10 ps
 
 The largest differences are on boundary paths into a slice, where the
 view's setup at the input pin is more optimistic than the path flat to the
@@ -346,6 +354,13 @@ views`` and sign-off read the views as written. An edge between an ideal one
 and 320 ps is seen only by ``make check-flat-timing``: a chip team that
 times the block by its views should not trust setup at the slices' inputs
 to better than the flat gaps above, which reach 119.4 ps.
+
+Run ``sarabande_cr-6`` is the first whose ECO rounds and sign-off read the
+limited views. Flat setup went from -54.51 ps to -2.04 ps on one endpoint,
+a slice's scan output to a top port, which the views meet by +6.49 ps (a
+gap of 8.5 ps); every register path into the slices meets flat, the column
+resets by +25.38 ps and more. The gaps on the two boundary paths of the
+table above were not measured again path by path in that run.
 
 Estimates and open items
 ------------------------

@@ -267,3 +267,23 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router)
      - not read
      - the same as the base variant of sarabande_cr-4 at global routing (+15.08 ps) and finish; ECO and sign-off not run
+   * - slice rebuilt on a new machine
+     - cr_slice-6 (rebuild)
+     - sign-off
+     - 8.1
+     - 0
+     - 5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,286
+     - views equal to the committed hand-off views; SIGNOFF PASS, 30 checks (run sarabande_cr-6)
+   * - top rebuilt, ECO rounds and sign-off with the input-limited slice views
+     - sarabande_cr-6
+     - sign-off
+     - 6.5
+     - 0
+     - 7.9
+     - 0 (FastRoute)
+     - 0 (router), 0 (deck)
+     - 3,628
+     - SIGNOFF FAIL, 26 checks passed: port skew 52.37 ps at SS against 47.05 ps (routed balance counts 49 ps for 100.5 ps of delay cells at clktap_gate_3), 3 slews over 320 ps on ECO nets to or from slice pins (worst 375.2 ps); flat setup -2.04 ps on one scan output, clock tree and every other own check pass

@@ -23,7 +23,7 @@ sarabande_cr,bench_loop_update_cycles,16
 sarabande_cr,bench_steady_from_ns,42281
 sarabande_cr,bench_steady_to_ns,45046
 sarabande_cr,bench_symbols_per_cycle,32
-sarabande_cr,cell_area_um2,3529.51
+sarabande_cr,cell_area_um2,3627.58
 sarabande_cr,core_area_um2,166287
 sarabande_cr,die_area_um2,168160
 sarabande_cr,excepted_endpoints,434

@@ -8,37 +8,31 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr after routing and its two ECO rounds (run sarabande_cr-4)](runs/sarabande_cr-4.png)
+![sarabande_cr after routing and its two ECO rounds (run sarabande_cr-6)](runs/sarabande_cr-6.png)
 
 The design is **not signed off**. Both levels have been taken from the RTL
 to a routed database and GDS, and each has had a full `signoff` run in both
 modes. The slice is signed off: `SIGNOFF PASS cr_slice: 30 passed` (run
-cr_slice-6's database, signed off again with its hand-off views and the
-die-area goal in the `make signoff` run of sarabande_cr-4). The top's fourth
-full run (sarabande_cr-4: a clock tap beside each slice pin, the column
-resets kept apart, the taps balanced again on the routed wires) ends
-`SIGNOFF FAIL` with 25 checks passed: hold +7.9 ps at FF, DRC, LVS,
-equivalence, RTL comparison, IR, power and the slice abstract pass, and the
-router left no violation (the routing check failed only on its pending row
-of run 3, since removed; `record` on the figures that moved, since
-recorded again). Its open items are setup -1.3 ps on one output
-(`scan_out[28]` from slice 7) at SS, 4 pins over the slew limit at SS
-(worst 351.7 ps), clock-pin slew of 73.3 ps against 60 ps at TT on 3 pins,
-and port skew 0.09 ps over its limit at FF on 4 of 2,122 port registers.
-Flat across the hierarchy the clk_dsp tree passes (skew 82.5 ps at SS,
-80.7 ps at FF, insertion 572.3 ps), and setup misses by 54.51 ps at SS on
-paths from the top's channel registers into the slices, which the slice
-views meet: the views' input constraints assume a sharp edge at each slice
-input, while the top drives 854 of the 1,488 slice input pins with edges
-over 60 ps and 36 over the 320 ps slew limit, which sign-off's slew check
-does not reach on a slice view's pins (doc/integration.rst). The slice's views now carry the kit's 320 ps limit on every data
-input pin, which the top's ECO rounds and sign-off read; the top's flow reads
-copies without them (doc/integration.rst). Run sarabande_cr-5 rebuilt both
-levels from the committed files on a new machine: the slice signed off again
-(`SIGNOFF PASS cr_slice: 30 passed`), and the top came out the same as
-sarabande_cr-4 up to its routed base variant; its ECO rounds and sign-off
-with the new views have not run. Every open
-item stands in `signoff/pending`, and the run records in `runs/` say what each run showed and what was not run.
+cr_slice-6's figures, rebuilt from the committed files and signed off again
+in the `make signoff` run of sarabande_cr-6). The top's latest full run,
+sarabande_cr-6 (both levels rebuilt from b9b4e16, the first top ECO and
+sign-off with slice views that carry the 320 ps limit on every data input
+pin), ends `SIGNOFF FAIL` with 26 checks passed: setup +6.5 ps at SS
+(every register path met), hold +7.9 ps at FF, DRC, LVS, equivalence, RTL
+comparison, IR, power, routing and the slice abstract pass, and the
+clock-pin slew is met. `slack` failed only on its pending row and `record`
+on the cell area, both since renewed. Its open items are port skew of
+52.37 ps against 47.05 ps at SS on the port registers of column 3, which
+the ECO's routed balance delayed by 100.5 ps where it counted 49 ps (the
+edited net's old SPEF section does not hold the new cell's pin, so the ECO
+timed that pin with no wire), and 3 pins over the slew limit (worst 375.2 ps), all on ECO nets
+to or from slice pins far from the slice's origin. Flat across the
+hierarchy the clk_dsp tree passes (skew 89.2 ps at SS, 90.1 ps at FF,
+insertion 572.9 ps), hold passes, and setup misses by 2.04 ps on one scan
+output (`u_slice_3` to `scan_out[12]`, met by +6.5 ps in the top's
+sign-off with the slice view), against -54.51 ps before the views carried
+their input limits. Every open item stands in `signoff/pending`, and the
+run records in `runs/` say what each run showed and what was not run.
 
 ## RTL freeze
 
@@ -48,7 +42,7 @@ sign-off of run sarabande_cr-2 failed setup on the one reset copy that drove
 all four stages; at 04587bf the column resets are kept as registers of their
 own, because synthesis had merged the column-2 reset with the bus's copy of
 the same stage and the merged register missed setup flat in run
-sarabande_cr-3. Run sarabande_cr-4 comes from that RTL, sarabande_cr-3 from
+sarabande_cr-3. Runs sarabande_cr-4 to -6 come from that RTL, sarabande_cr-3 from
 893a473 and earlier runs from the frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
 reason.
@@ -68,20 +62,20 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 |---|---|---|---|
 | clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | cr_slice-6, sign-off slack check |
 | clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | cr_slice-6, sign-off slack check |
-| clk_dsp setup, top, routed, SS, extracted | 941 ps | -1.3 ps in func mode on 1 of 1,124 output endpoints (`u_slice_7/scan_out[0]` to `scan_out[28]`), every register path met; +656.6 ps in shift mode | sarabande_cr-4, sign-off slack check |
-| clk_dsp hold, top, routed, FF, extracted | 0 ps | +7.9 ps at FF in both modes (strip register to strip register), +24.0 ps at SS | sarabande_cr-4, sign-off slack check |
-| setup and hold across the hierarchy, flat | 0 ps | setup -54.51 ps at SS, TNS -3,184.98 ps (channel registers into the slices: `column_reset_n_q[3]` to `u_slice_7`, `u_in_dist.accepted` to `u_slice_4`); hold +20.52 ps at SS, +3.54 ps at FF, +3.54 ps in shift mode at FF | sarabande_cr-4, `make check-flat-timing` |
+| clk_dsp setup, top, routed, SS, extracted | 941 ps | +6.5 ps in func mode (output `scan_out[12]` from `u_slice_3/scan_out[0]`), every register path met | sarabande_cr-6, sign-off slack check |
+| clk_dsp hold, top, routed, FF, extracted | 0 ps | +7.9 ps at FF (strip register to strip register), +26.2 ps at SS | sarabande_cr-6, sign-off slack check |
+| setup and hold across the hierarchy, flat | 0 ps | setup -2.04 ps at SS on 1 endpoint (`u_slice_3` scan output to `scan_out[12]`), every register path met; hold +20.52 ps at SS, +5.10 ps at FF, +5.10 ps in shift mode at FF | sarabande_cr-6, `make check-flat-timing` |
 | cfg_clk | 8 ns | +3.64 ns setup at SS and +10.5 ps hold at FF in its path group | sarabande_cr-4, sign-off timing reports |
-| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 4 pins over slew at SS (worst 351.7 ps, 3 of them nets across a slice), capacitance and fanout met; not reached by that check: 36 slice input pins over 320 ps at SS (worst 475.9 ps), from a session of the top with the slice's slow view outside make | cr_slice-6, sarabande_cr-4, sign-off electrical check |
-| port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 47.14 ps at FF on 4 of 2,122 port registers (north strip, column 3), met at SS and TT; clock-pin slew 73.3 ps at TT on 3 pins of one leaf net | sarabande_cr-4, sign-off clocks check |
-| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; no router violation | sarabande_cr-4, sign-off drc, lvs and routing checks |
-| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 9.1% (2,177 of 23,969); flat 14.8% (60,889 of 410,985) | cr_slice-6, sarabande_cr-4, `make check-slvt` |
+| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: 3 pins over slew at SS (worst `u_slice_0/scan_in[1]` 375.2 ps, all ECO nets to or from slice pins), the slice input pins judged against the views' 320 ps limit; capacitance and fanout met | cr_slice-6, sarabande_cr-6, sign-off electrical check |
+| port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 52.37 ps at SS, 51.42 ps at TT, 51.12 ps at FF on about 130 of 2,122 port registers (north strip, column 3); clock-pin slew met | sarabande_cr-6, sign-off clocks check |
+| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; no router violation | sarabande_cr-6, sign-off drc, lvs and routing checks |
+| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.9% (2,173 of 24,529); flat 14.8% (60,885 of 411,545) | cr_slice-6, sarabande_cr-6, `make check-slvt` |
 | slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-6, `make check-floorplan` |
-| clk_dsp skew | at most 100 ps, flat | 82.5 ps at SS, 80.7 ps at FF over 41,353 sinks | sarabande_cr-4, `make check-clock-tree` |
-| clk_dsp insertion delay | at most 595 ps, flat | 572.3 ps at SS, 406.6 ps at FF | sarabande_cr-4, `make check-clock-tree` |
-| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.646% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.500% at the workload's 285.94 mW (estimate) | cr_slice-6, sarabande_cr-4, `make check-ir-sum` |
-| idle standard-cell power | at most 15% of full load | 5.9%: 17.669 mW idle against 300.340 mW at full load, standard cells of the whole hierarchy at TT, over the bench's 506 ns idle window (estimate) | sarabande_cr-4, `make check-idle-power` |
-| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | cr_slice-6, sarabande_cr-4, `make check-scan-shift` |
+| clk_dsp skew | at most 100 ps, flat | 89.2 ps at SS, 90.1 ps at FF over 41,353 sinks | sarabande_cr-6, `make check-clock-tree` |
+| clk_dsp insertion delay | at most 595 ps, flat | 572.9 ps at SS, 407.2 ps at FF | sarabande_cr-6, `make check-clock-tree` |
+| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.658% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.513% at the workload's 286.17 mW (estimate) | cr_slice-6, sarabande_cr-6, `make check-ir-sum` |
+| idle standard-cell power | at most 15% of full load | 5.9%: 17.694 mW idle against 300.563 mW at full load, standard cells of the whole hierarchy at TT, over the bench's 506 ns idle window (estimate) | sarabande_cr-6, `make check-idle-power` |
+| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | cr_slice-6, sarabande_cr-6, `make check-scan-shift` |
 | no unknown control output after reset | none | none over 9,336 clk_dsp edges, on the RTL of 893a473 | `make check-four-state` |
 | throughput | 32 symbols per cycle | 32 | bench workload |
 | loop update | within 16 cycles | 16 | bench workload |
@@ -89,7 +83,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-6, sarabande_cr-4 |
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | cr_slice-6, sign-off size check |
-| top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight | sarabande_cr-4, sign-off size check |
+| top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight | sarabande_cr-6, sign-off size check |
 | landing checks | all pass | 14 passed, 0 failed in about 14 minutes on a clean clone with 10 cores, at ecb7228, as .ci/run with an empty HOME (31 minutes one step after another at 820456b) | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
