@@ -91,6 +91,20 @@ proc eco_crossed_slice {x0 x1 y} {
   return {}
 }
 
+# A pin's place: its shapes' centre, else its cell's origin. A slice pin
+# lies up to 125 um from the slice's origin, which put the channel buffer of
+# such a net in the wrong channel (eco_detour_buffer_26 for the output
+# evt_flags[37] at the north-west corner of u_slice_7 went to the channel
+# south of the slice, and its input read 339.4 ps at SS at sign-off in run
+# sarabande_cr-6).
+proc eco_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list [expr {round($x)}] [expr {round($y)}]]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
 # Puts a buffer in the channel for the loads of a signal net that lie across
 # a slice from its driver; returns whether it did
 set detoured 0
@@ -111,11 +125,11 @@ proc eco_detour {net} {
   if {$driver eq ""} {
     return 0
   }
-  lassign [[$driver getInst] getLocation] dx dy
+  lassign [eco_pin_xy $driver] dx dy
   # Loads across a slice from the driver
   set far {}
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] lx ly
+    lassign [eco_pin_xy $iterm] lx ly
     if {[llength [eco_crossed_slice $dx $lx [expr {($dy + $ly) / 2}]]] > 0} {
       lappend far [list $iterm $lx $ly]
     }
