@@ -218,10 +218,9 @@ delay. A dry run of the balance with a copy of the SPEF without the edited
 nets (tried, not committed) still showed the net with no wire in the ECO's
 session, for a reason not found. The clock split and the channel buffers
 edit routed nets in the same way; the balance is the edit whose error
-reaches sign-off as skew. The fix, not made in this run: keep the routed
-wire of an edited net and name the new pin in it (the new cell sits beside
-the pin it replaces), or put the delay cells behind the tap, where the net
-is 2 um long.
+reaches sign-off as skew. The fix, made after this run (below): keep the
+routed wire of the edited net and name the new pin in it, since the new
+cell sits beside the pin it replaces.
 
 Project checks
 --------------
@@ -259,7 +258,19 @@ which the views could not see before.
 What the next run changes
 -------------------------
 
-The ECO's hand edits get wire before they are timed (the port-skew cause
-above), the channel rule takes pins' places (made), and the two scan inputs
-on the far edge of a slice get a rule of their own; then ``make top-eco``
-and sign-off again.
+Made after this run, not yet run on a routed top:
+
+* The routed balance names each new delay cell's input pin in the tap net's
+  SPEF section where the tap's pin was (``spef_pin_move.py``,
+  ``eco_read_spef`` in eco_common.tcl). A dry run of the first round on
+  this run's base database, with the real SPEF and stopped after the
+  balance, reads 26.1 ps of wire and 23.7 ps for the first cell in front of
+  ``clktap_gate_3`` (sign-off: 26.7 and 23.9 ps), adds 3 cells there
+  instead of 6, and puts the group's registers at 503.6 and 524.5 ps
+  against 511.5 and 530.7 ps for ``clktap_gate_0`` (SS, without derates).
+  Other edited nets are read as before.
+* The channel rule takes a pin's place from its shapes (``eco_pin_xy``).
+
+Still to do: the two scan inputs on the far edge of a slice need a rule of
+their own, since the channel rule tests only lines that cross a whole
+slice; then ``make top-eco`` and sign-off again.

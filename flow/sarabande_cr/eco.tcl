@@ -41,6 +41,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+eco_snapshot_pins $block
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -171,9 +172,7 @@ dict for {name net} $clock_nets {
 # (EST-0027, wire load models, of which the kit has none). A split net keeps
 # the SPEF of its whole routed wire, which overstates its load.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
-}
+eco_read_spef $block $base/6_final.spef 6_eco
 
 # CLOCK BALANCE ON THE ROUTED WIRES
 # clock_balance.tcl delays the taps to one arrival at placement, with every
@@ -206,8 +205,12 @@ dict for {name entry} $taps {
 if {$target_tap eq ""} {
   error "eco: no plain clock group found for the routed balance"
 }
+# A delay cell's input pin takes the tap's place in the routed net's SPEF
+# (eco_read_spef): read as extracted, the section holds the tap's pin only,
+# and in run sarabande_cr-6 the six cells put in front of clktap_gate_3
+# counted 49 ps here and gave 100.5 ps at sign-off, 52.37 ps of port skew.
 set refresh "estimate_parasitics -placement
-foreach corner {$::env(CORNERS)} { read_spef -corner \$corner {$base/6_final.spef} }"
+eco_read_spef \$block {$base/6_final.spef} 6_eco"
 lassign [top_balance_taps $block $taps $means $target 8 eco_ $refresh] means added balance_touched
 foreach name [dict keys $balance_touched] {
   dict set touched $name 1

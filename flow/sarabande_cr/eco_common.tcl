@@ -90,3 +90,63 @@ proc eco_reroute {block before touched drc_report what tag} {
   check_placement
   global_connect
 }
+
+# PARASITICS OF MOVED PINS
+# A round reads the routed extraction again after each edit. Where an edit
+# moved one pin of a routed net to a new cell beside it (a delay cell in
+# front of a clock tap), the copy that it reads names the new pin in the
+# net's section (spef_pin_move.py says why); every other net keeps its
+# section as extracted. eco_snapshot_pins takes each net's pins before the
+# edits.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_snapshot_pins {block} {
+  set ::eco_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+}
+
+# Reads SPEF for every corner, with a pin moved in its section where one
+# pin of a net gave way to a new one within near database units of it
+proc eco_read_spef {block spef tag {near 10000}} {
+  set moves {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ![dict exists $::eco_pins $name]} continue
+    set old [dict get $::eco_pins $name]
+    set now [eco_net_pins $net]
+    if {$old eq $now} continue
+    set gone [lmap pin $old {expr {$pin in $now ? [continue] : $pin}}]
+    set came [lmap pin $now {expr {$pin in $old ? [continue] : $pin}}]
+    if {[llength $gone] != 1 || [llength $came] != 1} continue
+    set old_inst [$block findInst [file dirname [lindex $gone 0]]]
+    set new_inst [$block findInst [file dirname [lindex $came 0]]]
+    if {$old_inst eq "NULL" || $new_inst eq "NULL"} continue
+    lassign [$old_inst getLocation] x0 y0
+    lassign [$new_inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $near} {
+      lappend moves "$name [lindex $gone 0] [lindex $came 0]"
+    }
+  }
+  set copy $spef
+  if {[llength $moves] > 0} {
+    set list $::env(RESULTS_DIR)/${tag}_moved_pins.txt
+    set handle [open $list w]
+    puts $handle [join $moves "\n"]
+    close $handle
+    set copy $::env(RESULTS_DIR)/${tag}_moved.spef
+    puts [exec python3 $::env(TOP_DIR)/spef_pin_move.py $spef $copy $list]
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $copy
+  }
+}
