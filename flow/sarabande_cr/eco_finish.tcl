@@ -79,12 +79,19 @@ set core [$block getCoreArea]
 set row_edges [lsort -integer -unique [concat [$core yMin] [$core yMax] \
   {*}[lmap box $slice_boxes {lindex $box 1}] {*}[lmap box $slice_boxes {lindex $box 3}]]]
 
-# The slice that a horizontal line at y between x0 and x1 runs over, if any
+# The slice that a horizontal line at y between x0 and x1 runs over for more
+# than half its width, if any. A line that ends at a pin on the slice's far
+# edge runs over all of it but does not cross it: in run sarabande_cr-6 the
+# scan inputs u_slice_0/scan_in[1] and u_slice_7/scan_in[2], driven from the
+# channel on the other side of their slice, read 375.2 and 354.9 ps at SS at
+# sign-off, since a rule that asked for a line past both edges did not see
+# them.
 proc eco_crossed_slice {x0 x1 y} {
   global slice_boxes
   foreach box $slice_boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$y > $by0 && $y < $by1 && min($x0, $x1) < $bx0 && max($x0, $x1) > $bx1} {
+    set overlap [expr {min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0)}]
+    if {$y > $by0 && $y < $by1 && 2 * $overlap > $bx1 - $bx0} {
       return $box
     }
   }
