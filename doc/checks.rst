@@ -519,9 +519,9 @@ them. Each step is a make call of its own, with its log in
      - the slice flow from synthesis to GDS, then its views, one session a corner
    * - ``signoff-slice``
      - ``signoff run signoff/cr_slice.toml --out build/signoff/cr_slice``
-   * - ``top-eco``
+   * - ``top-hold``
      - the top flow from synthesis to GDS, against the slice views and GDS,
-       then the ECO on the routed top
+       then the ECO's two rounds on the routed top and its hold round
    * - ``signoff-top``
      - ``signoff run signoff/sarabande_cr.toml --out build/signoff/sarabande_cr``
    * - ``check-four-state`` to ``check-withdrawn``
@@ -623,8 +623,8 @@ The edited comment gave::
 Top stages
 ~~~~~~~~~~
 
-The top's stages, from ``top-synth`` to ``top-gds`` and the ECO
-(``top-eco``), are stamped in the same
+The top's stages, from ``top-synth`` to ``top-gds``, the ECO
+(``top-eco``) and its hold round (``top-hold``), are stamped in the same
 way, with ``TOP_``-named lists in ``flow/sarabande_cr/rules.mk`` and stamps in
 ``build/sarabande_cr/stamps``. They differ from the slice in a few points:
 
@@ -639,8 +639,10 @@ way, with ``TOP_``-named lists in ``flow/sarabande_cr/rules.mk`` and stamps in
 * Top synthesis stops at the netlist, so ``1_synth.odb`` belongs to the
   floorplan stage.
 * The ECO reads the base variant's final database, SDC and SPEF and writes
-  the ``eco`` variant (``flow/sarabande_cr/eco.tcl``), which sign-off and
-  the checks judge.
+  the ``eco`` variant (``flow/sarabande_cr/eco.tcl`` and ``eco_finish.tcl``).
+  The hold round (``make top-hold``, ``flow/sarabande_cr/eco_hold.tcl``)
+  reads the ``eco`` variant's final database and extraction and writes the
+  ``eco_hold`` variant, which sign-off and the checks judge.
 * ORFS runs one make level below the stamp (``top-orfs-STAGE``). Its output
   goes to ``build/sarabande_cr/STAGE.log``, with the last 30 lines shown on a
   failure, and a stage that does not run leaves its log as it was.

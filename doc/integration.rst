@@ -32,7 +32,7 @@ databases that the build holds.
    * - file
      - target
    * - ``LEVEL.gds`` (the top's with the slice GDS merged)
-     - ``make slice-eco``, ``make top-eco``
+     - ``make slice-eco``, ``make top-hold``
    * - ``cr_slice.lef``, ``cr_slice_slow.lib``, ``_typical.lib``,
        ``_fast.lib``
      - ``make slice-handoff`` (from ``make slice-views``); committed in

@@ -3,7 +3,7 @@ CHECK_OUT = build/checks
 CHECK_SLICE_RESULTS = build/cr_slice/results/asap7/cr_slice/base
 CHECK_SLICE_FINAL = build/cr_slice/results/asap7/cr_slice/eco/6_final.odb
 CHECK_TOP_RESULTS = build/sarabande_cr/results/asap7/sarabande_cr/base
-CHECK_TOP_FINAL = build/sarabande_cr/results/asap7/sarabande_cr/eco
+CHECK_TOP_FINAL = build/sarabande_cr/results/asap7/sarabande_cr/eco_hold
 
 .PHONY: check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing check-idle-power \
   check-floorplan check-withdrawn

@@ -23,7 +23,7 @@ SIGNOFF_LOGS = build/signoff/make
 # none reads another's results, so they run side by side once sign-off is
 # done (each takes at most 4 threads); one after another they took about
 # 70 minutes.
-SIGNOFF_STEPS = slice-views slice-handoff signoff-slice top-eco signoff-top
+SIGNOFF_STEPS = slice-views slice-handoff signoff-slice top-hold signoff-top
 SIGNOFF_CHECKS = check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
   check-idle-power check-floorplan check-withdrawn
 

@@ -37,10 +37,10 @@ top-write-views:
 	rm -f $(TOP_VIEWS)/sarabande_cr_*.lib $(TOP_VIEWS)/sarabande_cr.lef
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$${pair##*:}; \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) VIEW_SPEF=$(CURDIR)/$(TOP_SIGNOFF_DIR)/parasitics/$$spef.spef \
 	    VIEW_SLICE_TYPICAL_LIB=$(TOP_SLICE_VIEWS)/cr_slice_typical.lib > /dev/null; \
-	  test -s $(TOP_VIEWS)/sarabande_cr_$$corner.lib || { tail -20 $(TOP_ECO_LOGS)/7_views_$$corner.log; exit 1; }; \
+	  test -s $(TOP_VIEWS)/sarabande_cr_$$corner.lib || { tail -20 $(TOP_FINAL_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
 	test -s $(TOP_VIEWS)/sarabande_cr.lef
 
@@ -51,12 +51,13 @@ top-write-views:
 views: slice-handoff
 	python3 scripts/check_current.py \
 	  --record build/cr_slice/results/asap7/cr_slice/eco/6_final.odb $(SLICE_SIGNOFF_DIR)/report.json \
-	  --record $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SIGNOFF_DIR)/report.json
+	  --record $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory top-write-views
 	mkdir -p $(SLICE_HANDOFF_VIEWS)
 	set -e; for level in cr_slice sarabande_cr; do \
 	  out=$(VIEWS)/$$level; signoff_dir=build/signoff/$$level; \
-	  cp build/$$level/results/asap7/$$level/eco/6_final.gds $$out/$$level.gds; \
+	  final=build/cr_slice/results/asap7/cr_slice/eco; test $$level = cr_slice || final=$(TOP_FINAL_RESULTS); \
+	  cp $$final/6_final.gds $$out/$$level.gds; \
 	  cp $$signoff_dir/layout/final.v $$out/$$level.v; \
 	  cp $$signoff_dir/layout/final.pg.v $$out/$$level.pg.v; \
 	  for corner in SS TT FF; do \

@@ -4,8 +4,8 @@ patience = 8
 
 [files]
 synth = "build/sarabande_cr/results/asap7/sarabande_cr/base/1_2_yosys.v"
-odb = "build/sarabande_cr/results/asap7/sarabande_cr/eco/6_final.odb"
-gds = "build/sarabande_cr/results/asap7/sarabande_cr/eco/6_final.gds"
+odb = "build/sarabande_cr/results/asap7/sarabande_cr/eco_hold/6_final.odb"
+gds = "build/sarabande_cr/results/asap7/sarabande_cr/eco_hold/6_final.gds"
 
 # PORTS
 # The locked budgets cover the functional mode. Drivers and loads, the scan

@@ -2,6 +2,12 @@ TOP_WORK = $(CURDIR)/build/sarabande_cr
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/sarabande_cr/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/sarabande_cr/eco
+# The hold round's database is the top's final one (eco_hold.tcl)
+TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/sarabande_cr/eco_hold
+TOP_HOLD_LOGS = $(TOP_WORK)/logs/asap7/sarabande_cr/eco_hold
+TOP_FINAL_RESULTS = $(TOP_HOLD_RESULTS)
+TOP_FINAL_LOGS = $(TOP_HOLD_LOGS)
 TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
 TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
@@ -69,6 +75,9 @@ TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)
 TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_SLICE_LIBS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/spef_pin_move.py $(TOP_FLOW)/clock_taps.tcl \
   $(TOP_WORK)/reports/asap7/sarabande_cr/base/5_route_drc.rpt \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
+TOP_hold_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_SLICE_LIBS) $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb sdc spef) \
+  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_ECO_REPORTS)/6_eco_finish_route_drc.rpt \
+  $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 
 # STAGE RESULTS
 # A rerun removes the stage's own files and those of every later stage.
@@ -84,8 +93,10 @@ TOP_grt_RESULTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RE
 TOP_route_RESULTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 TOP_finish_RESULTS = $(addprefix $(TOP_RESULTS)/6_final.,odb v sdc def spef gds)
 TOP_eco_RESULTS = $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb v sdc def spef gds)
+TOP_hold_RESULTS = $(addprefix $(TOP_HOLD_RESULTS)/6_final.,odb v sdc def spef gds)
 
-TOP_eco_CLEAN = $(TOP_ECO_RESULTS)/6_*
+TOP_hold_CLEAN = $(TOP_HOLD_RESULTS)/6_*
+TOP_eco_CLEAN = $(TOP_ECO_RESULTS)/6_* $(TOP_hold_CLEAN)
 TOP_finish_CLEAN = $(TOP_RESULTS)/6_* $(TOP_eco_CLEAN)
 TOP_route_CLEAN = $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_finish_CLEAN)
 TOP_grt_CLEAN = $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/route.guide $(TOP_route_CLEAN)
@@ -94,7 +105,7 @@ TOP_place_CLEAN = $(TOP_RESULTS)/3_* $(TOP_cts_CLEAN)
 TOP_floorplan_CLEAN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/2_* $(TOP_place_CLEAN)
 TOP_synth_CLEAN = $(TOP_RESULTS)/1_* $(TOP_RESULTS)/mem*.json $(TOP_RESULTS)/clock_period.txt $(TOP_floorplan_CLEAN)
 
-.PHONY: top-route-abstract top-flow-views top-route-probe top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
+.PHONY: top-route-abstract top-flow-views top-route-probe top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-write-eco top-hold top-write-hold top-planned-abstract top-slice-views top-bumps top-picture top-check-floorplan
 
 top-synth: platform
 	mkdir -p $(TOP_WORK)
@@ -122,6 +133,10 @@ top-gds: top-route
 top-eco: top-gds
 	$(call stage,TOP,eco,$(MAKE) --no-print-directory top-write-eco)
 	python3 scripts/check_withdrawn.py $(TOP_ECO_RESULTS)/6_final.odb
+
+top-hold: top-eco
+	$(call stage,TOP,hold,$(MAKE) --no-print-directory top-write-hold)
+	python3 scripts/check_withdrawn.py $(TOP_HOLD_RESULTS)/6_final.odb
 
 # The flow's copies of the slice views are written whenever a view or the
 # script changes; the stages that read them go by their content.
@@ -178,6 +193,19 @@ top-write-eco:
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-gds > /dev/null || { tail -20 $(TOP_ECO_LOGS)/6_1_merge.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
+# eco_hold.tcl repairs hold on the second round's final database and the
+# flow's extraction of it, into 6_1_fill of the eco_hold variant; the flow's
+# report and GDS steps take it from there.
+top-write-hold:
+	mkdir -p $(TOP_HOLD_RESULTS)
+	rm -f $(TOP_HOLD_RESULTS)/6_*
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco_hold TOP_ECO_FINAL=$(TOP_ECO_RESULTS) TOP_ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	  run RUN_SCRIPT=$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold > /dev/null; \
+	  test -s $(TOP_HOLD_RESULTS)/6_1_fill.odb || { tail -20 $(TOP_HOLD_LOGS)/6_0_eco_hold.log; exit 1; }
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco_hold do-6_report > /dev/null || { tail -20 $(TOP_HOLD_LOGS)/6_report.log; exit 1; }
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco_hold do-gds > /dev/null || { tail -20 $(TOP_HOLD_LOGS)/6_1_merge.log; exit 1; }
+	cp $(TOP_HOLD_RESULTS)/6_1_fill.sdc $(TOP_HOLD_RESULTS)/6_final.sdc
+
 # ORFS runs one level down, so the stamp's lines reach the terminal and the
 # log of a stage is written only when the stage runs. Under make -n this
 # prints the ORFS command. The stage's inputs are old files to ORFS.
@@ -224,7 +252,7 @@ top-bumps:
 
 # The picture is taken from the final database once it exists, else from
 # the placed one.
-TOP_PICTURE_ODB = $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
+TOP_PICTURE_ODB = $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
 TOP_PICTURE_STAGE = $(basename $(notdir $(TOP_PICTURE_ODB)))
 
 top-picture:

@@ -1,0 +1,77 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# HOLD ROUND ON THE ROUTED AND EXTRACTED TOP
+# The second ECO round (eco_finish.tcl) repairs hold on a mix of parasitics:
+# routed nets carry the first round's extraction and the nets that it edits
+# a placement estimate. But after its channel buffers it reads the first
+# round's SPEF once more, and that puts back the whole routed section of a
+# net whose loads a repair buffer took over before. In run sarabande_cr-7
+# its repair buffered the output of u_stats.count_event_q[0][15], which ran
+# 107 um to two logic loads and 10 um to the scan input of
+# u_stats.count_q[1][247], with a buffer next to the flop (wire13368); read
+# again, the flop's output net kept 15.8 fF of wire where 0.5 fF is left,
+# the round saw hold met by 8 ps or more, and sign-off found the scan input
+# at -12.16 ps at FF. Timed on the final database at FF, the same endpoint
+# reads +17.71 ps with the first round's SPEF and -12.16 ps with the final
+# one.
+#
+# This round starts from the second round's final database and the flow's
+# extraction of it, so every net carries its routed parasitics. It repairs
+# hold alone, with the second round's 8 ps margin and no loss of setup, and
+# does not read the SPEF again after its edits: the resizer estimates each
+# net that it edits from placement. The new cells are legalized beside
+# locked neighbours and only their nets are routed again.
+set eco_final $::env(TOP_ECO_FINAL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $eco_final/6_final.odb
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# PARASITICS, as in eco_finish.tcl: the SDC once more after the SPEF, since
+# loads set after a SPEF are timed wrongly
+set spef $::env(RESULTS_DIR)/6_eco_finish.spef
+file copy -force $eco_final/6_final.spef $spef
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+source $::env(TOP_DIR)/eco_common.tcl
+eco_summary 6_eco_hold before
+
+# REPAIR
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -setup_margin 0
+eco_summary 6_eco_hold repaired
+
+# LEGALIZATION AND ROUTING, as in the other rounds. The database holds the
+# slice abstract as written (eco_finish.tcl put its M6 obstruction back), so
+# the router keeps off the slice's M6 by the abstract itself.
+eco_legalize $block $before
+eco_reroute $block $before [dict create] $::env(TOP_ECO_REPORTS)/6_eco_finish_route_drc.rpt \
+  "the second round's route" 6_eco_hold
+
+# RESULTS
+# The database is written last, because the stage takes it as the sign that
+# the round ran to its end.
+file copy -force $eco_final/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

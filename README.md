@@ -123,7 +123,8 @@ written it finds no M7 over a slice (`make top-route-probe`,
 doc/floorplan.rst). The top therefore reads a routing copy of the abstract
 whose M6 obstruction stands as a routing blockage of the top over each slice
 instead, and FastRoute serves placement, repair after global routing, the
-clock layers and the ECO (`make top-eco`). Sign-off and the hand-off views
+clock layers and the ECO (`make top-eco`, then its hold round `make
+top-hold`). Sign-off and the hand-off views
 read the abstract as written.
 
 ## Use
@@ -153,7 +154,7 @@ next work. Each flow stage reruns only when the content of its inputs changes
 
 Other targets: `make cases` (regenerate the cases), `make bench` (all
 testbench runs in Verilator), `make slice-gds`, `make slice-views`, `make
-top-gds` and `make top-eco` (implementation), `make top-route-probe` (the
+top-gds`, `make top-eco` and `make top-hold` (implementation), `make top-route-probe` (the
 global-routing probe over a slice), `make top-picture`, `make slice-handoff`,
 `make views` and `make release` (hand-off views and the release folder with
 its manifest, doc/integration.rst), and the project's own checks
