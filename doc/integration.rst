@@ -249,33 +249,37 @@ and SPEF in every instance:
    :header-rows: 1
 
    * - figure
-     - ``sarabande_cr-3``, views (sign-off)
-     - ``sarabande_cr-3``, flat
      - ``sarabande_cr-4``, views (sign-off)
      - ``sarabande_cr-4``, flat
      - ``sarabande_cr-6``, views (sign-off)
      - ``sarabande_cr-6``, flat
+     - ``sarabande_cr-7``, views (sign-off)
+     - ``sarabande_cr-7``, flat
    * - setup WNS at SS, func
-     - +9.86 ps
-     - -13.76 ps
      - -1.32 ps (an output port); +13.6 ps on register paths
      - -54.51 ps
      - +6.49 ps (output ``scan_out[12]``)
      - -2.04 ps (the same output)
+     - +2.35 ps (output ``scan_out[12]``); +33.8 ps on register paths
+     - -3.21 ps (the same output); register paths met
    * - hold WNS at FF, func
-     - +5.21 ps
-     - +2.08 ps
      - +7.93 ps
      - +3.54 ps
      - +7.94 ps
      - +5.10 ps
+     - +8.11 ps
+     - +4.42 ps
    * - hold WNS at FF, shift
-     - +5.21 ps
-     - +3.41 ps
      - +7.93 ps
      - +3.54 ps
      - +7.94 ps
      - +5.10 ps
+     - +8.11 ps
+     - +4.42 ps
+
+In ``sarabande_cr-3`` (views +9.86 ps setup and +5.21 ps hold, flat -13.76
+ps and +2.08 ps, +3.41 ps in shift mode) the ECO and the views were those of
+an earlier flow.
 
 The largest differences are on boundary paths into a slice, where the
 view's setup at the input pin is more optimistic than the path flat to the
@@ -361,6 +365,16 @@ a slice's scan output to a top port, which the views meet by +6.49 ps (a
 gap of 8.5 ps); every register path into the slices meets flat, the column
 resets by +25.38 ps and more. The gaps on the two boundary paths of the
 table above were not measured again path by path in that run.
+
+In ``sarabande_cr-7`` the same output meets the views by +2.35 ps and
+misses flat by -3.21 ps, a gap of 5.56 ps at SS. 3.5 ps of it is on the
+launch side (the port is reached at 1,337.4 ps with the slice's view and at
+1,340.9 ps flat) and 2.0 ps is the output budget's reference: the SDC counts
+output budgets from the register whose clock arrival is nearest the clock's
+mean, and flat that mean includes every slice register, so the flat session
+picks ``u_slice_6/stage_data[143]`` at 1,459.8 ps where the top's sign-off
+picks ``u_stats.count_q[1][412]`` at 1,461.8 ps. A chip team that times the
+block flat gets output budgets about 2 ps tighter than the top's sign-off.
 
 Estimates and open items
 ------------------------

@@ -3,7 +3,7 @@
 # make slice-handoff   the slice's timing models and abstract with a header
 #                      naming this target; views/cr_slice/ holds committed
 #                      copies, which sign-off holds equal ([[rebuilt]])
-# make views           every view of both levels from the final (ECO)
+# make views           every view of both levels from the final (ECO, hold round)
 #                      databases and sign-off's extraction, under build/views
 # make release         the release folder and manifest (scripts/release.py)
 
@@ -22,7 +22,7 @@ slice-handoff-commit: slice-handoff
 	cp $(HANDOFF_SLICE)/* views/cr_slice/
 
 # TOP TIMING MODELS AND ABSTRACT
-# One ORFS session a corner on the ECO variant, with sign-off's SPEF of the
+# One ORFS session a corner on the final (hold round) variant, with sign-off's SPEF of the
 # corner. The ORFS run target does not pass on the exit code, so each view is
 # removed first and must exist afterwards.
 VIEWS = build/views

@@ -287,3 +287,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 (deck)
      - 3,628
      - SIGNOFF FAIL, 26 checks passed: port skew 52.37 ps at SS against 47.05 ps (routed balance counts 49 ps for 100.5 ps of delay cells at clktap_gate_3), 3 slews over 320 ps on ECO nets to or from slice pins (worst 375.2 ps); flat setup -2.04 ps on one scan output, clock tree and every other own check pass
+   * - top ECO rounds again with the routed balance and channel fixes, then a hold round on the routed top
+     - sarabande_cr-7
+     - sign-off
+     - 2.3
+     - 0
+     - 8.1
+     - 0 (FastRoute)
+     - 0 (router), 0 (deck)
+     - 3,646
+     - SIGNOFF PASS, 30 checks, at both levels (commit de66d2d); port skew 28.0 ps, no slew miss; the second round alone missed hold by -12.16 ps at FF on one endpoint (a buffered net timed with its old SPEF section), fixed by the hold round (make top-hold); flat setup -3.21 ps on one scan output, every other own check passes

@@ -23,16 +23,16 @@ sarabande_cr,bench_loop_update_cycles,16
 sarabande_cr,bench_steady_from_ns,42281
 sarabande_cr,bench_steady_to_ns,45046
 sarabande_cr,bench_symbols_per_cycle,32
-sarabande_cr,cell_area_um2,3627.58
+sarabande_cr,cell_area_um2,3646.37
 sarabande_cr,core_area_um2,166287
 sarabande_cr,die_area_um2,168160
 sarabande_cr,excepted_endpoints,434
 sarabande_cr,exceptions,12
-sarabande_cr,hold_slack_ns,0.007934
+sarabande_cr,hold_slack_ns,0.008107
 sarabande_cr,max_delays_ns,18.941
 sarabande_cr,period_ns,0.941
-sarabande_cr,power_mw,285.942
-sarabande_cr,setup_slack_ns,-0.001322
+sarabande_cr,power_mw,286.193
+sarabande_cr,setup_slack_ns,0.002345
 sarabande_cr,synth_cells,15719
 sarabande_cr,timed_endpoints,20974
-sarabande_cr,wire_length_um,521764
+sarabande_cr,wire_length_um,524077
