@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# HOLD ROUND ON THE ROUTED AND EXTRACTED TOP
+# HOLD ROUND ON THE ROUTED AND EXTRACTED TOP (SETUP FIRST)
 # The second ECO round (eco_finish.tcl) repairs hold on a mix of parasitics:
 # routed nets carry the first round's extraction and the nets that it edits
 # a placement estimate. But after its channel buffers it reads the first
@@ -17,10 +17,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 #
 # This round starts from the second round's final database and the flow's
 # extraction of it, so every net carries its routed parasitics. It repairs
-# hold alone, with the second round's 8 ps margin and no loss of setup, and
-# does not read the SPEF again after its edits: the resizer estimates each
-# net that it edits from placement. The new cells are legalized beside
-# locked neighbours and only their nets are routed again.
+# setup with the second round's 10 ps margin, then hold with its 8 ps margin
+# and no loss of setup, and does not read the SPEF again after its edits:
+# the resizer estimates each net that it edits from placement. The new and
+# resized cells are legalized beside locked neighbours and only their nets
+# are routed again.
+#
+# Setup is repaired here as well: the second round saw setup met by 15.3
+# ps or more after its repair, and its routed result signed off at +0.94 ps
+# (+2.35 ps after this round's hold repair alone) on the output scan_out[12]
+# (run sarabande_cr-7), whose top part is a chain of ten buffers, four of
+# them BUFx3 driving 12 to 17 fF of wire. Flat across the hierarchy that
+# output missed by -3.21 ps, 5.56 ps below the slice view (make
+# check-flat-timing).
 set eco_final $::env(TOP_ECO_FINAL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $eco_final/6_final.odb
@@ -59,6 +68,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
 eco_summary 6_eco_hold repaired
