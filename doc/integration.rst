@@ -249,37 +249,39 @@ and SPEF in every instance:
    :header-rows: 1
 
    * - figure
-     - ``sarabande_cr-4``, views (sign-off)
-     - ``sarabande_cr-4``, flat
      - ``sarabande_cr-6``, views (sign-off)
      - ``sarabande_cr-6``, flat
      - ``sarabande_cr-7``, views (sign-off)
      - ``sarabande_cr-7``, flat
+     - ``sarabande_cr-8``, views (sign-off)
+     - ``sarabande_cr-8``, flat
    * - setup WNS at SS, func
-     - -1.32 ps (an output port); +13.6 ps on register paths
-     - -54.51 ps
      - +6.49 ps (output ``scan_out[12]``)
      - -2.04 ps (the same output)
      - +2.35 ps (output ``scan_out[12]``); +33.8 ps on register paths
      - -3.21 ps (the same output); register paths met
+     - +13.72 ps (output ``scan_out[12]``); +33.8 ps on register paths
+     - +8.17 ps (the same output)
    * - hold WNS at FF, func
-     - +7.93 ps
-     - +3.54 ps
      - +7.94 ps
      - +5.10 ps
+     - +8.11 ps
+     - +4.42 ps
      - +8.11 ps
      - +4.42 ps
    * - hold WNS at FF, shift
-     - +7.93 ps
-     - +3.54 ps
      - +7.94 ps
      - +5.10 ps
      - +8.11 ps
      - +4.42 ps
+     - +8.11 ps
+     - +4.42 ps
 
-In ``sarabande_cr-3`` (views +9.86 ps setup and +5.21 ps hold, flat -13.76
-ps and +2.08 ps, +3.41 ps in shift mode) the ECO and the views were those of
-an earlier flow.
+Earlier runs: ``sarabande_cr-4``, views -1.32 ps setup (an output port;
++13.6 ps on register paths) and +7.93 ps hold, flat -54.51 ps and +3.54
+ps; ``sarabande_cr-3``, views +9.86 ps and +5.21 ps, flat -13.76 ps and
++2.08 ps (+3.41 ps in shift mode). Their ECO and views were those of
+earlier flows.
 
 The largest differences are on boundary paths into a slice, where the
 view's setup at the input pin is more optimistic than the path flat to the
@@ -375,6 +377,11 @@ mean, and flat that mean includes every slice register, so the flat session
 picks ``u_slice_6/stage_data[143]`` at 1,459.8 ps where the top's sign-off
 picks ``u_stats.count_q[1][412]`` at 1,461.8 ps. A chip team that times the
 block flat gets output budgets about 2 ps tighter than the top's sign-off.
+
+In ``sarabande_cr-8`` the hold round repaired setup on the routed
+extraction as well, and one cell on that path changed flavour (a ``BUFx3``
+from L to SL): the output meets the views by +13.72 ps and flat by +8.17 ps,
+the same gap of 5.55 ps. Every other boundary path has more margin flat.
 
 Estimates and open items
 ------------------------

@@ -297,3 +297,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 (deck)
      - 3,646
      - SIGNOFF PASS, 30 checks, at both levels (commit de66d2d); port skew 28.0 ps, no slew miss; the second round alone missed hold by -12.16 ps at FF on one endpoint (a buffered net timed with its old SPEF section), fixed by the hold round (make top-hold); flat setup -3.21 ps on one scan output, every other own check passes
+   * - the hold round repairs setup first, on the routed extraction
+     - sarabande_cr-8
+     - sign-off
+     - 13.7
+     - 0
+     - 8.1
+     - 0 (FastRoute)
+     - 0 (router), 0 (deck)
+     - 3,646
+     - SIGNOFF PASS, 30 checks (commit 1dcd399; the slice's sign-off that of sarabande_cr-7); one BUFx3 on the path to scan_out[12] from L to SL; flat setup +8.17 ps, every own check passes

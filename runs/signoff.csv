@@ -32,7 +32,7 @@ sarabande_cr,hold_slack_ns,0.008107
 sarabande_cr,max_delays_ns,18.941
 sarabande_cr,period_ns,0.941
 sarabande_cr,power_mw,286.193
-sarabande_cr,setup_slack_ns,0.002345
+sarabande_cr,setup_slack_ns,0.013722
 sarabande_cr,synth_cells,15719
 sarabande_cr,timed_endpoints,20974
 sarabande_cr,wire_length_um,524077
