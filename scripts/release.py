@@ -29,8 +29,11 @@ LEVELS = ("cr_slice", "sarabande_cr")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 LIBERTY = ("slow", "typical", "fast")
+# The final database of each level: the slice's ECO, the top's hold round
+FINAL = {"cr_slice": "build/cr_slice/results/asap7/cr_slice/eco/6_final.odb",
+         "sarabande_cr": "build/sarabande_cr/results/asap7/sarabande_cr/eco_hold/6_final.odb"}
 # Steps of make signoff whose verdicts the release needs
-STEPS = ("slice-views", "slice-handoff", "signoff-slice", "top-eco", "signoff-top", "check-four-state",
+STEPS = ("slice-views", "slice-handoff", "signoff-slice", "top-hold", "signoff-top", "check-four-state",
          "check-slvt", "check-ir-sum", "check-scan-shift", "check-clock-tree", "check-flat-timing",
          "check-idle-power", "check-floorplan", "check-withdrawn")
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "cell_area_um2", "placed_cells", "die_area_um2",
@@ -72,7 +75,7 @@ def level_report(level):
     for key in ("verdict", "figures", "inputs", "checks"):
         if key not in report:
             raise ReleaseError(f"{path} has no '{key}'")
-    database = f"build/{level}/results/asap7/{level}/eco/6_final.odb"
+    database = FINAL[level]
     if not os.path.isfile(database):
         raise ReleaseError(f"no final database {database}")
     if report["inputs"].get(database) != file_hash(database):
