@@ -23,9 +23,15 @@ clean clone of 8b52102 ran beside the hold round, so the round's router ran
 on fewer free cores than its 14 threads for about 10 minutes; the thread
 count, not the load, decides its result.
 
-Not run: ``make release``, ``signoff run --release``. ``make views`` ran on
-``sarabande_cr-7``'s databases (all views of both levels under
-``build/views``, about two minutes) and was not run again on this one.
+``make views`` ran on this run's databases after the checks (every view of
+both levels under ``build/views``, 2 min 13 s, at commit 35ce56d, which
+points the release script at the hold round's database). ``make release``
+refused, as it should for this run::
+
+    FAIL  release: build/signoff/make/results.txt has no verdict for signoff-slice
+
+since this ``make signoff`` left the slice's sign-off out of its steps. Not
+run: ``signoff run --release``.
 
 Hold round
 ----------
@@ -142,8 +148,8 @@ What is left
   ``make signoff``. The top's stages up to the ECO rounds ran in
   ``sarabande_cr-6`` and ``-7`` from the same inputs, and their stamps
   hold; a clean rebuild takes about 4 hours and was not run.
-* ``signoff run --release``, ``make views`` on this database and ``make
-  release`` were not run.
+* ``signoff run --release`` was not run, and no release was made: ``make
+  release`` needs a ``make signoff`` with every step.
 * The second ECO round still reads its SPEF again after its edits, which
   misjudged hold and setup on edited nets; the hold round repairs both on
   the routed extraction. Fixing the second round itself reruns both rounds.
