@@ -127,12 +127,13 @@ slice-clock-report:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cr_slice/clock_report.tcl RUN_LOG_NAME_STEM=clock_report > /dev/null
 	grep -A8 "arrivals in ps" $(SLICE_WORK)/logs/asap7/cr_slice/base/clock_report.log
 
-# The picture is taken from the final database once it exists, else from
-# the placed one.
-SLICE_IMAGE_STAGE = $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,3_place)
+# The picture is taken from the final (ECO) database once it exists, else
+# from the base variant's final or placed one.
+SLICE_IMAGE_ODB = $(firstword $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb) $(SLICE_RESULTS)/3_place.odb)
+SLICE_IMAGE_STAGE = $(basename $(notdir $(SLICE_IMAGE_ODB)))
 
 slice-image:
-	SLICE_ODB=$(SLICE_RESULTS)/$(SLICE_IMAGE_STAGE).odb SLICE_DEF=$(SLICE_WORK)/$(SLICE_IMAGE_STAGE).def \
+	SLICE_ODB=$(SLICE_IMAGE_ODB) SLICE_DEF=$(SLICE_WORK)/$(SLICE_IMAGE_STAGE).def \
 	  openroad -no_init -no_splash -exit flow/cr_slice/write_def.tcl
 	$(PYTHON_EXE) flow/cr_slice/layout_image.py $(SLICE_WORK)/$(SLICE_IMAGE_STAGE).def \
 	  $(SLICE_WORK)/cr_slice_$(SLICE_IMAGE_STAGE).png 1200 \
