@@ -12,10 +12,11 @@ power domains.
 
 Every data and register port is registered next to its pin, in the strips
 or in the west column, so none of their paths reaches a slice or an SRAM
-macro. The design is not signed off (README, ``signoff/pending``), and no
-release has been made yet: the views below are built by ``make views`` from
-the final databases, but have not been built from those of run
-``sarabande_cr-3``.
+macro. Release 1.0 is signed off: run ``sarabande_cr-9`` rebuilt both levels
+from a clean checkout into an empty build folder, both gave ``SIGNOFF PASS``
+with the release bars, every project check passed, and ``make release`` wrote
+the release at commit 22fb6dc, tagged ``v1.0`` (runs/sarabande_cr-9.rst).
+The views below are that release's.
 
 Views
 -----
@@ -74,8 +75,15 @@ at commit 8a481a3, ``make release RELEASE=0.4`` wrote a release folder of
       not signed off: make signoff step check-flat-timing failed
       not signed off: pending: sarabande_cr:slack
 
-No signed-off release has been made; release 1.0 waits for both levels at
-``SIGNOFF PASS`` and every own check passing.
+Release 1.0 (run ``sarabande_cr-9``, commit 22fb6dc, tag ``v1.0``) is
+signed off::
+
+    release 1.0: signed off, 34 files in build/release/sarabande_cr-1.0
+    cr_slice: SIGNOFF PASS; setup_slack_ns 0.008084, hold_slack_ns 0.00591, ...
+    sarabande_cr: SIGNOFF PASS; setup_slack_ns 0.013722, hold_slack_ns 0.008107, ...
+
+with every step of ``make signoff`` passed and no row in ``signoff/pending``;
+``signoff run --release`` gave ``SIGNOFF PASS`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +214,40 @@ chip's package and grid must feed every bump. The specification's static drop of
 top and 0.7% in a slice), so the chip's own drop up to the bumps comes on top
 of it.
 
-.. list-table:: Power per instance at 1.0625 GHz and TT (estimate)
+Measured on the final databases of release 1.0 (run ``sarabande_cr-9``,
+``make check-idle-power``), at TT over the whole hierarchy (the top's final
+netlist and SPEF, each slice as the views' netlist and SPEF), with the
+activity of the bench's own runs:
+
+.. list-table:: Measured power per instance at 1.0625 GHz and TT (estimate)
+   :header-rows: 1
+
+   * - condition
+     - window of the bench run
+     - SRAM macros (mW)
+     - standard cells (mW)
+   * - full load (``workload``: all 64 subcarriers at full load, with slips,
+       saturating blocks and a phase hit)
+     - 42,281 to 45,046 ns (2,765 ns)
+     - 283.137
+     - 300.590
+   * - idle (``idle``: nothing provisioned, every lane zero, ``CLOCK_ON``, a
+       sweep of the provisioning registers)
+     - 538 to 1,044 ns (506 ns)
+     - 8.250
+     - 17.714
+
+Idle standard-cell power is 5.9% of full load (at most 15%). The figures
+leave out glitches (the simulation has no delays), activity slower than the
+bench's windows, activity outside them (reset, provisioning and the read-back
+at the end of a run) and the chip's clock tree above the ``clk_dsp`` pin. The
+macros have a typical view only, so every figure here is an estimate. At
+full load the block takes 583.7 mW in all by this measure, above the plan's
+436 mW, and the difference is in the standard cells (300.6 mW against the
+plan's 135 mW); a chip power budget should take the measured figure. The
+plan's figures, for comparison:
+
+.. list-table:: Planned power per instance at 1.0625 GHz and TT (estimate)
    :header-rows: 1
 
    * - condition
@@ -389,9 +430,13 @@ Estimates and open items
 * The SRAM macros have a typical view only. Sign-off derates their timing by
   10% at every corner, and every power and IR figure that includes them is
   an estimate.
-* Power and IR figures are from the power plan and have not been measured.
-  The measured latency and idle-power figures come with the signed-off
-  release.
+* Port-to-port latency is 62 ``clk_dsp`` cycles, 58.34 ns at 941 ps, from
+  the bench's RTL runs in the release's sign-off (``bench_latency_cycles``);
+  the netlists run the same bench in the idle-power check, which does not
+  measure latency. Power and IR figures are measured on the release's
+  databases (*Power*; static IR drop summed over both levels 0.659% on VDD
+  and 0.734% on VSS, ``make check-ir-sum``), and rest on the macros'
+  typical-only views.
 * The minimum reset width of 16 cycles is derived from the RTL's reset path
   and has not been simulated.
 

@@ -307,3 +307,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 (deck)
      - 3,646
      - SIGNOFF PASS, 30 checks (commit 1dcd399; the slice's sign-off that of sarabande_cr-7); one BUFx3 on the path to scan_out[12] from L to SL; flat setup +8.17 ps, every own check passes
+   * - both levels rebuilt from a clean checkout into an empty build folder; release 1.0
+     - sarabande_cr-9
+     - sign-off, release
+     - 13.7
+     - 0
+     - 8.1
+     - 0 (FastRoute)
+     - 0 (router), 0 (deck)
+     - 3,646
+     - SIGNOFF PASS, 30 checks, at both levels from one make signoff (commit fd52eea), every own check passes; every database equal to those of sarabande_cr-6 to -8; signoff run --release SIGNOFF PASS at both levels; release 1.0 at 22fb6dc (tag v1.0), signed off

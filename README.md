@@ -8,24 +8,33 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr after routing, its two ECO rounds and the hold round (run sarabande_cr-8)](runs/sarabande_cr-8.png)
+![sarabande_cr of release 1.0: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-9)](runs/sarabande_cr-9.png)
 
-Both levels give `SIGNOFF PASS`, and every project check passes, in run
-sarabande_cr-8 (commit 1dcd399): `SIGNOFF PASS cr_slice: 30 passed` (its
-database and sign-off those of sarabande_cr-7, this session, unchanged) and
-`SIGNOFF PASS sarabande_cr: 30 passed`, in both modes at SS, TT and FF. The
-top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
+Release 1.0 is signed off. Run sarabande_cr-9 rebuilt both levels from a
+clean checkout of fd52eea into an empty build folder (the top's stages to
+detailed routing beside the slice's flow, against the committed slice
+views, which the rebuilt ones then equalled byte for byte), and `make
+signoff` ended `failed: none`: `SIGNOFF PASS cr_slice: 30 passed` and
+`SIGNOFF PASS sarabande_cr: 30 passed`, in both modes at SS, TT and FF, and
+every project check passed. `signoff run --release` then gave `SIGNOFF
+PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
+commit 22fb6dc (tag `v1.0`), signed off, with 34 files
+(runs/sarabande_cr-9.rst). `signoff/pending` holds no row.
+
+The top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
 port skew is 28.0 ps against 47.05 ps, and DRC, LVS, equivalence, RTL
 comparison, IR, power and routing pass. Flat across the hierarchy, setup
 is +8.17 ps and hold +4.42 ps at FF; the flat clk_dsp tree has 90.7 ps of
-skew at SS (79.9 ps at FF) and 579.3 ps of insertion delay; summed IR, SLVT
-share, idle power, scan shift, four-state, floorplan and the withdrawn
-macro pass. `signoff/pending` holds no row. Not yet done: the sign-off
-runs with the release bars (`signoff run --release`), the release
-(`make release`) and a rebuild of both levels from a clean checkout into an
-empty build folder; sarabande_cr-8 reran only the top's last stage on the
-build of sarabande_cr-6 and -7 (runs/sarabande_cr-8.rst).
+skew at SS (79.9 ps at FF) and 579.3 ps of insertion delay. Every database
+of the rebuild that was compared equals, byte for byte, the one that the
+earlier runs sarabande_cr-6 to -8 built from the same inputs. The slice's
+layout picture is runs/sarabande_cr-9_cr_slice.png.
+
+What is open (none of it fails a target): the second ECO round reads its
+SPEF again after its edits, and the hold round corrects what that misjudges;
+the second round's channel rule chains 15 buffers in the channels; two
+pairs of ECO scripts repeat code (runs/sarabande_cr-9.rst, *What is left*).
 
 ## RTL freeze
 
@@ -35,7 +44,7 @@ sign-off of run sarabande_cr-2 failed setup on the one reset copy that drove
 all four stages; at 04587bf the column resets are kept as registers of their
 own, because synthesis had merged the column-2 reset with the bus's copy of
 the same stage and the merged register missed setup flat in run
-sarabande_cr-3. Runs sarabande_cr-4 to -8 come from that RTL, sarabande_cr-3 from
+sarabande_cr-3. Runs sarabande_cr-4 to -9 come from that RTL, sarabande_cr-3 from
 893a473 and earlier runs from the frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
 reason.
@@ -53,31 +62,31 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | cr_slice-6, sign-off slack check |
-| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | cr_slice-6, sign-off slack check |
-| clk_dsp setup, top, routed, SS, extracted | 941 ps | +13.7 ps in func mode (output `scan_out[12]` from `u_slice_3/scan_out[0]`), register paths +33.8 ps | sarabande_cr-8, sign-off slack check |
-| clk_dsp hold, top, routed, FF, extracted | 0 ps | +8.1 ps at FF (strip register to strip register), +27.6 ps at SS | sarabande_cr-8, sign-off slack check |
-| setup and hold across the hierarchy, flat | 0 ps | setup +8.17 ps at SS (`u_slice_3` scan output to `scan_out[12]`); hold +20.52 ps at SS, +4.42 ps at FF, +4.42 ps in shift mode at FF | sarabande_cr-8, `make check-flat-timing` |
-| cfg_clk | 8 ns | +3.64 ns setup at SS and +10.5 ps hold at FF in its path group | sarabande_cr-4, sign-off timing reports |
-| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: none over, worst slew 310.6 ps at SS (`u_out_merge.g_slice[3].data_q[123]/D`), the slice input pins judged against the views' 320 ps limit; capacitance and fanout met | cr_slice-6, sarabande_cr-8, sign-off electrical check |
-| port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 28.02 ps at SS, 23.72 ps at TT, 28.20 ps at FF over 2,122 port registers; clock-pin slew 48.9 ps at TT | sarabande_cr-8, sign-off clocks check |
-| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 348 of 1,740 windows; LVS and equivalence pass; no router violation | sarabande_cr-8, sign-off drc, lvs and routing checks |
-| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.8% (2,176 of 24,614); flat 14.8% (60,888 of 411,630) | cr_slice-6, sarabande_cr-8, `make check-slvt` |
-| slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | cr_slice-6, `make check-floorplan` |
-| clk_dsp skew | at most 100 ps, flat | 90.7 ps at SS, 79.9 ps at FF | sarabande_cr-8, `make check-clock-tree` |
-| clk_dsp insertion delay | at most 595 ps, flat | 579.3 ps at SS, 397.1 ps at FF | sarabande_cr-8, `make check-clock-tree` |
-| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.659% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.513% (estimate) | cr_slice-6, sarabande_cr-8, `make check-ir-sum` |
-| idle standard-cell power | at most 15% of full load | 5.9%: 17.714 mW idle against 300.590 mW at full load, standard cells of the whole hierarchy at TT, over the bench's 506 ns idle window (estimate) | sarabande_cr-7, `make check-idle-power` |
-| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | cr_slice-6, sarabande_cr-7, `make check-scan-shift` |
-| no unknown control output after reset | none | none over 9,336 clk_dsp edges, on the RTL of 893a473 | `make check-four-state` |
-| throughput | 32 symbols per cycle | 32 | bench workload |
-| loop update | within 16 cycles | 16 | bench workload |
-| port-to-port latency | at most 78 cycles, unchanged by the rebank | 62, the same as derived for the withdrawn queue | bench workload |
-| coverage and mutants | sign-off's bars | slice 98.9% lines, 97.9% branches, 28 of 30 mutants; top 98.4%, 97.4%, 28 of 30; both pass again in the full runs | doc/bench.rst (bench of cd2faf0), cr_slice-6, sarabande_cr-4 |
-| withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | `make check-withdrawn` |
-| slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | cr_slice-6, sign-off size check |
-| top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight | sarabande_cr-8, sign-off size check |
-| landing checks | all pass; aim 20 minutes | 14 passed, 0 failed in 15 min 28 s on a clean clone with 8 cores, at 35ce56d, as .ci/run with HOME set to a folder that does not exist; the longest group is the top's function checks (bench, coverage, mutants: 727 s) | `make check` |
+| clk_dsp setup, slice, routed, SS, extracted | 941 ps | +8.1 ps | sarabande_cr-9, slice sign-off, slack check |
+| clk_dsp hold, slice, routed, FF, extracted | 0 ps | +5.9 ps | sarabande_cr-9, slice sign-off, slack check |
+| clk_dsp setup, top, routed, SS, extracted | 941 ps | +13.7 ps in func mode (output `scan_out[12]` from `u_slice_3/scan_out[0]`), register paths +33.8 ps | sarabande_cr-9, sign-off slack check |
+| clk_dsp hold, top, routed, FF, extracted | 0 ps | +8.1 ps at FF (strip register to strip register), +27.6 ps at SS | sarabande_cr-9, sign-off slack check |
+| setup and hold across the hierarchy, flat | 0 ps | setup +8.17 ps at SS (`u_slice_3` scan output to `scan_out[12]`); hold +20.52 ps at SS, +4.42 ps at FF, +4.42 ps in shift mode at FF | sarabande_cr-9, `make check-flat-timing` |
+| cfg_clk | 8 ns | +3.64 ns setup at SS and +10.5 ps hold at FF in its path group | sarabande_cr-9, sign-off timing reports |
+| slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: none over, worst slew 310.6 ps at SS (`u_out_merge.g_slice[3].data_q[123]/D`), the slice input pins judged against the views' 320 ps limit; capacitance and fanout met | sarabande_cr-9, sign-off electrical check |
+| port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 28.02 ps at SS, 23.72 ps at TT, 28.20 ps at FF over 2,122 port registers; clock-pin slew 48.9 ps at TT | sarabande_cr-9, sign-off clocks check |
+| DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 36 of the slice's 169 windows and 348 of the top's 1,740; LVS and equivalence pass; no router violation | sarabande_cr-9, sign-off drc, lvs and routing checks |
+| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.8% (2,176 of 24,614); flat 14.8% (60,888 of 411,630) | sarabande_cr-9, `make check-slvt` |
+| slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | sarabande_cr-9, `make check-floorplan` |
+| clk_dsp skew | at most 100 ps, flat | 90.7 ps at SS, 79.9 ps at FF | sarabande_cr-9, `make check-clock-tree` |
+| clk_dsp insertion delay | at most 595 ps, flat | 579.3 ps at SS, 397.1 ps at FF | sarabande_cr-9, `make check-clock-tree` |
+| static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.659% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.513% (estimate) | sarabande_cr-9, `make check-ir-sum` |
+| idle standard-cell power | at most 15% of full load | 5.9%: 17.714 mW idle against 300.590 mW at full load, standard cells of the whole hierarchy at TT; idle over the bench's `idle` window of 506 ns, full load over the `workload` window of 2,765 ns; glitches and activity outside the windows left out (estimate) | sarabande_cr-9, `make check-idle-power` |
+| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | sarabande_cr-9, `make check-scan-shift` |
+| no unknown control output after reset | none | none over 9,336 clk_dsp edges, 1,085 cfg_clk edges and 133 register reads | sarabande_cr-9, `make check-four-state` |
+| throughput | 32 symbols per cycle | 32 | sarabande_cr-9, sign-off bench (`workload`) |
+| loop update | within 16 cycles | 16 | sarabande_cr-9, sign-off bench (`workload`) |
+| port-to-port latency | at most 78 cycles, unchanged by the rebank | 62 cycles, 58.34 ns at 941 ps (RTL), the same as derived for the withdrawn queue | sarabande_cr-9, sign-off bench (`workload`) |
+| coverage and mutants | sign-off's bars (90% lines and branches, 85% of mutants, 70% in control logic) | slice 98.9% lines, 97.9% branches, 28 of 30 mutants, 20 of 20 in control; top 98.4%, 97.4%, 28 of 30, 19 of 20; the survivors in doc/bench.rst | sarabande_cr-9, sign-off coverage and mutants checks |
+| withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | sarabande_cr-9, `make check-withdrawn` |
+| slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | sarabande_cr-9, slice sign-off, size check |
+| top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight; 24,614 placed | sarabande_cr-9, sign-off size check |
+| landing checks | all pass; aim 20 minutes | 14 passed, 0 failed in 15 min 28 s on a clean clone with 8 cores, at 35ce56d, as .ci/run with HOME set to a folder that does not exist; the longest group is the top's function checks (bench, coverage, mutants: 727 s); CI of fd52eea passed in 887 s | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
@@ -140,9 +149,15 @@ The whole build and sign-off is
 It rebuilds both levels from the committed files (slice to GDS, ECO and
 views, top to GDS, ECO and hold round), runs `signoff run` on each level in full and then every project
 check, side by side, and lists every failed step. From a clean build it
-takes hours; on a current build (run sarabande_cr-7, 14 cores) the two
-sign-off runs took 9 and 22 minutes and the checks 22. Its failures are the
-next work. Each flow stage reruns only when the content of its inputs changes
+takes hours: in run sarabande_cr-9, with the top's stages to detailed
+routing run beside the slice's flow (runs/sarabande_cr-9.rst), the build
+took 4 h 7 min, of which `make signoff` at 14 threads took 2 h 39 min (the
+top's ECO and hold rounds 1 h 47 min, the two sign-off runs 9 and 21
+minutes, the checks 20). Its failures are the next work.
+
+A release is made after a `make signoff` with every step, by `signoff run
+--release` at each level (own `--out`), `make views` and `make release
+RELEASE=VERSION`, from a clean tree (doc/integration.rst, *Views*). Each flow stage reruns only when the content of its inputs changes
 (doc/checks.rst, *Stage stamps*).
 
 Other targets: `make cases` (regenerate the cases), `make bench` (all
