@@ -424,6 +424,12 @@ extraction as well, and one cell on that path changed flavour (a ``BUFx3``
 from L to SL): the output meets the views by +13.72 ps and flat by +8.17 ps,
 the same gap of 5.55 ps. Every other boundary path has more margin flat.
 
+Release 1.0 (``sarabande_cr-9``) rebuilt the same databases byte for byte,
+and its sign-off and ``make check-flat-timing`` gave the figures of the
+``sarabande_cr-8`` columns above: views +13.72 ps setup at SS and +8.11 ps
+hold at FF, flat +8.17 ps and +4.42 ps (+4.42 ps in shift mode). The
+path-by-path gaps of the boundary paths were not measured again.
+
 Estimates and open items
 ------------------------
 

@@ -310,7 +310,7 @@ named in its row.
      - unchanged views
    * - landing checks (``make check``)
      - 31 min on a clean clone
-     - 14 min 47 s (CI of fd52eea, the committed files of this run)
+     - 14 min 42 s (.ci/run on a clean clone of e0c7df3, 8 cores, 14 passed)
      - the groups side by side on half the cores each
 
 What is left

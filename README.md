@@ -86,7 +86,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | sarabande_cr-9, `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | sarabande_cr-9, slice sign-off, size check |
 | top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight; 24,614 placed | sarabande_cr-9, sign-off size check |
-| landing checks | all pass; aim 20 minutes | 14 passed, 0 failed in 15 min 28 s on a clean clone with 8 cores, at 35ce56d, as .ci/run with HOME set to a folder that does not exist; the longest group is the top's function checks (bench, coverage, mutants: 727 s); CI of fd52eea passed in 887 s | `make check` |
+| landing checks | all pass; aim 20 minutes | 14 passed, 0 failed in 14 min 42 s on a clean clone with 8 cores, at e0c7df3, as .ci/run with an empty environment and HOME set to a folder that does not exist; the longest group is the top's function checks (bench, coverage, mutants: 727 s) | `make check` |
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
