@@ -316,4 +316,4 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (FastRoute)
      - 0 (router), 0 (deck)
      - 3,646
-     - SIGNOFF PASS, 30 checks, at both levels from one make signoff (commit fd52eea), every own check passes; every database equal to those of sarabande_cr-6 to -8; signoff run --release SIGNOFF PASS at both levels; release 1.0 at 22fb6dc (tag v1.0), signed off
+     - SIGNOFF PASS, 30 checks, at both levels from one make signoff (commit fd52eea), every own check passes; every database equal to those of sarabande_cr-6 to -8; signoff run --release SIGNOFF PASS at both levels; release 1.0 at commit 22fb6dc, signed off

@@ -202,7 +202,8 @@ Release
 
 ``make release RELEASE=1.0`` at commit 22fb6dc (the tree clean; that
 commit changes only the slice picture's target from fd52eea, whose files
-built every result), tagged ``v1.0``::
+built every result). The release is named by that commit; the repository
+holds no tag for it::
 
     release 1.0: signed off, 34 files in build/release/sarabande_cr-1.0
 

@@ -41,6 +41,14 @@ sdc = ["flow/cr_slice/cr_slice.sdc"]
 name = "shift"
 sdc = ["flow/cr_slice/cr_slice.sdc"]
 
+# POWER
+# The slice's power, its IR drop and its share of the top's are taken over
+# the workload's window of continuous full-load traffic, as at the top.
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]

@@ -18,7 +18,7 @@ signoff` ended `failed: none`: `SIGNOFF PASS cr_slice: 30 passed` and
 `SIGNOFF PASS sarabande_cr: 30 passed`, in both modes at SS, TT and FF, and
 every project check passed. `signoff run --release` then gave `SIGNOFF
 PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
-commit 22fb6dc (tag `v1.0`), signed off, with 34 files
+commit 22fb6dc, signed off, with 34 files
 (runs/sarabande_cr-9.rst). `signoff/pending` holds no row.
 
 The top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
@@ -87,6 +87,14 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | sarabande_cr-9, slice sign-off, size check |
 | top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight; 24,614 placed | sarabande_cr-9, sign-off size check |
 | landing checks | all pass; aim 20 minutes | 14 passed, 0 failed in 14 min 42 s on a clean clone with 8 cores, at e0c7df3, as .ci/run with an empty environment and HOME set to a folder that does not exist; the longest group is the top's function checks (bench, coverage, mutants: 727 s) | `make check` |
+
+Release 1.0's static IR drop and its sign-off power count each slice at its
+whole-run average (32.55 mW a slice over the bench's whole `workload` run of
+65,336 ns, of which 2,765 ns are full-load traffic), not at full load: the
+slice's sign-off configuration then had no power window, and the top counts
+each slice with its own run's figure. At full load a slice draws about
+69.8 mW, so those IR figures were judged at about half the full-load current.
+Release 1.1 takes both levels' power and IR over the `workload` window.
 
 Timing figures include the 5% derates, the 28 ps setup uncertainty and the
 scan flops. Every figure that depends on SRAM timing or power rests on the
