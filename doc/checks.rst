@@ -707,3 +707,134 @@ every stage. Placement, clock tree, routing and GDS of the top were not run
 in this trial. Their lists were read against ``config.mk`` and the scripts
 that its hooks source, and ``make -n top-gds`` reached placement and stopped
 at the clock tree, whose input ``3_place.odb`` did not exist.
+
+Clock gating activity
+---------------------
+
+Besides its root gate, each slice gates the correction table and the steal
+register on their enables, ``table_write`` and ``steal_start`` (specification,
+*Clocks, gating and resets*). ``check-clock-gating`` shows in RTL simulation
+that both gates open exactly when they must. ``scripts/check_clock_gating.py``
+builds the bench with Verilator as ``tb/rules.mk`` does, at 2 threads, under
+the wrapper ``tests/clock_gating_tb.sv``. The wrapper holds ``sarabande_cr_tb``
+unchanged and binds ``tests/clock_gating_probe.sv`` into every ``cr_slice``.
+From the release of ``rst_dsp_n`` each probe counts the rising edges of the
+slice clock, the table clock and the steal clock, and the slice clock edges
+with each enable high. An enable is sampled at the falling edge of
+``clk_dsp`` before the edge, which is where the gate's latch takes it. The
+counts cover the whole run and the bench's steady window (``FIGURE
+steady_from_ns`` to ``steady_to_ns``).
+
+The check runs ``workload`` and ``gap_break``, which must both end with
+``BENCH PASS``, and fails unless:
+
+* in both runs, over the run and the window, each gated clock of every slice
+  has an edge in exactly the slice clock edges with its enable high;
+* no slice has a table clock edge in the ``workload`` window, because in
+  continuous traffic every correction meets the write-back of its
+  subcarrier's next block in the same cycle;
+* every slice starts at least one steal in ``workload``, so that the steal
+  gate is judged;
+* the table clock of every slice runs in ``gap_break``, whose gaps leave
+  corrections in the table.
+
+``make check-clock-gating`` passed on the RTL with the two gates in 26 s, 23 s
+of it the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - span
+     - slice clock edges
+     - table clock edges
+     - steal clock edges
+   * - ``workload``
+     - window, 42,281 to 45,046 ns
+     - 2,938
+     - 0
+     - 4, with ``steal_start`` high in those 4 edges
+   * - ``workload``
+     - whole run
+     - 42,716 to 43,175
+     - 8
+     - 4
+   * - ``gap_break``
+     - whole run
+     - 12,927 to 13,386
+     - 32, and 29 in slice 5
+     - 0
+
+Every slice reads the same in the window. The 8 table writes of ``workload``
+come when the traffic stops, one for the last correction of each subcarrier.
+
+Mutants
+~~~~~~~
+
+``signoff``'s mutants check replaces a power-saving enable whose extra loads
+change no output, and sets aside a mutant that shows only when a gate's test
+pin rises, so a gate stuck open is not judged there. ``make
+check-clock-gating-mutants`` applies each patch in
+``tests/cases/clock_gating_mutants/`` to a copy of the RTL under
+``build/checks/``, builds it, runs all twelve bench runs and judges the rules
+above. A line ``Caught by:`` above each diff names the check that must catch
+it, the bench (a run that fails or hangs) or the gating rules. The target
+fails if the design itself does not pass, if a patch does not apply, or if a
+mutant escapes its named check. It passed in 4 min 1 s at 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+     - how
+   * - ``table_write`` stuck at 1
+     - gating
+     - 2,938 table clock edges in the ``workload`` window of every slice; the
+       bench passes
+   * - ``table_write`` stuck at 0
+     - bench
+     - ``collision``, ``gap_break``, ``idle_slice``, ``pilot_gap``, ``reacq``,
+       ``stuck_index`` and ``sw_access`` fail; the table clock never runs in
+       ``gap_break``
+   * - steal gate enable stuck at 1
+     - gating
+     - 43,175 steal clock edges in slice 0 of ``workload`` against 4 with
+       ``steal_start`` high; the bench passes
+   * - steal gate enable stuck at 0
+     - bench
+     - ``workload``, ``reacq``, ``reset_cfg`` and ``sw_access`` fail; no steal
+       clock edge against 4 steal starts in every slice
+   * - table gate ``test_mode`` stuck at 1
+     - gating
+     - 43,167 table clock edges with ``table_write`` low in slice 0 of
+       ``workload``; the bench passes
+   * - steal gate ``test_mode`` stuck at 1
+     - gating
+     - 43,171 steal clock edges with ``steal_start`` low in slice 0 of
+       ``workload``; the bench passes
+
+The two mutants stuck at 0 also failed ``signoff run signoff/sarabande_cr.toml
+--only design,bench -j 2`` on copies of the checkout, whose bench check passed
+9 and 12 of its 16 items, while the unchanged copy passed both checks.
+
+Seen to fail
+~~~~~~~~~~~~
+
+With ``--patch``, the script judges a patched copy of the RTL instead of
+``rtl/``. On ``table_write_stuck_1.patch`` it read, for each slice::
+
+    FAIL  workload window, slice 0: 2938 table clock edges in 2938 slice clock edges (at most 0)
+
+The mutants target was seen to fail on
+``tests/cases/clock_gating_mutants_bad/``, whose one patch drops the
+redundant ``steal_start`` term of the steal register's own load. No run can
+tell that copy from the design, and the patch names the gating check::
+
+    note  steal_load_unqualified: not caught by gating (34 s)
+    FAIL  clock gating mutants: steal_load_unqualified not caught by the check named in the patch
+
+The check simulates RTL with the bench's own model of the kit's ICG and no
+delays, so it says nothing about glitches, about the gates as the flow
+builds them, or about scan, where ``test_mode`` holds every gate open. It
+counts clock edges and does not estimate the power that they cost.

@@ -384,6 +384,26 @@ count keeps the slice clock running for 64 cycles, longer than the 60 cycles a
 block spends in the slice. Stage valids are zero when the gate closes and stay
 so when it opens again. Pipeline registers load only with their stage valid.
 
+Two register groups inside a slice have clock gates of their own on the slice
+clock:
+
+* The correction table (``table_prop_q``, ``table_integ_q``,
+  ``table_power_q`` and ``table_slip_q``, eight entries of 73 bits) is clocked
+  by ``u_slicer_pd.u_table_gate`` only in cycles that write an entry. Its
+  enable, ``table_write``, is high when a loop block's correction is at stage
+  12 and no loop block of the same subcarrier is at stage 4. In continuous
+  traffic every correction is taken from the filter output register, so the
+  table is never written and its clock is stopped. The table clock runs after
+  gaps, rotation breaks and collisions, when a subcarrier is disabled and when
+  the traffic stops.
+* The steal register (``steal_word_q`` and ``steal_sc_q``) is clocked by
+  ``u_ctx_store.u_steal_gate`` only in the cycles in which ``steal_start``
+  loads it.
+
+The two gates stop the clocks of 584 and 187 registers. Both take
+``test_mode`` as their test enable, so ``test_mode`` opens them together with
+the slice gate.
+
 ``out_valid`` is ``in_valid`` delayed by 62 cycles on an ungated delay line in
 the top, so it never depends on a slice clock. The lanes of a slice whose
 clock is stopped are forced to zero data, index and pilot in the south strip.

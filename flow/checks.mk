@@ -98,3 +98,15 @@ check-floorplan:
 check-withdrawn:
 	python3 scripts/check_withdrawn.py $(addprefix $(CHECK_SLICE_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_SLICE_FINAL) \
 	  $(CHECK_SLICE_NETLIST) $(addprefix $(CHECK_TOP_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_TOP_FINAL)/6_final.odb
+
+# CLOCK GATING ACTIVITY
+# Simulates the RTL alone, so it needs nothing from the flow.
+CHECK_GATING_MUTANTS = tests/cases/clock_gating_mutants
+
+.PHONY: check-clock-gating check-clock-gating-mutants
+
+check-clock-gating:
+	python3 scripts/check_clock_gating.py --threads 2 --out $(CHECK_OUT)/clock_gating
+
+check-clock-gating-mutants:
+	python3 scripts/check_clock_gating.py --threads 2 --mutants $(CHECK_GATING_MUTANTS) --out $(CHECK_OUT)/clock_gating_mutants

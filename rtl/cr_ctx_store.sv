@@ -2,6 +2,7 @@
 module cr_ctx_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [7:0]       enable_rise,
   input  logic [7:0]       reacq,
   // loop read
@@ -226,7 +227,18 @@ module cr_ctx_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The steal register loads only when an access meets its own subcarrier's
+  // block, so its clock is stopped otherwise.
+  logic steal_clk;
+
+  cr_clock_gate u_steal_gate (
+    .clk       (clk),
+    .enable    (steal_start),
+    .test_mode (test_mode),
+    .gclk      (steal_clk)
+  );
+
+  always_ff @(posedge steal_clk) begin
     if (steal_start) begin
       steal_sc_q <= access_sc;
       steal_word_q <= steal_active_write ? merged_word : stage5_word;

@@ -208,6 +208,7 @@ module cr_slice #(
   cr_ctx_store u_ctx_store (
     .clk              (gclk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .enable_rise      (enable_rise),
     .reacq            (reacq),
     .stage0_loop      (stage0_loop),
@@ -270,6 +271,7 @@ module cr_slice #(
   ) u_slicer_pd (
     .clk                   (gclk),
     .rst_n                 (rst_n),
+    .test_mode             (test_mode),
     .enable_rise           (enable_rise),
     .stage2_loop           (stage_loop[2]),
     .stage2_reload         (stage2_reload),

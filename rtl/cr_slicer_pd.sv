@@ -4,6 +4,7 @@ module cr_slicer_pd #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic [7:0]            enable_rise,
   // write-back path
   input  logic                  stage2_loop,
@@ -361,9 +362,23 @@ module cr_slicer_pd #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // At full rate every correction is taken from the filter register, so the
+  // table's clock runs only in cycles that write an entry.
+  logic table_write;
+  logic table_clk;
+
+  assign table_write = stage12_loop && !(stage4_loop && stage4_sc == stage12_sc);
+
+  cr_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_write),
+    .test_mode (test_mode),
+    .gclk      (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     for (int sc = 0; sc < 8; sc++) begin
-      if (stage12_loop && stage12_sc == 3'(sc) && !(stage4_loop && stage4_sc == 3'(sc))) begin
+      if (table_write && stage12_sc == 3'(sc)) begin
         table_prop_q[sc] <= stage12_prop;
         table_integ_q[sc] <= stage12_integ;
         table_power_q[sc] <= stage12_power;
