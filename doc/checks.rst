@@ -838,3 +838,149 @@ The check simulates RTL with the bench's own model of the kit's ICG and no
 delays, so it says nothing about glitches, about the gates as the flow
 builds them, or about scan, where ``test_mode`` holds every gate open. It
 counts clock edges and does not estimate the power that they cost.
+
+Reset width
+-----------
+
+The specification (*Clocks, gating and resets*) asks that each reset be held
+for at least 16 cycles of its own clock with the clock running.
+``make check-reset-width`` simulates that width and 15 cycles beside it.
+
+The registers that a reset must clear are derived from the RTL, not typed in.
+``scripts/sim_reset_width.py`` elaborates the RTL of ``design.json`` with the
+macro models and ``tb/ICGx1_ASAP7_75t_R.sv`` in Yosys (``read_slang``,
+``proc``, ``flatten``, no optimization) and evaluates each register's next
+state with three values (0, 1, unknown):
+
+* The reset tree is found first. It starts at the synchronizer flops that the
+  reset port loads asynchronously and takes in every flop that copies them,
+  with ``test_mode`` and ``scan_en`` low.
+* A register is cleared when its next state is a constant while the tree is
+  asserted and everything else is unknown. The constant is its reset value.
+  Only registers on the reset's own clock count.
+* Each cleared register is judged at the release of the tree flop that alone
+  gives it its reset value, the latest one where several do.
+
+The result is ``tests/reset_width_registers.txt``, which ``--write-list``
+writes. The check fails when the committed list differs from the RTL, so an
+RTL change that moves a reset must come with a new list. It also compares the
+list with the specification: the ``clk_dsp`` reset must clear registers of the
+datapath, the enable and reacquisition bits, the statistics and the sticky
+flags, the ``cfg_clk`` reset nothing outside the register port, and no reset
+may write the macro contents.
+
+.. list-table:: Register list of commit ``86e0fd1``
+   :header-rows: 1
+
+   * - status
+     - lines
+     - contents
+   * - cleared by ``clk_dsp``
+     - 448
+     - datapath 388, enable and reacquisition bits 16, statistics 28, sticky
+       flags 1, command bus 15
+   * - cleared by ``cfg_clk``
+     - 5
+     - ``settle_q``, ``idle_q``, ``request_q``, ``ack_q`` and ``rdata_q`` of
+       ``cr_regs``
+   * - reset tree
+     - 19
+     - four synchronizer flops a domain, the column and unit copies, and the
+       command bus's own stages
+   * - kept
+     - 64
+     - macro contents (context words and symbol queue), not checked
+   * - macro
+     - 64
+     - read registers of the macro models, not checked
+   * - no-reset
+     - 1,157
+     - pipeline data, decoded addresses and held command fields, not checked
+
+The handshake registers of ``cr_regs_dsp`` are listed as no-reset. Their
+reset acts only while no request is pending, because the specification holds
+an access that reaches the DSP side until the reset ends.
+
+The bench, ``tests/reset_width_tb.sv``, powers up with both resets, writes the
+shadow words of all eight subcarriers of every slice, enables them with
+reacquisition on subcarriers 4 to 7, and runs traffic with a rotation break in
+slice 2 and one ``in_valid`` gap. Slices 4 and 7 are then disabled, so their
+clocks have stopped when the reset comes. The reset is asserted 300 ps after a
+clock edge and released exactly N periods later, so it is low for N edges,
+which the bench counts. Traffic runs on throughout. For the ``cfg_clk`` reset
+a context read of slice 6 is in flight, the master drops its request at the
+assertion, and ``ID`` is read in the first cycle after the release.
+
+When the first tree flop falls, before any register has seen the reset, every
+listed register that traffic left at its reset value is forced to the
+complement. Every listed register must then hold its reset value when its own
+tree flop rises. A run with a missing verdict, an unjudged register, a wrong
+count of edges or a failed access fails.
+
+.. list-table:: ``make check-reset-width`` on the RTL of ``86e0fd1``, 2 jobs, 57 s
+   :header-rows: 1
+
+   * - reset
+     - edges low
+     - registers
+     - left by traffic, forced
+     - result
+   * - ``rst_dsp_n``
+     - 16
+     - 448
+     - 227, 221
+     - every register reset
+   * - ``rst_dsp_n``
+     - 15
+     - 448
+     - 227, 221
+     - every register reset
+   * - ``cfg_rst_n``
+     - 16
+     - 5
+     - 2, 3
+     - every register reset, ``ID`` read after the release
+   * - ``cfg_rst_n``
+     - 15
+     - 5
+     - 2, 3
+     - every register reset, ``ID`` read after the release
+
+So 15 cycles leave no register unreset. Shorter resets were run with
+``--probe`` as well. Held for 2 edges and for 1 edge, both resets still clear
+every listed register. A pulse between two edges of ``clk_dsp`` (``--probe
+0``) leaves one register::
+
+    probe dsp reset held 0 cycles: RESET_WIDTH FAIL: 1 of 448 registers not reset after 0 cycles, 0 other errors
+      not reset: u_stats.locked_q[63:56] = 71
+
+The synchronizer clears asynchronously, so even that pulse gives every tree
+flop a reset of two edges. ``u_stats`` leaves it three edges before column 3,
+and the stopped slice 7 clears its ``locked`` bits only at the second edge of
+its column's reset, once its clock gate has opened. ``locked_q`` then holds
+the stale bits for one cycle after the release. Any reset with one edge of its
+clock gives the tree three edges and closes that gap. The ``cfg_clk`` port is
+cleared even by the pulse without an edge.
+
+The 16 cycles are therefore a margin of 15 cycles over what the RTL needs, not
+a need. The Sarabande-CR integration notes (*Clocks and resets*) derive them
+from the time that the reset takes to reach the last slice, about nine edges.
+That time is a latency. It does not set the width, because the assertion is
+taken asynchronously and the tree carries the low level as long as it was held.
+
+It was seen to fail on ``tests/cases/reset_width_bad/registers.txt``, a short
+list that names ``u_regs_dsp.address_q``, which has no reset, as cleared
+(``--registers``, which simulates a given list without comparing it with the
+RTL)::
+
+    judged dsp reset held 16 cycles: RESET_WIDTH FAIL: 1 of 5 registers not reset after 16 cycles, 0 other errors
+      not reset: u_regs_dsp.address_q = b00
+    FAIL reset-width: 1 failures; the first: the dsp reset held 16 cycles: RESET_WIDTH FAIL: 1 of 5 registers not reset after 16 cycles, 0 other errors
+
+The check simulates RTL without delays, so it says nothing about the minimum
+pulse at the synchronizers' asynchronous clear, about recovery and removal at
+the release, or about the netlist. The ``test_mode`` path is not run. A reset
+of ``clk_dsp`` with a register access in flight, where ``cr_regs_dsp`` keeps
+its handshake, is left to the bench's ``reset_dsp`` run. The forced values
+need not be states that the design reaches, and the macro contents are not
+compared before and after the reset.

@@ -15,7 +15,7 @@ or in the west column, so none of their paths reaches a slice or an SRAM
 macro. Release 1.0 is signed off: run ``sarabande_cr-9`` rebuilt both levels
 from a clean checkout into an empty build folder, both gave ``SIGNOFF PASS``
 with the release bars, every project check passed, and ``make release`` wrote
-the release at commit 22fb6dc, tagged ``v1.0`` (runs/sarabande_cr-9.rst).
+the release at commit 22fb6dc (runs/sarabande_cr-9.rst).
 The views below are that release's.
 
 Views
@@ -75,7 +75,7 @@ at commit 8a481a3, ``make release RELEASE=0.4`` wrote a release folder of
       not signed off: make signoff step check-flat-timing failed
       not signed off: pending: sarabande_cr:slack
 
-Release 1.0 (run ``sarabande_cr-9``, commit 22fb6dc, tag ``v1.0``) is
+Release 1.0 (run ``sarabande_cr-9``, commit 22fb6dc) is
 signed off::
 
     release 1.0: signed off, 34 files in build/release/sarabande_cr-1.0
@@ -139,7 +139,14 @@ must balance the launching and capturing registers outside against it.
 
 After the synchronizer a reset passes two more flops, up to four column
 stages along the middle channel and the opening of the slice clock gate,
-which takes about nine ``clk_dsp`` edges, so 16 cycles leave margin. A
+which takes about nine ``clk_dsp`` edges. That is the latency of the
+assertion, not a width: the synchronizer takes the assertion asynchronously
+and every stage after it holds the level for the pulse's length, so in RTL
+simulation a reset held over one edge of its clock already clears every
+register that the specification says it clears, and one with no edge at
+all leaves ``u_stats.locked_q`` unreset (``make check-reset-width``,
+doc/checks.rst). The 16 cycles that we require leave margin for the
+synchronizers' asynchronous clear, which the simulation does not model. A
 ``clk_dsp`` reset clears the data path, the provisioning bits, the counters
 and the flags, but leaves the context words. While it is low no block is
 accepted, ``out_valid`` is low, and a register access that reaches the DSP
@@ -443,8 +450,11 @@ Estimates and open items
   databases (*Power*; static IR drop summed over both levels 0.659% on VDD
   and 0.734% on VSS, ``make check-ir-sum``), and rest on the macros'
   typical-only views.
-* The minimum reset width of 16 cycles is derived from the RTL's reset path
-  and has not been simulated.
+* The minimum reset width of 16 cycles is simulated on the RTL only
+  (``make check-reset-width``): 16 and 15 cycles clear every register that
+  the specification names, in both domains. The minimum pulse at the
+  synchronizers' asynchronous clear, and recovery and removal at release,
+  are not simulated.
 
 Withdrawn macro
 ---------------

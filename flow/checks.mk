@@ -110,3 +110,15 @@ check-clock-gating:
 
 check-clock-gating-mutants:
 	python3 scripts/check_clock_gating.py --threads 2 --mutants $(CHECK_GATING_MUTANTS) --out $(CHECK_OUT)/clock_gating_mutants
+
+# RESET WIDTH
+# Simulates the RTL alone. The judged width is the specification's 16 cycles,
+# and 15 is simulated and reported beside it.
+RESET_WIDTH_CYCLES = 16
+RESET_WIDTH_PROBE = 15
+
+.PHONY: check-reset-width
+
+check-reset-width:
+	python3 scripts/sim_reset_width.py --cycles $(RESET_WIDTH_CYCLES) --probe $(RESET_WIDTH_PROBE) --jobs 2 \
+	  --out $(CHECK_OUT)/reset_width

@@ -4,7 +4,8 @@
 # Three groups run side by side, since none reads another's results: the
 # function checks of both levels (sign-off's bench, coverage and mutants),
 # the slice through placement with its placed-database checks, and the top's
-# synthesis with its early sign-off. Each group runs its steps in order and
+# synthesis with its early sign-off, followed by the RTL simulations of
+# reset width and clock gating. Each group runs its steps in order and
 # gets half of NUM_CORES, the top's synthesis the rest. One after another
 # they took 31 minutes on a clean clone with 12 cores, most of it the slice
 # placement (15 min) and the top's mutants (9 min).
@@ -80,6 +81,8 @@ top_group() {
   step top-synth make --no-print-directory top-synth
   step top-withdrawn python3 scripts/check_withdrawn.py build/sarabande_cr/results/asap7/sarabande_cr/base/1_2_yosys.v
   signoff_step signoff-top-early signoff/sarabande_cr.toml --early build/sarabande_cr/results/asap7/sarabande_cr/base/1_2_yosys.v
+  step reset-width make --no-print-directory check-reset-width
+  step clock-gating make --no-print-directory check-clock-gating
 }
 
 function_group &
@@ -94,7 +97,7 @@ failed=0
 failures=()
 for name in model-test cases-current platform current-bad signoff-slice-function signoff-top-function \
     slice-place slice-withdrawn signoff-slice-early slice-check-placed slice-floorplan-check \
-    top-synth top-withdrawn signoff-top-early; do
+    top-synth top-withdrawn signoff-top-early reset-width clock-gating; do
   if [ -f "$results/$name" ] && head -1 "$results/$name" | grep -q '^PASS '; then
     passed=$((passed + 1))
   else
