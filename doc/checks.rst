@@ -984,3 +984,139 @@ of ``clk_dsp`` with a register access in flight, where ``cr_regs_dsp`` keeps
 its handshake, is left to the bench's ``reset_dsp`` run. The forced values
 need not be states that the design reaches, and the macro contents are not
 compared before and after the reset.
+
+Slice boundary paths
+--------------------
+
+The top is signed off with each slice as its Liberty view, whose input pins
+carry constant setup and hold values and whose outputs carry a clock-to-output
+arc. ``make boundary-paths`` (``scripts/boundary_paths.py`` and
+``boundary_paths.tcl``) measures, endpoint by endpoint, how far that view
+timing is from flat timing on every path that crosses a slice pin. Each
+analysis is one OpenSTA session:
+
+* view, as the top's sign-off times it: the top's ``layout/final.v`` and
+  sign-off SPEF, with ``build/cr_slice/views/cr_slice_slow.lib`` or
+  ``_fast.lib`` for every slice;
+* flat, as ``make check-flat-timing`` times it: the same top files, with the
+  slice's sign-off netlist and SPEF (``build/signoff/cr_slice/layout/final.v``
+  and ``parasitics/SS.spef`` or ``FF.spef``) read into all eight instances.
+
+Both sessions load the kit's Liberty, the top SDC in func mode and the macro
+derate through ``check_flat_load.tcl``, so the slice model is the only thing
+that differs. Setup is taken at SS and hold at FF.
+
+The paths fall into two classes, and each is paired as follows:
+
+* Into a slice (a top register or input port to a slice input pin to the
+  first register behind it). The endpoint is the slice input pin. Through
+  the view, its slack is that of the pin's own setup or hold check. Flat, it
+  is the slack of the worst path through the pin, found by a search of its
+  own for each pin, and the register where that path ends is named beside
+  it. One row therefore stands for every register behind the pin, which is
+  what the view's constant summarizes.
+* Out of a slice (a slice register to a slice output pin to a top register
+  or output port). The endpoint is the top register's data pin or the port,
+  the same in both analyses. Its slack is that of the worst path to it
+  through any slice output pin, and the row names the slice pin of the view
+  path and the slice register of the flat one.
+
+Paths inside a slice or inside the top alone are left out. A path from one
+slice to another would be counted apart (there is none). The slice clock
+pin, ``cmd_addr[1:0]``, which the slice does not read, and ``scan_en`` and
+``test_mode``, which are constant in func mode, have no timed path. The
+view also lists its ``VDD`` and ``VSS`` pins among them.
+
+Each class is reported with its number of endpoints, the worst slack in each
+analysis, and flat minus view (min, median, 95th percentile by nearest rank,
+max), with the five endpoints of the lowest difference named. A negative
+difference is a view that is optimistic. Every pair is written to
+``build/checks/boundary_paths/CLASS_CHECK.tsv``.
+
+The view session is held to the top's own sign-off. For every slice input
+pin, and every top endpoint whose worst path in ``signoff``'s
+``timing/func/CORNER/sta.tsv`` starts at the same slice pin, the slacks
+must agree within 1 ps. On release 1.0 they agreed within 0.001 ps, except
+at the output ports, which read 0.60 ps above sign-off at SS and 0.48 ps
+below at FF. The port budget counts from the mean clock arrival, and that
+offset was not traced further.
+
+The check fails on a missing or unreadable input, a crash or time-out of
+``sta``, an unparsed line, fewer or more than eight slices or slice SPEF
+annotations, an endpoint that only one analysis times, a class without an
+endpoint, or a view session more than 1 ps away from sign-off. It does not
+judge the gaps, since ``check-flat-timing`` already holds flat timing to zero
+slack.
+
+On the databases of release 1.0 (run ``sarabande_cr-9``), ``make
+boundary-paths`` took 14 min 34 s at 4 threads, about 15 s for each view
+session and 6 to 8 minutes for each flat one, most of it in the 1,440
+searches through single pins:
+
+.. list-table:: Flat minus view slack on boundary paths, release 1.0, func mode (ps)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst slack, view
+     - worst slack, flat
+     - min
+     - median
+     - 95th percentile
+     - max
+     - view optimistic
+   * - into a slice, setup at SS
+     - 1,440
+     - +81.58 (``u_slice_7/rst_n``)
+     - +39.23 (the same pin, to ``evt_flags[2]``)
+     - -69.80
+     - -31.74
+     - -21.25
+     - -16.57
+     - 1,440
+   * - out of a slice, setup at SS
+     - 1,388
+     - +14.32 (``scan_out[12]``)
+     - +8.17 (the same port)
+     - -20.67
+     - -3.57
+     - -3.11
+     - -2.73
+     - 1,388
+   * - into a slice, hold at FF
+     - 1,440
+     - +52.96 (``u_slice_1/in_data[119]``)
+     - +43.05 (the same pin)
+     - -11.47
+     - +0.04
+     - +9.12
+     - +20.49
+     - 720
+   * - out of a slice, hold at FF
+     - 1,388
+     - +10.09 (``u_out_merge.g_slice[7].data_q[91]``)
+     - +4.42 (the same register)
+     - -9.95
+     - -5.60
+     - -3.99
+     - +20.44
+     - 1,376
+
+The flat worst slacks equal those of ``make check-flat-timing`` on the same
+run (+8.17 ps setup, +4.42 ps hold). The check was seen to fail on a top
+whose eight two-flop slices have their input tied low and their output
+unread, written by hand with its view, netlists, parasitics and constraints
+(``tests/cases/boundary_paths_bad/write_case.py`` writes them into a folder
+under ``build/``), and again with the top's SPEF
+named as a file that does not exist::
+
+    FAIL  boundary-paths: func SS setup: no boundary endpoint into a slice
+    FAIL  boundary-paths: no top SPEF at SS: tests/cases/boundary_paths_bad/missing.spef
+
+Each row holds only the worst path of its endpoint, so a second path through
+another pin of the same endpoint can hide a larger gap. The pin slacks of the
+timing graph are not used: they differ from the path slacks (by 6.8 ps on
+most pins of ``u_slice_1`` and 46.6 ps on ``u_slice_0/rst_n`` at SS on
+release 1.0). No row on release 1.0 starts or ends at an SRAM macro pin, so
+the figures do not rest on the macros' typical-only views. Shift mode, TT,
+setup at FF and hold at SS were not measured.

@@ -122,3 +122,26 @@ RESET_WIDTH_PROBE = 15
 check-reset-width:
 	python3 scripts/sim_reset_width.py --cycles $(RESET_WIDTH_CYCLES) --probe $(RESET_WIDTH_PROBE) --jobs 2 \
 	  --out $(CHECK_OUT)/reset_width
+
+# SLICE BOUNDARY PATHS
+# Every path through a slice pin, timed by the top through the slice views
+# and flat, endpoint by endpoint. The view Liberty must be the one that the
+# top's sign-off read, and sign-off's own endpoint slacks are the reference
+# that the view session is held to.
+BOUNDARY_SLICE_SIGNOFF = build/signoff/cr_slice
+BOUNDARY_SLICE_NETLIST = $(BOUNDARY_SLICE_SIGNOFF)/layout/final.v
+BOUNDARY_SLICE_SPEF = $(BOUNDARY_SLICE_SIGNOFF)/parasitics/{corner}.spef
+BOUNDARY_SLICE_LIB = $(CHECK_SLICE_VIEWS)/cr_slice_{view}.lib
+BOUNDARY_SIGNOFF_STA = $(CHECK_TOP_SIGNOFF)/timing/func/{corner}/sta.tsv
+
+.PHONY: boundary-paths
+
+boundary-paths:
+	python3 scripts/check_current.py --record $(CHECK_SLICE_FINAL) $(BOUNDARY_SLICE_SIGNOFF)/report.json \
+	  --files $(BOUNDARY_SLICE_NETLIST) $(foreach corner,SS FF,$(subst {corner},$(corner),$(BOUNDARY_SLICE_SPEF)))
+	python3 scripts/check_current.py --record $(CHECK_TOP_FINAL)/6_final.odb $(CHECK_TOP_SIGNOFF)/report.json \
+	  $(foreach view,slow fast,--record $(subst {view},$(view),$(BOUNDARY_SLICE_LIB)) $(CHECK_TOP_SIGNOFF)/report.json) \
+	  --files $(CHECK_TOP_NETLIST) $(foreach corner,SS FF,$(subst {corner},$(corner),$(CHECK_TOP_SPEF) $(BOUNDARY_SIGNOFF_STA)))
+	python3 scripts/boundary_paths.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' \
+	  --slice-netlist $(BOUNDARY_SLICE_NETLIST) --slice-spef '$(BOUNDARY_SLICE_SPEF)' --slice-lib '$(BOUNDARY_SLICE_LIB)' \
+	  --signoff-sta '$(BOUNDARY_SIGNOFF_STA)' --sdc $(CHECK_TOP_SDC) --threads 4 --out $(CHECK_OUT)/boundary_paths
