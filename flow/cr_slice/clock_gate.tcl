@@ -1,17 +1,19 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# FIND THE GATE
-set gates {}
+# FIND THE GATES
+# The slice gate drives the whole tree. Local gates stop one register group
+# each, and get the same cell.
+set gate [$block findInst $::env(CR_CLOCK_GATE_INST)]
+if {$gate eq "NULL"} {
+  error "clock_gate: no clock gate $::env(CR_CLOCK_GATE_INST)"
+}
+set local_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
+    lappend local_gates $inst
   }
 }
-if {[llength $gates] != 1} {
-  error "clock_gate: expected one clock gate, found [llength $gates]"
-}
-set gate [lindex $gates 0]
 
 # SIZE
 # The RTL's ICGx1_ASAP7_75t_R would drive the root of the whole tree: with the
@@ -21,6 +23,9 @@ if {$gate_master eq "NULL"} {
   error "clock_gate: no master $::env(CR_CLOCK_GATE_CELL)"
 }
 $gate swapMaster $gate_master
+foreach inst $local_gates {
+  $inst swapMaster $gate_master
+}
 set width [$gate_master getWidth]
 
 set pin_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]

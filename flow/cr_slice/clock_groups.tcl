@@ -86,6 +86,10 @@ proc cr_clock_sinks {} {
   return $groups
 }
 
+proc cr_is_tree_buffer {inst} {
+  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
 proc cr_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -137,4 +141,56 @@ proc cr_clock_summary {{title "clock"}} {
   puts [format "%s: insertion %.1f ps slow, %.1f ps fast; skew %.1f ps slow, %.1f ps fast" $title \
     [lindex $all_slow end] [lindex $all_fast end] \
     [expr {[lindex $all_slow end] - [lindex $all_slow 0]}] [expr {[lindex $all_fast end] - [lindex $all_fast 0]}]]
+}
+
+# DELAY CELLS IN FRONT OF A BRANCH
+# Delay cells go in front of the branch root's clock input, in a row from
+# the anchor cell (by default the root itself), one at a time while each
+# brings the branch's mean register arrival nearer the target. The first
+# cell drives the wire to the root, so the steps are not equal, and a cell
+# that does not help is taken out again.
+proc cr_mean_of {iterms} {
+  lassign [cr_arrival_stats $iterms arrival_max_rise] count min mean max
+  return $mean
+}
+
+proc cr_delay_branch {input sinks target cell_prefix net_prefix {anchor ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CR_UNGATED_DELAY_CELL)]
+  if {$master eq "NULL"} {
+    error "cr_delay_branch: no master $::env(CR_UNGATED_DELAY_CELL)"
+  }
+  if {$anchor eq ""} {
+    set anchor [$input getInst]
+  }
+  estimate_parasitics -placement
+  set gap [expr {$target - [cr_mean_of $sinks]}]
+  set count 0
+  while {$count < $::env(CR_UNGATED_DELAY_MAX) && $gap > 0} {
+    set upstream [$input getNet]
+    set cell [odb::dbInst_create $block $master "${cell_prefix}_$count"]
+    set net [odb::dbNet_create $block "${net_prefix}_$count"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm Y] connect $net
+    $input connect $net
+    lassign [$anchor getLocation] anchor_x anchor_y
+    $cell setLocation [expr {$anchor_x + ($count + 1) * [$master getWidth]}] $anchor_y
+    $cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+
+    set next [expr {$target - [cr_mean_of $sinks]}]
+    if {abs($next) >= abs($gap)} {
+      $input disconnect
+      $input connect $upstream
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set gap $next
+    incr count
+  }
+  return $count
 }

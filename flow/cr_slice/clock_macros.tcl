@@ -9,10 +9,6 @@ if {$buffer_master eq "NULL"} {
 # BRANCH NETS
 # A branch net drives leaf buffers of the register tree. A macro buffer on a
 # branch net is one more leaf, so the macro is clocked with the registers.
-proc cr_is_tree_buffer {inst} {
-  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
-}
-
 set gate_net [[$::cr_clock_gate findITerm GCLK] getNet]
 set branches {}
 set frontier [list $gate_net]

@@ -56,6 +56,8 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = $(CR_FLOW_DIR)/clock_gate.tcl
 export CR_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CR_CLOCK_GATE_INST = u_ctrl.u_clock_gate.u_cell
+export CR_LOCAL_GATES = 2
 export PDN_TCL = $(CR_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
@@ -76,6 +78,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export CR_CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CR_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CR_UNGATED_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# The tree's lowest two levels are resized once it is built (doc/power.rst,
+# clock network).
+export CLOCK_SIZING_TCL = $(CR_ROOT)/flow/clock_sizing.tcl
+export CLOCK_SIZING_KEEP = clkbuf_macro_* clkbuf_ungated*
+export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_LEAF_MAX_SLEW = 60
+export CLOCK_LEAF_UPSIZE = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CR_UNGATED_DELAY_MAX = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CR_FLOW_DIR)/post_cts.tcl

@@ -1,8 +1,10 @@
-# MACROS AND UNGATED BRANCH
+# MACROS, SIZES, LOCAL GATES AND UNGATED BRANCH
 set_propagated_clock [all_clocks]
 source $::env(CR_FLOW_DIR)/clock_groups.tcl
 source $::env(CR_FLOW_DIR)/clock_macros.tcl
+source $::env(CLOCK_SIZING_TCL)
 detailed_placement
+source $::env(CR_FLOW_DIR)/clock_local_gates.tcl
 source $::env(CR_FLOW_DIR)/clock_ungated.tcl
 detailed_placement
 estimate_parasitics -placement

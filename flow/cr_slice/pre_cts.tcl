@@ -7,21 +7,25 @@ set db [ord::get_db]
 # M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# CLOCK GATE
-# clock_gate.tcl sized and fixed the gate beside the clock pin.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
+# CLOCK GATES
+# clock_gate.tcl sized and fixed the slice gate beside the clock pin. The
+# other gates are local: each stops the clock of one register group.
+set ::cr_clock_gate [$block findInst $::env(CR_CLOCK_GATE_INST)]
+if {$::cr_clock_gate eq "NULL"} {
+  error "pre_cts: no clock gate $::env(CR_CLOCK_GATE_INST)"
 }
-if {[llength $gates] != 1} {
-  error "pre_cts: expected one clock gate, found [llength $gates]"
-}
-set ::cr_clock_gate [lindex $gates 0]
 set gate_master [$::cr_clock_gate getMaster]
 if {[$gate_master getName] ne $::env(CR_CLOCK_GATE_CELL)} {
   error "pre_cts: the clock gate is [$gate_master getName], not $::env(CR_CLOCK_GATE_CELL)"
+}
+set ::cr_local_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $::cr_clock_gate} {
+    lappend ::cr_local_gates [$inst getName]
+  }
+}
+if {[llength $::cr_local_gates] != $::env(CR_LOCAL_GATES)} {
+  error "pre_cts: expected $::env(CR_LOCAL_GATES) local clock gates, found [llength $::cr_local_gates]"
 }
 lassign [$::cr_clock_gate getLocation] gate_x gate_y
 set dbu [$block getDbUnitsPerMicron]
@@ -54,8 +58,20 @@ set root [odb::dbInst_create $block $root_master clkbuf_ungated]
 [$root findITerm Y] connect $ungated_net
 $root setLocation [expr {$gate_x + [$gate_master getWidth]}] $gate_y
 $root setPlacementStatus PLACED
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [list clk_dsp_gated clk_dsp_ungated]]]
 puts "pre_cts: [llength $ungated_loads] registers on clk_dsp_ungated"
+
+# LOCAL GATES
+# A local gate's registers get a tree of their own. Its clock pin leaves the
+# gated net, so that it is not clustered with the registers, and is hung on
+# the register tree once that is built (clock_local_gates.tcl).
+set clock_nets [list clk_dsp_gated clk_dsp_ungated]
+foreach name $::cr_local_gates {
+  set gate [$block findInst $name]
+  [$gate findITerm CLK] disconnect
+  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $clock_nets]]
+puts "pre_cts: local clock gates [join $::cr_local_gates {, }]"
 
 # MACRO CLOCK PINS
 # The tree builder would give the eight macros a tree of their own, clocked

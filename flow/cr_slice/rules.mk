@@ -29,7 +29,8 @@ SLICE_floorplan_INPUTS = $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.s
 SLICE_place_INPUTS = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
   $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/post_detail_place.tcl
 SLICE_cts_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc \
-  $(addprefix $(SLICE_FLOW)/,pre_cts.tcl post_cts.tcl clock_groups.tcl clock_macros.tcl clock_ungated.tcl)
+  $(addprefix $(SLICE_FLOW)/,pre_cts.tcl post_cts.tcl clock_groups.tcl clock_macros.tcl clock_local_gates.tcl clock_ungated.tcl) \
+  $(CURDIR)/flow/clock_sizing.tcl
 SLICE_grt_INPUTS = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
 SLICE_route_INPUTS = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/route.guide
 SLICE_finish_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc

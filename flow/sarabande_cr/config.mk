@@ -111,6 +111,14 @@ export TOP_SLICE_LIB_FAST = $(SLICE_LIB_FAST)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr half \
                   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                   -root_buf BUFx24_ASAP7_75t_SL
+# The lowest two levels below each tap are resized before the taps are
+# balanced (doc/power.rst, clock network).
+export CLOCK_SIZING_TCL = $(PROJECT_DIR)/flow/clock_sizing.tcl
+export CLOCK_SIZING_KEEP =
+export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_BRANCH_BUFFER = BUFx8_ASAP7_75t_SL
+export CLOCK_LEAF_MAX_SLEW = 60
+export CLOCK_LEAF_UPSIZE = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 15

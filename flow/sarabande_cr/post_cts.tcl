@@ -1,6 +1,7 @@
 # BALANCE
 set_propagated_clock [all_clocks]
 source $::env(TOP_DIR)/clock_summary.tcl
+source $::env(CLOCK_SIZING_TCL)
 source $::env(TOP_DIR)/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
