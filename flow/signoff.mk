@@ -15,37 +15,46 @@ orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) 
 
 # FULL SIGN-OFF
 # Every step runs whatever failed before it, so one run lists all the work
-# left. Each step's verdict goes to results.txt, which make release reads. A level is signed off only by SIGNOFF PASS, and signoff exits 0 for
-# OPEN and PARTIAL too, so its last line decides.
+# left. Each step's verdict goes to results.txt, which make release reads. A
+# level is signed off only by SIGNOFF PASS, and signoff exits 0 for OPEN and
+# PARTIAL too, so its last line decides.
+#
+# The top's flow reads the committed slice views, so the slice's flow and
+# sign-off run beside the top's stages up to detailed routing, each on half
+# of SIGNOFF_CORES. The top's ECO and hold rounds need the slice's GDS and
+# take every core after that. The own checks read only the final databases
+# and sign-off's reports, and none reads another's results, so they run side
+# by side once sign-off is done (each takes at most 4 threads).
 SIGNOFF_CORES = 4
+SIGNOFF_HALF = $(shell echo $$(( $(SIGNOFF_CORES) / 2 > 0 ? $(SIGNOFF_CORES) / 2 : 1 )))
 SIGNOFF_LOGS = build/signoff/make
-# The own checks read only the final databases and sign-off's reports, and
-# none reads another's results, so they run side by side once sign-off is
-# done (each takes at most 4 threads); one after another they took about
-# 70 minutes.
-SIGNOFF_STEPS = slice-views slice-handoff signoff-slice top-hold signoff-top
+SIGNOFF_SLICE_STEPS = slice-views slice-handoff signoff-slice
+SIGNOFF_SIDE_STEPS = top-route
+SIGNOFF_TOP_STEPS = top-hold signoff-top
 SIGNOFF_CHECKS = check-four-state check-slvt check-ir-sum check-scan-shift check-clock-tree check-flat-timing \
   check-idle-power check-floorplan check-withdrawn
 
 .PHONY: signoff signoff-slice signoff-top
 
+# $(call signoff_steps,STEPS,CORES) runs steps in order, one verdict file each
+signoff_steps = for step in $(1); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(2) TOP_CORES=$(2) SIGNOFF_CORES=$(2) \
+	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    echo "PASS  $$step ($$(( $$(date +%s) - start )) s)" > $(SIGNOFF_LOGS)/$$step.verdict; \
+	  else \
+	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(SIGNOFF_LOGS)/$$step.log" > $(SIGNOFF_LOGS)/$$step.verdict; \
+	  fi; \
+	  cat $(SIGNOFF_LOGS)/$$step.verdict; \
+	done
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/results.txt $(SIGNOFF_LOGS)/*.verdict; \
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(SIGNOFF_CORES) TOP_CORES=$(SIGNOFF_CORES) \
-	      > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    echo "PASS  $$step ($$(( $$(date +%s) - start )) s)"; \
-	    echo "PASS $$step" >> $(SIGNOFF_LOGS)/results.txt; \
-	  else \
-	    failed="$$failed $$step"; \
-	    echo "FAIL $$step" >> $(SIGNOFF_LOGS)/results.txt; \
-	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s), see $(SIGNOFF_LOGS)/$$step.log"; \
-	    grep -E '^(FAIL|SIGNOFF|stage )' $(SIGNOFF_LOGS)/$$step.log | tail -5 | sed 's/^/      /'; \
-	  fi; \
-	done; \
+	( $(call signoff_steps,$(SIGNOFF_SLICE_STEPS),$(SIGNOFF_HALF)) ) & \
+	( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(shell echo $$(( $(SIGNOFF_CORES) - $(SIGNOFF_HALF) > 0 ? $(SIGNOFF_CORES) - $(SIGNOFF_HALF) : 1 ))))) & \
+	wait; \
+	$(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIGNOFF_CORES)); \
 	for step in $(SIGNOFF_CHECKS); do \
 	  ( start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
@@ -55,9 +64,9 @@ signoff:
 	    fi ) & \
 	done; \
 	wait; \
-	for step in $(SIGNOFF_CHECKS); do \
+	failed=""; \
+	for step in $(SIGNOFF_SLICE_STEPS) $(SIGNOFF_SIDE_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_CHECKS); do \
 	  if grep -q '^PASS' $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null; then \
-	    cat $(SIGNOFF_LOGS)/$$step.verdict; \
 	    echo "PASS $$step" >> $(SIGNOFF_LOGS)/results.txt; \
 	  else \
 	    failed="$$failed $$step"; \
@@ -66,6 +75,7 @@ signoff:
 	    grep -E '^(FAIL|SIGNOFF|stage )' $(SIGNOFF_LOGS)/$$step.log | tail -5 | sed 's/^/      /'; \
 	  fi; \
 	done; \
+	for step in $(SIGNOFF_CHECKS); do cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null; done; \
 	echo "failed:$${failed:- none}"; \
 	test -z "$$failed"
 

@@ -32,7 +32,7 @@ VIEW_CORNERS = slow:SS typical:TT fast:FF
 TOP_SIGNOFF_DIR = build/signoff/sarabande_cr
 SLICE_SIGNOFF_DIR = build/signoff/cr_slice
 
-top-write-views:
+top-write-views: $(TOP_SLICE_VIEWS)/cr_slice_typical.lib
 	mkdir -p $(TOP_VIEWS)
 	rm -f $(TOP_VIEWS)/sarabande_cr_*.lib $(TOP_VIEWS)/sarabande_cr.lef
 	for pair in $(VIEW_CORNERS); do \

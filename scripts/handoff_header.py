@@ -4,10 +4,12 @@
 Each copy starts with a comment that names the make target that made it and
 the file it was copied from, in the file's own comment syntax (# for LEF,
 /* */ for Liberty). The header holds no date, so that a rebuilt view equals
-the committed one when its content is the same. An unknown file kind or a
-missing file fails.
+the committed one when its content is the same. With --strip, committed
+copies are written back without their header, as the slice flow wrote them.
+An unknown file kind, a missing file or a copy without the header fails.
 
 Usage: handoff_header.py --target TARGET --out FOLDER FILE...
+       handoff_header.py --strip --out FOLDER FILE...
 """
 
 import argparse
@@ -19,10 +21,13 @@ COMMENTS = {".lef": ("# ", ""), ".lib": ("/* ", " */")}
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--target", required=True)
+    parser.add_argument("--target")
+    parser.add_argument("--strip", action="store_true")
     parser.add_argument("--out", required=True)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
+    if not args.strip and not args.target:
+        sys.exit("handoff_header: give --target or --strip")
 
     os.makedirs(args.out, exist_ok=True)
     for name in args.files:
@@ -35,6 +40,14 @@ def main():
         with open(name) as handle:
             body = handle.read()
         target = os.path.join(args.out, os.path.basename(name))
+        if args.strip:
+            first, _, rest = body.partition("\n")
+            if not (first.startswith(f"{start}Generated file: written by ") and first.endswith(end)):
+                sys.exit(f"handoff_header: {name} has no hand-off header")
+            with open(target, "w") as handle:
+                handle.write(rest)
+            print(f"handoff_header: {target}")
+            continue
         with open(target, "w") as handle:
             handle.write(f"{start}Generated file: written by '{args.target}' from {os.path.basename(name)}, "
                          f"a view of the routed slice; do not edit.{end}\n")

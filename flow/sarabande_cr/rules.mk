@@ -9,7 +9,12 @@ TOP_HOLD_LOGS = $(TOP_WORK)/logs/asap7/sarabande_cr/eco_hold
 TOP_FINAL_RESULTS = $(TOP_HOLD_RESULTS)
 TOP_FINAL_LOGS = $(TOP_HOLD_LOGS)
 TOP_SLICE_WORK = $(CURDIR)/build/cr_slice
-TOP_SLICE_VIEWS ?= $(TOP_SLICE_WORK)/views
+# The top reads the committed slice views (views/cr_slice) without their
+# header, so that its flow can run beside the slice's. Sign-off's rebuilt
+# check holds them equal to the slice's rebuilt views, so a change that moves
+# the slice's views is built and committed first (make slice-handoff-commit).
+TOP_COMMITTED_VIEWS = $(CURDIR)/build/sarabande_cr/committed_views
+TOP_SLICE_VIEWS ?= $(TOP_COMMITTED_VIEWS)
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/cr_slice.lef
 TOP_SLICE_GDS ?= $(TOP_SLICE_WORK)/results/asap7/cr_slice/eco/6_final.gds
 # The top routes against a copy of the abstract whose M6 obstruction is a
@@ -67,7 +72,8 @@ TOP_place_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESUL
   $(addprefix $(TOP_FLOW)/,place_setup.tcl middle_channel.tcl strip_registers.tcl \
   place_finish.tcl scan_stitch.tcl place_repair.tcl)
 TOP_cts_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-  $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_summary.tcl clock_balance.tcl clock_taps.tcl)
+  $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_summary.tcl clock_balance.tcl clock_taps.tcl) \
+  $(CURDIR)/flow/clock_sizing.tcl
 TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
@@ -137,6 +143,10 @@ top-eco: top-gds
 top-hold: top-eco
 	$(call stage,TOP,hold,$(MAKE) --no-print-directory top-write-hold)
 	python3 scripts/check_withdrawn.py $(TOP_HOLD_RESULTS)/6_final.odb
+
+.SECONDARY: $(addprefix $(TOP_COMMITTED_VIEWS)/,cr_slice.lef cr_slice_slow.lib cr_slice_typical.lib cr_slice_fast.lib)
+$(TOP_COMMITTED_VIEWS)/%: $(CURDIR)/views/cr_slice/% scripts/handoff_header.py
+	python3 scripts/handoff_header.py --strip --out $(TOP_COMMITTED_VIEWS) $<
 
 # The flow's copies of the slice views are written whenever a view or the
 # script changes; the stages that read them go by their content.
