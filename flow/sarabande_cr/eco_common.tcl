@@ -96,8 +96,10 @@ proc eco_reroute {block before touched drc_report what tag} {
 # moved one pin of a routed net to a new cell beside it (a delay cell in
 # front of a clock tap), the copy that it reads names the new pin in the
 # net's section (spef_pin_move.py says why); every other net keeps its
-# section as extracted. eco_snapshot_pins takes each net's pins before the
-# edits.
+# section as extracted. With drop set, every other net whose pins changed
+# is left out of the copy and keeps its placement estimate, since its old
+# section would time it on the wire it had before the edit. eco_snapshot_pins
+# takes each net's pins before the edits.
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -117,7 +119,7 @@ proc eco_snapshot_pins {block} {
 
 # Reads SPEF for every corner, with a pin moved in its section where one
 # pin of a net gave way to a new one within near database units of it
-proc eco_read_spef {block spef tag {near 10000}} {
+proc eco_read_spef {block spef tag {near 10000} {drop 0}} {
   set moves {}
   foreach net [$block getNets] {
     set name [$net getName]
@@ -127,14 +129,20 @@ proc eco_read_spef {block spef tag {near 10000}} {
     if {$old eq $now} continue
     set gone [lmap pin $old {expr {$pin in $now ? [continue] : $pin}}]
     set came [lmap pin $now {expr {$pin in $old ? [continue] : $pin}}]
-    if {[llength $gone] != 1 || [llength $came] != 1} continue
-    set old_inst [$block findInst [file dirname [lindex $gone 0]]]
-    set new_inst [$block findInst [file dirname [lindex $came 0]]]
-    if {$old_inst eq "NULL" || $new_inst eq "NULL"} continue
-    lassign [$old_inst getLocation] x0 y0
-    lassign [$new_inst getLocation] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) <= $near} {
+    set moved 0
+    if {[llength $gone] == 1 && [llength $came] == 1} {
+      set old_inst [$block findInst [file dirname [lindex $gone 0]]]
+      set new_inst [$block findInst [file dirname [lindex $came 0]]]
+      if {$old_inst ne "NULL" && $new_inst ne "NULL"} {
+        lassign [$old_inst getLocation] x0 y0
+        lassign [$new_inst getLocation] x1 y1
+        set moved [expr {abs($x1 - $x0) + abs($y1 - $y0) <= $near}]
+      }
+    }
+    if {$moved} {
       lappend moves "$name [lindex $gone 0] [lindex $came 0]"
+    } elseif {$drop} {
+      lappend moves $name
     }
   }
   set copy $spef

@@ -50,6 +50,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+eco_snapshot_pins $block
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -placement
@@ -210,10 +211,12 @@ foreach pin_name [lsort -unique $detour_pins] {
   eco_detour $net
 }
 puts "eco_finish: $detoured buffers for nets that go round a slice"
+
+# A net that the edits changed keeps its placement estimate (eco_read_spef):
+# read back as extracted, a split net took the routed wire of all its old
+# loads, and the hold round had to mend what that misjudged.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+eco_read_spef $block $spef 6_eco_finish 10000 1
 
 # The margin is 30% here: u_out_merge.g_slice[3].data_q[126]/D met the limit
 # on the flow's extraction and read 331.0 ps at sign-off (run sarabande_cr-4).
@@ -246,9 +249,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco_finish: pass $pass after repair, [expr {$detoured - $count}] more buffers for nets that go round a slice"
   if {$detoured == $count} break
   estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  eco_read_spef $block $spef 6_eco_finish 10000 1
   repair_design -slew_margin 30 -cap_margin 20
 }
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

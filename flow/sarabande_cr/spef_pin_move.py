@@ -12,11 +12,15 @@ names the new pin where it named the old one, so the routed wire reaches
 the new pin.
 
 Each line of the moves file is: NET OLD_PIN NEW_PIN, pins as
-INSTANCE/TERMINAL in the database's names. Names in the file are matched
-after removing SPEF's escapes. A move whose net or old pin is not in the
-file fails, as does a file without a name map.
+INSTANCE/TERMINAL in the database's names. A line that holds a net alone
+leaves that net's section out of the copy, for a net whose pins an edit
+changed otherwise (a split or a new load), so that it keeps the placement
+estimate that the round gives it. Names in the file are matched after
+removing SPEF's escapes. A move whose net or old pin is not in the file
+fails, as does a file without a name map. A net to leave out that the file
+does not hold is no error, since a net that an edit made has no section.
 
-Usage: spef_pin_move.py IN.spef OUT.spef MOVES.txt
+Usage: spef_pin_move.py IN.spef OUT.spef MOVES.txt   (NET OLD_PIN NEW_PIN, or NET, a line)
 """
 
 import os
@@ -37,23 +41,34 @@ def main():
         sys.exit(__doc__.split("Usage: ")[1].strip())
     source, target, move_list = sys.argv[1:]
     moves = {}
+    drops = set()
     with open(move_list) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if not fields:
                 continue
+            if len(fields) == 1:
+                drops.add(fields[0])
+                continue
             if len(fields) != 3:
-                sys.exit(f"spef_pin_move: {move_list}:{number}: expected NET OLD_PIN NEW_PIN")
+                sys.exit(f"spef_pin_move: {move_list}:{number}: expected NET OLD_PIN NEW_PIN or NET")
             net, old, new = fields
             moves.setdefault(net, {})[old] = new
+    if drops & set(moves):
+        sys.exit(f"spef_pin_move: {move_list}: a net both moves a pin and is left out")
 
     names = {}
     in_map = False
     saw_map = False
     section = None
     found = set()
+    dropped = 0
+    skipping = False
     with open(source) as spef, open(target + ".partial", "w") as out:
         for line in spef:
+            if skipping:
+                skipping = not line.startswith("*END")
+                continue
             if line.startswith("*NAME_MAP"):
                 in_map = saw_map = True
             elif in_map:
@@ -66,6 +81,10 @@ def main():
                 in_map = False
                 token = line.split()[1]
                 net = names.get(token, unescape(token))
+                if net in drops:
+                    skipping = True
+                    dropped += 1
+                    continue
                 section = moves.get(net)
                 if section is not None:
                     section = (net, section)
@@ -94,7 +113,8 @@ def main():
         sys.exit(f"spef_pin_move: {len(missing)} pins not found in their nets' sections, such as "
                  f"{missing[0][1]} on {missing[0][0]}")
     os.replace(target + ".partial", target)
-    print(f"spef_pin_move: {sum(len(pins) for pins in moves.values())} pins moved in {target}")
+    print(f"spef_pin_move: {sum(len(pins) for pins in moves.values())} pins moved and {dropped} nets left out "
+          f"in {target}")
 
 
 if __name__ == "__main__":
