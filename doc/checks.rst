@@ -508,26 +508,37 @@ Full sign-off run
 
 ``make signoff`` rebuilds both levels from the committed files and judges
 them. Each step is a make call of its own, with its log in
-``build/signoff/make/``, and runs in this order:
+``build/signoff/make/``, and runs in three phases:
 
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - phase
+     - step
      - what it runs
-   * - ``slice-views``
-     - the slice flow from synthesis to GDS, then its views, one session a corner
-   * - ``signoff-slice``
-     - ``signoff run signoff/cr_slice.toml --out build/signoff/cr_slice``
-   * - ``top-hold``
-     - the top flow from synthesis to GDS, against the slice views and GDS,
-       then the ECO's two rounds on the routed top and its hold round
-   * - ``signoff-top``
-     - ``signoff run signoff/sarabande_cr.toml --out build/signoff/sarabande_cr``
-   * - ``check-four-state`` to ``check-withdrawn``
-     - the checks of the table above, side by side once ``signoff-top`` is
-       done (each reads only the final databases and the sign-off reports),
-       listed in the table's order
+   * - 1, slice
+     - ``slice-views``, ``slice-handoff``, ``signoff-slice``
+     - the slice flow from synthesis to GDS and its ECO, its views (one
+       session a corner), the hand-off copies with their header, and
+       ``signoff run signoff/cr_slice.toml --out build/signoff/cr_slice``
+   * - 1, beside the slice
+     - ``top-route``
+     - the top flow from synthesis to detailed routing, against the
+       committed slice views (``views/cr_slice``, stripped of their header
+       under ``build/sarabande_cr/committed_views``)
+   * - 2
+     - ``top-hold``, ``signoff-top``
+     - the top's GDS against the rebuilt slice GDS, the ECO's two rounds on
+       the routed top and its hold round, then ``signoff run
+       signoff/sarabande_cr.toml --out build/signoff/sarabande_cr``
+   * - 3
+     - ``check-four-state`` to ``check-withdrawn``
+     - the checks of the table above, side by side (each reads only the final
+       databases and the sign-off reports), listed in the table's order
+
+The top's sign-off holds the committed views equal to the rebuilt ones (its
+``rebuilt`` check), so a change that moves the slice's views is built and
+committed first (``make slice-handoff-commit``).
 
 A failed step does not stop the run. Each step prints one ``PASS`` or
 ``FAIL`` line with its time, a failure also the last ``FAIL``, ``SIGNOFF``
@@ -537,10 +548,12 @@ missing input, a crash or a time-out, fails like any other. A sign-off step
 passes only on ``SIGNOFF PASS``, because ``signoff`` exits 0 for ``OPEN`` and
 ``PARTIAL`` too.
 
-Every flow and sign-off step gets 4 threads (``SIGNOFF_CORES``):
-``NUM_CORES`` and ``TOP_CORES`` of the flows and ``signoff -j``; the checks
-keep their own settings (at most 4 threads each). The
-run takes hours. In ``cr_slice-3`` detailed routing of the slice alone took
+In phase 1 the slice's steps get ``SIGNOFF_SLICE_CORES`` threads (8, the
+count that built the committed views) and ``top-route`` the rest of
+``SIGNOFF_CORES`` (default 4, at least 1); phase 2 gets all of
+``SIGNOFF_CORES``. A step's count is its ``NUM_CORES``, ``TOP_CORES`` and
+``signoff -j``; the checks keep their own settings (at most 4 threads each).
+The run takes hours. In ``cr_slice-3`` detailed routing of the slice alone took
 83 minutes and the slice's sign-off 31, and the checks add about an hour for
 the gate-level idle-power bench and the top's scan simulation.
 

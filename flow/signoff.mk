@@ -20,13 +20,16 @@ orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) 
 # PARTIAL too, so its last line decides.
 #
 # The top's flow reads the committed slice views, so the slice's flow and
-# sign-off run beside the top's stages up to detailed routing, each on half
-# of SIGNOFF_CORES. The top's ECO and hold rounds need the slice's GDS and
+# sign-off run beside the top's stages up to detailed routing. The slice
+# takes SIGNOFF_SLICE_CORES threads, the count that built the committed
+# views, so that its rebuilt views repeat them whatever SIGNOFF_CORES is;
+# the top takes the rest. The top's ECO and hold rounds need the slice's GDS and
 # take every core after that. The own checks read only the final databases
 # and sign-off's reports, and none reads another's results, so they run side
 # by side once sign-off is done (each takes at most 4 threads).
 SIGNOFF_CORES = 4
-SIGNOFF_HALF = $(shell echo $$(( $(SIGNOFF_CORES) / 2 > 0 ? $(SIGNOFF_CORES) / 2 : 1 )))
+SIGNOFF_SLICE_CORES = 8
+SIGNOFF_SIDE_CORES = $(shell echo $$(( $(SIGNOFF_CORES) - $(SIGNOFF_SLICE_CORES) > 0 ? $(SIGNOFF_CORES) - $(SIGNOFF_SLICE_CORES) : 1 )))
 SIGNOFF_LOGS = build/signoff/make
 SIGNOFF_SLICE_STEPS = slice-views slice-handoff signoff-slice
 SIGNOFF_SIDE_STEPS = top-route
@@ -51,8 +54,8 @@ signoff_steps = for step in $(1); do \
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/results.txt $(SIGNOFF_LOGS)/*.verdict; \
-	( $(call signoff_steps,$(SIGNOFF_SLICE_STEPS),$(SIGNOFF_HALF)) ) & \
-	( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(shell echo $$(( $(SIGNOFF_CORES) - $(SIGNOFF_HALF) > 0 ? $(SIGNOFF_CORES) - $(SIGNOFF_HALF) : 1 ))))) & \
+	( $(call signoff_steps,$(SIGNOFF_SLICE_STEPS),$(SIGNOFF_SLICE_CORES)) ) & \
+	( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(SIGNOFF_SIDE_CORES)) ) & \
 	wait; \
 	$(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIGNOFF_CORES)); \
 	for step in $(SIGNOFF_CHECKS); do \
