@@ -549,9 +549,10 @@ passes only on ``SIGNOFF PASS``, because ``signoff`` exits 0 for ``OPEN`` and
 ``PARTIAL`` too.
 
 In phase 1 the slice's steps get ``SIGNOFF_SLICE_CORES`` threads (8, the
-count that built the committed views) and ``top-route`` the rest of
-``SIGNOFF_CORES`` (default 4, at least 1); phase 2 gets all of
-``SIGNOFF_CORES``. A step's count is its ``NUM_CORES``, ``TOP_CORES`` and
+count that built the committed views) and ``top-route`` gets
+``SIGNOFF_CORES`` (default 4), since the top's stages before detailed
+routing run mostly on one thread and the slice is done before the top's
+detailed routing starts; phase 2 gets ``SIGNOFF_CORES``. A step's count is its ``NUM_CORES``, ``TOP_CORES`` and
 ``signoff -j``; the checks keep their own settings (at most 4 threads each).
 The run takes hours. In ``cr_slice-3`` detailed routing of the slice alone took
 83 minutes and the slice's sign-off 31, and the checks add about an hour for

@@ -99,6 +99,20 @@ check-withdrawn:
 	python3 scripts/check_withdrawn.py $(addprefix $(CHECK_SLICE_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_SLICE_FINAL) \
 	  $(CHECK_SLICE_NETLIST) $(addprefix $(CHECK_TOP_RESULTS)/,1_2_yosys.v 3_place.odb) $(CHECK_TOP_FINAL)/6_final.odb
 
+# POWER BREAKDOWN
+# Reads the window SAIF that check-idle-power leaves, so run that first.
+# The SAIF must be there and not older than the final databases.
+POWER_BREAKDOWN_SAIF = $(CHECK_OUT)/idle_power/workload_window.saif
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(CHECK_CURRENT_SLICE) $(POWER_BREAKDOWN_SAIF)
+	$(CHECK_CURRENT_TOP) $(POWER_BREAKDOWN_SAIF)
+	python3 scripts/power_breakdown.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) \
+	  --slice-spef $(CHECK_SLICE_SPEF_TT) --top-spef $(CHECK_TOP_SPEF_TT) --saif $(POWER_BREAKDOWN_SAIF) \
+	  --sdc $(CHECK_TOP_SDC) --threads 4 --out $(CHECK_OUT)/power_breakdown
+
 # CLOCK GATING ACTIVITY
 # Simulates the RTL alone, so it needs nothing from the flow.
 CHECK_GATING_MUTANTS = tests/cases/clock_gating_mutants

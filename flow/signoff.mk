@@ -22,14 +22,17 @@ orfs_stage = $(call stage,$(1),$(2),$($(1)_ORFS) $(addprefix -o ,$($(1)_INPUTS) 
 # The top's flow reads the committed slice views, so the slice's flow and
 # sign-off run beside the top's stages up to detailed routing. The slice
 # takes SIGNOFF_SLICE_CORES threads, the count that built the committed
-# views, so that its rebuilt views repeat them whatever SIGNOFF_CORES is;
-# the top takes the rest. The top's ECO and hold rounds need the slice's GDS and
+# views, so that its rebuilt views repeat them whatever SIGNOFF_CORES is.
+# The top takes SIGNOFF_CORES as well: its stages before detailed routing
+# (synthesis, placement, clock tree, global routing) run mostly on one
+# thread, and the slice is done before the top's detailed routing starts.
+# The top's ECO and hold rounds need the slice's GDS and
 # take every core after that. The own checks read only the final databases
 # and sign-off's reports, and none reads another's results, so they run side
 # by side once sign-off is done (each takes at most 4 threads).
 SIGNOFF_CORES = 4
 SIGNOFF_SLICE_CORES = 8
-SIGNOFF_SIDE_CORES = $(shell echo $$(( $(SIGNOFF_CORES) - $(SIGNOFF_SLICE_CORES) > 0 ? $(SIGNOFF_CORES) - $(SIGNOFF_SLICE_CORES) : 1 )))
+SIGNOFF_SIDE_CORES = $(SIGNOFF_CORES)
 SIGNOFF_LOGS = build/signoff/make
 SIGNOFF_SLICE_STEPS = slice-views slice-handoff signoff-slice
 SIGNOFF_SIDE_STEPS = top-route
