@@ -126,8 +126,39 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the edits did not touch: in cr_slice-7 the scan enable pin of
+# g_lane[1].u_rotator.stage5_symbols[19], 40 um from the nearest new buffer.
+# The wires of the nets that it names are then removed as well, and the
+# router runs again, at most three times.
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log eco_detailed_route} message]} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
+    error $message
+  }
+  set removed 0
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, whose instance is not in the design"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, the wires of $removed of their nets removed, routing again"
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
