@@ -415,6 +415,230 @@ straps cross its M6 pins, so that the slice check includes the M6 pins' own
 drop. Current density is not checked, because the ASAP7 technology LEF has no
 current limits.
 
+Measured at full load
+---------------------
+
+The plan above was written before any layout. This section breaks the
+measured full-load power of the standard cells down by level, unit and kind,
+and names where it departs from the plan. Every figure is at TT over the
+``workload`` run's steady window (42,281 to 45,046 ns, 2,765 ns, 2,938
+``clk_dsp`` cycles), with the activity of the gate-level simulation that
+``make check-idle-power`` runs on the final netlists, so it leaves out
+glitches, as that check does.
+
+Release 1.0
+~~~~~~~~~~~
+
+On the final databases of run ``sarabande_cr-9`` (release 1.0), each cell's
+power from OpenSTA's ``report_power -instances`` with the window's SAIF, in
+a session outside make that loads the design as ``scripts/power_breakdown.tcl``
+does (per slice: the mean of the eight slices):
+
+.. list-table:: Standard-cell power at full load by kind, release 1.0 (mW)
+   :header-rows: 1
+
+   * - kind
+     - a slice
+     - eight slices
+     - top's own cells
+     - instance
+   * - registers (clock pins, data and internal)
+     - 10.17
+     - 81.4
+     - 7.25
+     - 88.6
+   * - clock buffers (of which ``BUFx24``)
+     - 8.09 (7.85, 321 cells)
+     - 64.7
+     - 11.12 (9.67, 431 cells)
+     - 75.8
+   * - combinational logic
+     - 12.48
+     - 99.8
+     - 2.08
+     - 101.9
+   * - repair buffers (placement, timing and ECO repair)
+     - 2.97
+     - 23.8
+     - 4.61
+     - 28.4
+   * - hold buffers
+     - 0.71
+     - 5.7
+     - 0.97
+     - 6.7
+   * - total
+     - 34.4
+     - 275.4
+     - 26.05
+     - 301.4
+
+``make check-idle-power`` gives 300.590 mW for the same window, in the
+groups Sequential 88.48 mW, Combinational 135.60 mW and Clock 76.51 mW. The
+per-cell rows, whose slice figures are rounded means of the eight slices,
+sum 0.8 mW higher; the difference was not traced. Registers that the
+window never writes drew 1.56 mW a slice (1,174 flops; 560 of them the
+correction table and 184 the steal register) and 2.31 mW at the top (1,802
+flops; the statistics counters' ``count_q`` 1,024 flops and 1.39 mW). A held
+``SDFHx1`` flop draws 1.335 uW, its clock pin alone.
+
+Against the plan (*Standard-cell power*), which gave the instance 134.8 mW
+with 43,940 flops at 2.0 uW each and 0.19 uW of data switching for each
+of 230,000 cells, release 1.0 drew 300.6 mW. The flops are about as many as
+planned (4,674 scan flops a slice and 3,954 at the top), so the difference
+lies in what each costs and in the logic around them. The three largest
+causes:
+
+1. Combinational, repair and hold cells: 137.0 mW against the plan's data
+   term of 46.6 mW. A slice has 46,239 cells after synthesis (the plan's
+   first estimate was 27,000) and 48,377 placed, and the rotators, the
+   sin/cos tables and the loop filter switch on every cycle at full load.
+   Repair adds 28.4 mW that the plan did not count.
+2. The clock tree's buffers: 75.8 mW against the plan's allowance of
+   0.84 uW a flop (36.9 mW, leaf wire and pins included). Both trees were
+   built of ``BUFx24`` down to their leaves (321 a slice, 431 at the top),
+   sized for insertion delay rather than for the 20 to 30 sinks each leaf
+   drives.
+3. The registers' own power: 88.6 mW against 51.0 mW for their clock pins
+   alone (1.16 uW each). Datapath flops switch their data on most cycles, and
+   their internal power on a data edge comes on top of the clock pin's.
+
+Register clock gating at full load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The share of cycles on which each group of registers is clocked and written,
+from an RTL simulation of the ``workload`` run over the same window
+(``rtl_write_duty`` of ``scripts/power_breakdown.py``, on the RTL of release
+1.1). A register counts as written in every cycle that its load enable is
+high, or in every cycle where it has none. Per slice, the mean of the eight:
+
+.. list-table:: Registers by unit: clocked and written, cycles of 8, release 1.1 RTL
+   :header-rows: 1
+
+   * - level and unit
+     - bits
+     - behind a unit clock gate
+     - clocked
+     - written
+     - clocked but not written (bits a cycle)
+   * - slice: rotators
+     - 886
+     - 0
+     - 8
+     - 8
+     - 0
+   * - slice: phase ramp and sin/cos
+     - 311
+     - 0
+     - 8
+     - 8
+     - 0
+   * - slice: symbol queue logic
+     - 684
+     - 0
+     - 8
+     - 8
+     - 0
+   * - slice: slicer, phase detector and loop filter
+     - 1,604
+     - 584 (correction table)
+     - 5.09
+     - 5.05
+     - 7.0
+   * - slice: context store logic
+     - 437
+     - 187 (steal register)
+     - 4.58
+     - 3.65
+     - 51.0
+   * - slice: stage registers (``cr_slice`` itself)
+     - 556
+     - 0
+     - 8
+     - 7.90
+     - 7.0
+   * - slice: slice control
+     - 112
+     - 0
+     - 8
+     - 5.09
+     - 40.9
+   * - slice: pilot check
+     - 109
+     - 0
+     - 8
+     - 1.76
+     - 84.9
+   * - top: input distribution
+     - 1,074
+     - 0
+     - 8
+     - 8
+     - 0
+   * - top: output merge
+     - 1,126
+     - 0
+     - 8
+     - 8
+     - 0
+   * - top: statistics
+     - 1,260
+     - 0
+     - 8
+     - 3.33
+     - 735.4
+   * - top: command bus
+     - 153
+     - 0
+     - 8
+     - 8
+     - 0
+   * - top: register port (``cfg_clk`` and ``clk_dsp``)
+     - 174
+     - 89 (``cfg_clk`` side)
+     - 4.39
+     - 0.54
+     - 83.7
+
+Every slice register is also behind the slice's own clock gate, which is
+open at full load. In release 1.0 the correction table and the steal
+register were clocked on all 8 cycles and written on none in the window.
+What is left clocked and not written is about 191 bits a slice (the pilot
+check's position and table registers, the context store's read and reload
+registers and the slice control's command registers) and 819 bits at the
+top, 735 of them the statistics counters; at about 1.3 uW a flop that is
+about 2 mW for the eight slices and 1.1 mW at the top. The datapath
+registers, which are most of the rest, are written on every cycle at full
+load, so clock gating has little more to give.
+
+Macro access at full load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same RTL simulation, on how many cycles of eight each macro is
+accessed. The kit's Liberty charges every clock edge of a macro, accessed or
+not.
+
+.. list-table:: Macro access duty at full load, release 1.1 RTL
+   :header-rows: 1
+
+   * - macro
+     - per slice
+     - read
+     - written
+   * - ``fakeregfile_32x46`` (context store, ``rclk`` and ``wclk``)
+     - 4
+     - 7.99 of 8
+     - 8.00 of 8 (7.997 in banks 0 and 3)
+   * - ``fakeram7_128x64`` (symbol queue, one port)
+     - 4
+     - 4 of 8
+     - 4 of 8
+
+Every macro is accessed on every cycle at full load: the context store's
+read and write ports each serve a subcarrier each cycle, and each queue
+macro alternates a write and a read. Gating a macro's clock on cycles
+without an access would save nothing at full load; it acts only in gaps.
+
 Estimates and runs
 ------------------
 

@@ -54,9 +54,13 @@ signoff_steps = for step in $(1); do \
 	  cat $(SIGNOFF_LOGS)/$$step.verdict; \
 	done
 
+# Both levels' flows read the platform copy, so it is made before they start
+# side by side: two copies made at once write the same folder.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/results.txt $(SIGNOFF_LOGS)/*.verdict; \
+	$(MAKE) --no-print-directory platform > $(SIGNOFF_LOGS)/platform.log 2>&1 || \
+	  { echo "FAIL  platform, see $(SIGNOFF_LOGS)/platform.log"; exit 1; }; \
 	( $(call signoff_steps,$(SIGNOFF_SLICE_STEPS),$(SIGNOFF_SLICE_CORES)) ) & \
 	( $(call signoff_steps,$(SIGNOFF_SIDE_STEPS),$(SIGNOFF_SIDE_CORES)) ) & \
 	wait; \
