@@ -540,6 +540,13 @@ The top's sign-off holds the committed views equal to the rebuilt ones (its
 ``rebuilt`` check), so a change that moves the slice's views is built and
 committed first (``make slice-handoff-commit``).
 
+The two levels' detailed routing can overlap in phase 1. The top's takes
+23.5 GB at its peak and the slice's ECO route about 15 GB, so on a machine
+of 48 GB nothing else heavy may run beside ``make signoff``: in the first
+attempt of run ``sarabande_cr-10`` a landing check run beside it (the
+slice's placement and both levels' function checks) pushed the machine out
+of memory, and the kernel killed the top's router.
+
 A failed step does not stop the run. Each step prints one ``PASS`` or
 ``FAIL`` line with its time, a failure also the last ``FAIL``, ``SIGNOFF``
 and ``stage`` lines of its log, and the run ends with the list of failed
