@@ -503,6 +503,32 @@ causes:
    alone (1.16 uW each). Datapath flops switch their data on most cycles, and
    their internal power on a data edge comes on top of the clock pin's.
 
+Changes for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown above led to three changes, each aimed at one cause:
+
+* Clock tree (cause 2): after each tree is built, ``flow/clock_sizing.tcl``
+  resizes its leaf buffers to ``BUFx4f`` and the buffers that drive only
+  leaves to ``BUFx12f`` in the slice and ``BUFx8`` at the top, and upsizes a
+  leaf again where its clock pins would pass 60 ps of slew at SS.
+* Registers clocked and never written (part of cause 3): the slice's
+  correction table (584 bits) and steal register (187 bits) get clock gates
+  of their own (specification, *Clocks, gating and resets*).
+* Power recovery after repair (cause 1): ``repair_timing -recover_power 100``
+  on release 1.0's globally routed slice saved only 0.4 mW a slice, in a
+  trial outside make, and was not taken into the flow.
+
+In run ``sarabande_cr-10`` a slice draws 28.38 mW of standard-cell power at
+full load (release 1.0: 34.4 mW): the clock buffers fell from 8.09 to
+3.10 mW and the registers from 10.17 to 9.21 mW, and the combinational
+logic stayed at 12.70 mW (runs/sarabande_cr-10.rst, *Slice power at full
+load by kind*). The top's own cells and the instance as a whole were not
+measured in that run, whose top stopped in its first ECO round. With the
+top unchanged the instance would draw about 253 mW (an estimate), above
+the 240.0 mW target. The table below shows why gating more registers cannot
+close that: what is left clocked but not written is about 3 mW in all.
+
 Register clock gating at full load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

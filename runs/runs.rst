@@ -317,3 +317,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router), 0 (deck)
      - 3,646
      - SIGNOFF PASS, 30 checks, at both levels from one make signoff (commit fd52eea), every own check passes; every database equal to those of sarabande_cr-6 to -8; signoff run --release SIGNOFF PASS at both levels; release 1.0 at commit 22fb6dc, signed off
+   * - release 1.1 changes (clock gates, sized clock trees, committed-view flow) from a clean checkout
+     - sarabande_cr-10
+     - slice sign-off; top detailed routing, first ECO round stopped
+     - 2.7 (top, flow's extraction); slice +13.1 at sign-off
+     - 0
+     - slice +5.3 at sign-off; top not signed off
+     - 0 (FastRoute)
+     - slice 0 (router), 0 (deck); top not run
+     - slice 6,241.8; top not measured
+     - slice SIGNOFF FAIL, 28 checks passed, only the record of power_mw (63.894 mW at full load against 32.546 mW recorded over the whole run; recorded again); slice IR at full load 0.231% VDD, 0.319% VSS; top's first ECO round stopped in repair_timing with GRT-0703 (commit e108c8f); no top sign-off or own checks

@@ -21,6 +21,19 @@ PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
 commit 22fb6dc, signed off, with 34 files
 (runs/sarabande_cr-9.rst). `signoff/pending` holds no row.
 
+Release 1.1, which cuts full-load power, is not made yet. The main branch
+holds its changes (clock gates on the slice's correction table and steal
+register, clock trees sized for power, the top's flow on the committed slice
+views beside the slice's, the second ECO round's SPEF fix) and they are not
+yet signed off at the top. In run sarabande_cr-10, from a clean checkout of
+e108c8f, the slice passed every sign-off check but the record of its power,
+which moved as intended and is now recorded: 63.894 mW at full load against
+69.83 mW for release 1.0's slice (standard cells 28.38 against 34.4 mW), IR
+drop 0.231% on VDD and 0.319% on VSS at full load. The top's first ECO
+round stopped in timing repair (`GRT-0703`), so the top was not signed off
+and the figures in the table below are still release 1.0's
+(runs/sarabande_cr-10.rst).
+
 The top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
 port skew is 28.0 ps against 47.05 ps, and DRC, LVS, equivalence, RTL
@@ -86,7 +99,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | sarabande_cr-9, `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | sarabande_cr-9, slice sign-off, size check |
 | top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight; 24,614 placed | sarabande_cr-9, sign-off size check |
-| landing checks | all pass; aim 20 minutes | 14 passed, 0 failed in 14 min 42 s on a clean clone with 8 cores, at e0c7df3, as .ci/run with an empty environment and HOME set to a folder that does not exist; the longest group is the top's function checks (bench, coverage, mutants: 727 s) | `make check` |
+| landing checks | all pass; aim 20 minutes | 16 passed, 0 failed in 40 min 1 s on a clean clone of e108c8f with 4 cores, beside a `make signoff` at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest group, the function checks, 2,374 s); at e0c7df3, with 8 cores and nothing beside it, 14 passed in 14 min 42 s | `make check` |
 
 Release 1.0's static IR drop and its sign-off power count each slice at its
 whole-run average (32.55 mW a slice over the bench's whole `workload` run of
@@ -148,20 +161,26 @@ generator, copies the platform and sees the current-inputs check fail on its
 bad case, and then three groups side by side on half the cores each: `signoff
 run --only lock,design,bench,coverage,mutants` at both levels; the slice
 through placement with its placed-database and floorplan checks and `signoff
-run --early`; and the top's synthesis with its `signoff run --early`.
+run --early`; and the top's synthesis with its `signoff run --early`,
+followed by the RTL simulations of reset width and clock gating (`make
+check-reset-width`, `make check-clock-gating`).
 
 The whole build and sign-off is
 
     make signoff
 
-It rebuilds both levels from the committed files (slice to GDS, ECO and
-views, top to GDS, ECO and hold round), runs `signoff run` on each level in full and then every project
-check, side by side, and lists every failed step. From a clean build it
-takes hours: in run sarabande_cr-9, with the top's stages to detailed
-routing run beside the slice's flow (runs/sarabande_cr-9.rst), the build
-took 4 h 7 min, of which `make signoff` at 14 threads took 2 h 39 min (the
-top's ECO and hold rounds 1 h 47 min, the two sign-off runs 9 and 21
-minutes, the checks 20). Its failures are the next work.
+It rebuilds both levels from the committed files and judges them, in three
+phases: the slice's flow (to GDS, ECO and views) and its `signoff run` on 8
+threads, and beside it the top's flow up to detailed routing, which reads
+the committed slice views (`views/cr_slice`); then the top's GDS, ECO and
+hold rounds against the rebuilt slice and the top's `signoff run`; then every
+project check, side by side. It lists every failed step. The top's sign-off
+holds the committed views equal to the rebuilt ones, so a change that moves
+the slice's views is built and committed first (`make
+slice-handoff-commit`). From a clean build it takes hours: release 1.0's
+build took 4 h 7 min (run sarabande_cr-9); no side-by-side `make signoff` has
+run to its end yet (run sarabande_cr-10).
+Its failures are the next work.
 
 A release is made after a `make signoff` with every step, by `signoff run
 --release` at each level (own `--out`), `make views` and `make release
@@ -177,4 +196,7 @@ its manifest, doc/integration.rst), and the project's own checks
 of the targets that `signoff` does not measure (`make check-four-state`,
 `check-slvt`, `check-clock-tree`, `check-flat-timing`, `check-ir-sum`,
 `check-idle-power`, `check-scan-shift`, `check-floorplan`,
-`check-withdrawn`, described in doc/checks.rst).
+`check-withdrawn`, `check-reset-width`, `check-clock-gating` and
+`check-clock-gating-mutants`, described in doc/checks.rst), and two
+measurements on the final databases, `make power-breakdown` (doc/power.rst)
+and `make boundary-paths` (doc/checks.rst).
