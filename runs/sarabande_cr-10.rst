@@ -88,7 +88,7 @@ Every other recorded figure is within its 2%. The recorded 32.546 mW was
 the slice's power averaged over the whole ``workload`` run in release 1.0;
 this run's 63.894 mW is taken over the full-load window, and the slice's
 figures were recorded again from this run's databases (``signoff run
-signoff/cr_slice.toml --record -j 4``, 22:11 to 22:58, beside the top's
+signoff/cr_slice.toml --record -j 4``, 22:10 to 22:32, after the top's
 ECO): ``SIGNOFF PASS cr_slice: 28 passed``, with the same figures, and
 runs/signoff.csv written by it.
 
