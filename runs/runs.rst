@@ -324,6 +324,6 @@ hold at the fast corner. Overflow is that of global routing.
      - 0
      - slice +5.3 at sign-off; top not signed off
      - 0 (FastRoute)
-     - slice 0 (router), 0 (deck); top not run
+     - slice 0 (router), 0 (deck); top 2 (router, both on net11305 at M6), deck not run
      - slice 6,241.8; top not measured
      - slice SIGNOFF FAIL, 28 checks passed, only the record of power_mw (63.894 mW at full load against 32.546 mW recorded over the whole run; recorded again); slice IR at full load 0.231% VDD, 0.319% VSS; top's first ECO round stopped in repair_timing with GRT-0703 (commit e108c8f); no top sign-off or own checks

@@ -199,16 +199,46 @@ to ``clknet_leaf_0_clktap_south_0_out`` as the SPEF has them, and the tree
 step's balance had reported ``clktap_south_0 has 2 drivers: clktap_south_0
 clone_1_clktap_west_0``. Neither was traced in this run; both point at the
 south tap's leaf net, which the tree builder's own clone of the west tap
-drives as well. A copy of the round with ``repair_timing -setup
--skip_gate_cloning``, run on the same databases outside make, stopped at the
-same line with the same message, so gate cloning is not the cause.
+drives as well. The warnings come from the round's own clock edit: 19
+leaf nets reached a sink with an edge over 55 ps on the routed wires (4 in
+release 1.0), mostly the south strip's, whose sinks are spread along the
+strip and which the sizing had made ``BUFx4f`` to ``BUFx8`` leaves, and the
+round gave their far sink groups copies of the driver (up to 7 a net), so
+the old sections name sinks that have moved.
+
+Copies of the round, each run on the same databases outside make
+(``FLOW_VARIANT`` of their own), narrowed the stop down. Each stopped at
+the same line with the same message:
+
+* with ``repair_timing -setup -skip_gate_cloning``;
+* with no clock-sink copies (the 55 ps threshold raised out of reach);
+* with no clock-sink copies and no ``repair_design`` before the timing
+  repair;
+* with no clock-sink copies and every net on a slice pin (3,000) set
+  ``dont_touch``.
+
+So neither the copies, the slew repair's 440 buffers, gate cloning nor the
+nets at the slices cause it. What the runs leave is the routed top itself:
+its detailed routing ended with 2 violations, where release 1.0's ended
+with none, both on ``net11305``, the 78 um net from the repair buffer
+``wire11305`` to ``wire11306`` (``BUFx16f``), on M6 at (169.8, 170.8) um: a
+short to ``VSS`` and a short to an obstruction. ORFS goes on past router
+violations, so the first ECO round started on a database with a broken net,
+which global routing's incremental update may then fail to rebuild. This is
+not yet shown.
 
 What is left
 ------------
 
-* The top's first ECO round: find the net of ``GRT-0703`` and the cause of
-  the second driver on ``clktap_south_0``'s leaf, then rebuild the top from
-  its ECO.
+* The top: its detailed routing left 2 violations on ``net11305`` (above),
+  and its first ECO round stops with ``GRT-0703``. Show whether the broken
+  net causes the stop; stop the flow on router violations; and keep the
+  south strip's leaves strong enough that the routed edges stay under the
+  round's 55 ps (the sizing's 60 ps guard at placement let 19 leaf nets pass
+  it once routed). Then rebuild the top from its clock tree.
+* The ECO's second driver reported by the tree step's balance
+  (``clktap_south_0 has 2 drivers: clktap_south_0 clone_1_clktap_west_0``)
+  was not traced.
 * Then a single ``make signoff`` on an empty build folder, in the project's
   own checkout so that sign-off compares the lock, for release 1.1, with the
   top's and the instance's power and IR at full load, ``make
