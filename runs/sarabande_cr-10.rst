@@ -224,18 +224,22 @@ with none, both on ``net11305``, the 78 um net from the repair buffer
 ``wire11305`` to ``wire11306`` (``BUFx16f``), on M6 at (169.8, 170.8) um: a
 short to ``VSS`` and a short to an obstruction. ORFS goes on past router
 violations, so the first ECO round started on a database with a broken net,
-which global routing's incremental update may then fail to rebuild. This is
-not yet shown.
+which global routing's incremental update could fail to rebuild. A fifth
+copy, which removed that net's wire right after ``global_route
+-start_incremental``, stopped in the same way, so that is not shown either:
+the cause of ``GRT-0703`` is still open.
 
 What is left
 ------------
 
 * The top: its detailed routing left 2 violations on ``net11305`` (above),
-  and its first ECO round stops with ``GRT-0703``. Show whether the broken
-  net causes the stop; stop the flow on router violations; and keep the
+  and its first ECO round stops with ``GRT-0703``. Find the net that the
+  message is about (for instance by timing repair on a few endpoints at a
+  time); stop the flow on router violations; and keep the
   south strip's leaves strong enough that the routed edges stay under the
   round's 55 ps (the sizing's 60 ps guard at placement let 19 leaf nets pass
-  it once routed). Then rebuild the top from its clock tree.
+  it once routed). Then rebuild the top from its clock tree. The routed top
+  of this run stays in the machine's build folder for the next trials.
 * The ECO's second driver reported by the tree step's balance
   (``clktap_south_0 has 2 drivers: clktap_south_0 clone_1_clktap_west_0``)
   was not traced.
