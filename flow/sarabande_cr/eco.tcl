@@ -228,8 +228,15 @@ puts [format "eco: clock balance on the routed wires, slice insertion %.1f ps, t
 # estimate, which the routed wire can exceed, so the margins are 20%.
 # The setup margin is 10 ps: an output met by 5 ps here read -1.3 ps at
 # sign-off in run sarabande_cr-4.
+# Buffer removal stays off in every ECO round: removing a buffer merges its
+# two nets, and the global router then joins their routes, which on the
+# routed database need not reach the removed buffer's pins. In run
+# sarabande_cr-10 the first such move stopped this round with GRT-0703 (in
+# GlobalRouter::connectRouting, called from the net merge of
+# rsz::UnbufferMove). A removed buffer would also leave both nets to be
+# routed again.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
 eco_summary 6_eco repaired

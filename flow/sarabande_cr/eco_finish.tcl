@@ -221,7 +221,8 @@ eco_read_spef $block $spef 6_eco_finish 10000 1
 # The margin is 30% here: u_out_merge.g_slice[3].data_q[126]/D met the limit
 # on the flow's extraction and read 331.0 ps at sign-off (run sarabande_cr-4).
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# No buffer removal on the routed database (eco.tcl)
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 
 # The repair buffers long wires on the straight line too, and made 3 new
 # nets across u_slice_0 that missed their slew once routed (run

@@ -68,7 +68,8 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# No buffer removal on the routed database (eco.tcl)
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -setup_margin 0
 eco_summary 6_eco_hold repaired
