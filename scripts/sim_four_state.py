@@ -130,7 +130,7 @@ def main():
         # COMPILE
         binary = out / "four_state.vvp"
         binary.unlink(missing_ok=True)
-        command = ["iverilog", "-g2012", "-o", str(binary), "-s", "four_state_tb", *map(str, sources), str(kit_cells)]
+        command = ["iverilog", "-g2012", "-I", str(root / "tests"), "-o", str(binary), "-s", "four_state_tb", *map(str, sources), str(kit_cells)]
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
         messages = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()]
         other = [line for line in messages if not (line.startswith(str(kit_cells)) and KIT_NOTICE.search(line))

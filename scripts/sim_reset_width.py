@@ -932,7 +932,7 @@ def compile_bench(root, files, models, lines, out, timeout):
     (out / "reset_width_checks.svh").write_text(checks)
     binary = out / "reset_width.vvp"
     binary.unlink(missing_ok=True)
-    command = ["iverilog", "-g2012", "-I", str(out), "-o", str(binary), "-s", "reset_width_tb", *map(str, sources)]
+    command = ["iverilog", "-g2012", "-I", str(out), "-I", str(root / "tests"), "-o", str(binary), "-s", "reset_width_tb", *map(str, sources)]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except FileNotFoundError:
