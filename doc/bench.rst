@@ -298,6 +298,18 @@ keeps to the interface note, so no test can catch them.
   domain and held until the acknowledge, so it is stable for at least two
   ``clk_dsp`` cycles before the take and the register holds the same value.
 
+In run ``sarabande_cr-11`` (release 1.1 build) the top's draw caught 28 of
+30 again (93.3%; 18 of 20 in control logic, 90.0%) with one new survivor:
+
+* ``sarabande_cr`` 112: ``table_write`` of ``u_slice_1.u_slicer_pd`` stuck
+  at 1, the enable of the correction table's clock gate and of its writes
+  (release 1.1). The table is then clocked and loaded in every cycle. No
+  run of the bench shows it at an output, since at full rate every
+  correction is taken from the filter register; it was not shown here that
+  no input can. ``make check-clock-gating`` catches the same mutant
+  (``tests/cases/clock_gating_mutants/table_write_stuck_1.patch``) by the
+  gate's activity.
+
 The lines and branches that no run reaches are these:
 
 * The clamp of ``metric`` in ``cr_slicer_pd``. The decayed metric plus the

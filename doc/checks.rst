@@ -559,11 +559,18 @@ In phase 1 the slice's steps get ``SIGNOFF_SLICE_CORES`` threads (8, the
 count that built the committed views) and ``top-route`` gets
 ``SIGNOFF_CORES`` (default 4), since the top's stages before detailed
 routing run mostly on one thread and the slice is done before the top's
-detailed routing starts; phase 2 gets ``SIGNOFF_CORES``. A step's count is its ``NUM_CORES``, ``TOP_CORES`` and
+detailed routing starts (in run ``sarabande_cr-11`` that no longer held:
+the slice's chain took 85 minutes at 8 threads and the top's flow 72, and
+the top's ECO stage waited 24 minutes for the slice's sign-off); phase 2
+gets ``SIGNOFF_CORES``. A step's count is its ``NUM_CORES``, ``TOP_CORES`` and
 ``signoff -j``; the checks keep their own settings (at most 4 threads each).
-The run takes hours. In ``cr_slice-3`` detailed routing of the slice alone took
-83 minutes and the slice's sign-off 31, and the checks add about an hour for
-the gate-level idle-power bench and the top's scan simulation.
+The run takes hours. In run ``sarabande_cr-11`` at ``SIGNOFF_CORES=14``,
+phase 1 took 5,811 s and the top's ``top-hold`` 6,814 s, 12,635 s to the
+end of the hold round against 12,381 s for the same steps one after the
+other in release 1.0's serial rebuild; the top's sign-off (1,721 s with the
+drawn checks at 14 threads) and the checks (the longest, ``check-idle-power``,
+1,470 s) come on top, 15,826 s (4 h 24 min) in all, against 15,275 s for release
+1.0's serial rebuild.
 
 A stage that reruns removes the results of every later stage first (next
 section), so a level that fails part way leaves no older database behind for

@@ -357,6 +357,72 @@ In ``sarabande_cr-3`` the column-2 reset copy to ``u_slice_6``'s reset pin
 met the view with the top's worst slack or more and missed flat by 13.76
 ps.
 
+Measured path by path on the databases of the release 1.1 build (run
+``sarabande_cr-11``, ``make boundary-paths``: the top with the slice views
+and flat with every slice, on sign-off's SPEF, setup at SS and hold at FF,
+each boundary endpoint's worst path in both). These databases are not
+signed off at the top (port skew and one setup path miss, run
+``sarabande_cr-11``), but the boundary paths are measured as built:
+
+.. list-table:: Flat minus view at the slice boundary (ps), run ``sarabande_cr-11``
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst view
+     - worst flat
+     - min
+     - median
+     - 95th percentile
+     - max
+     - view optimistic at
+   * - into a slice, setup
+     - 1,440
+     - +12.60
+     - -40.29
+     - -66.66
+     - -33.65
+     - -20.52
+     - -15.65
+     - 1,440
+   * - out of a slice, setup
+     - 1,388
+     - +82.79
+     - +60.97
+     - -22.00
+     - -3.75
+     - -3.43
+     - -3.28
+     - 1,388
+   * - into a slice, hold
+     - 1,440
+     - +55.02
+     - +47.23
+     - -9.70
+     - +0.13
+     - +9.91
+     - +19.09
+     - 715
+   * - out of a slice, hold
+     - 1,388
+     - +7.87
+     - +1.92
+     - -11.89
+     - -5.95
+     - -3.96
+     - +6.98
+     - 1,360
+
+Into a slice the view is optimistic for setup at every input, by 15.65 ps
+at the least and 66.66 ps at the most (``u_slice_6/in_data[74]``, view
++530.93 ps, flat +464.28 ps to ``stage0_data[74]``); the worst is the
+column reset into ``u_slice_5`` (view +12.60 ps, flat -40.29 ps at
+``evt_flags[2]``). Out of a slice the view is optimistic by 3.3 to 22.0 ps
+(``scan_out[12]`` through ``u_slice_3/scan_out[0]``). For hold the gap is
+within -11.89 and +19.09 ps either way. A chip team that times the block by
+its views should keep 67 ps of setup margin at the slices' inputs and 22 ps
+at their outputs, and 12 ps of hold margin.
+
 The cause is the input edge. The slice's timing views hold scalar setup and
 hold constraints on every input, written with an ideal input edge, since
 the slice's SDC assumes that a top register or repeater drives each input
@@ -407,7 +473,9 @@ the views of ``sarabande_cr-4`` byte for byte. The ECO rounds, ``make
 views`` and sign-off read the views as written. An edge between an ideal one
 and 320 ps is seen only by ``make check-flat-timing``: a chip team that
 times the block by its views should not trust setup at the slices' inputs
-to better than the flat gaps above, which reach 119.4 ps.
+to better than the flat gaps above, which reach 66.66 ps on the release
+1.1 build (run ``sarabande_cr-11``) and reached 119.4 ps in run
+``sarabande_cr-4``.
 
 Run ``sarabande_cr-6`` is the first whose ECO rounds and sign-off read the
 limited views. Flat setup went from -54.51 ps to -2.04 ps on one endpoint,

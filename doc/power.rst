@@ -529,6 +529,86 @@ top unchanged the instance would draw about 253 mW (an estimate), above
 the 240.0 mW target. The table below shows why gating more registers cannot
 close that: what is left clocked but not written is about 3 mW in all.
 
+Release 1.1 build
+~~~~~~~~~~~~~~~~~
+
+Run ``sarabande_cr-11`` built all three changes into one design and
+measured the whole block on its final databases (the top's are not signed
+off: port skew and one setup path miss). ``make check-idle-power`` gives
+248.242 mW of standard-cell power at full load (release 1.0: 300.590 mW,
+17.4% less), 283.137 mW for the macros (unchanged) and 531.379 mW in all;
+idle, 13.426 mW, 5.4% of full load. Sign-off gives 28.38 mW a slice and
+20.64 mW for the top's own cells (release 1.0: 26.05 mW), 247.7 mW
+together. The 240.0 mW target is missed by 8.2 mW.
+
+By attempt, as far as each was measured: the slice's clock-tree sizing cut
+about 5.0 mW a slice and its two clock gates about 1.0 mW (run
+``sarabande_cr-10``, 48 mW over eight slices); the top's own cells drew 5.4 mW less, with its tree sizing as the one
+change at that level (not split further); power recovery
+after repair was worth 0.4 mW a slice in its trial and is not in the
+build. What is left is mostly combinational logic (12.70 mW a slice) and
+registers (9.21 mW a slice), which switch on most cycles at full load: the
+table below leaves about 3 mW in registers that are clocked and not
+written. Closing the last 8.2 mW needs a change to the logic itself (the
+rotators, sin/cos tables and loop filter, which switch on every cycle) or
+a cheaper clock tree than the one the skew targets allow; the top's sized
+tree of this release already breaks its skew and port-skew targets (run
+``sarabande_cr-11``).
+
+By unit and kind, ``make power-breakdown`` on the same databases and
+window (its first run to the end; it reads the SAIF that
+``make check-idle-power`` leaves and times every cell's power in one
+OpenSTA session of the whole hierarchy, 340 s)::
+
+    
+    level         unit                                    registers  logic  clock tree   total  per slice  share %
+    ------------  --------------------------------------  ---------  -----  ----------  ------  ---------  -------
+    cr_slice      context store logic                         4.062  5.338       0.000   9.400      1.175    3.787
+    cr_slice      phase ramp and sin/cos                      3.367  13.23       0.000   16.60      2.075    6.687
+    cr_slice      rotators                                    20.02  65.85       0.000   85.87      10.73    34.59
+    cr_slice      slicer, phase detector and loop filter      18.39  32.22       0.000   50.61      6.326    20.39
+    cr_slice      pilot check                                 1.006  0.533       0.000   1.539      0.192    0.620
+    cr_slice      symbol queue logic                          11.61  7.730       0.000   19.34      2.418    7.791
+    cr_slice      slice control                               1.178  0.135       0.000   1.313      0.164    0.529
+    cr_slice      stage registers                             13.97  4.053       0.000   18.02      2.253    7.259
+    cr_slice      clock tree                                  0.000  0.000       24.79   24.79      3.099    9.988
+    cr_slice      not placed by the rule                          -  0.000           -   0.000          -    0.000
+    cr_slice      level total                                     -      -           -  227.49      28.44    91.64
+    sarabande_cr  input distribution                          2.443  2.800       0.000   5.243          -    2.112
+    sarabande_cr  output merge                                2.446  4.093       0.000   6.539          -    2.634
+    sarabande_cr  statistics                                  1.724  0.174       0.000   1.898          -    0.765
+    sarabande_cr  command bus                                 0.423  0.018       0.000   0.441          -    0.178
+    sarabande_cr  register port                               0.125  0.005       0.000   0.130          -    0.052
+    sarabande_cr  reset distribution                          0.020  0.000       0.000   0.020          -    0.008
+    sarabande_cr  clock tree                                  0.000  0.000       6.367   6.367          -    2.565
+    sarabande_cr  not placed by the rule                          -  0.124           -   0.124          -    0.050
+    sarabande_cr  level total                                     -      -           -   20.76          -    8.363
+                  standard cells                                  -      -           -  248.24          -   100.00
+
+    Standard-cell power by kind (mW)
+    
+      kind                            eight slices    top   total  share %
+      ------------------------------  ------------  -----  ------  -------
+      clock buffers and inverters            9.190  3.757   12.95    5.215
+      clock gates                            0.024  0.017   0.040    0.016
+      clock net switching, wire              4.505  1.045   5.550    2.236
+      clock net switching, sink pins         11.01  1.530   12.54    5.053
+      register clock pins                    38.98  4.911   43.89    17.68
+      register data and internal             34.53  2.259   36.78    14.82
+      combinational logic                   101.45  2.004  103.46    41.68
+      hold buffers                           5.321  0.660   5.981    2.410
+      repair buffers                         21.66  4.524   26.19    10.55
+      leakage                                0.820  0.054   0.875    0.352
+      standard cells                        227.49  20.76  248.24   100.00
+
+The rotators (85.9 mW, 10.7 mW a slice) and the slicer, phase detector and
+loop filter (50.6 mW) take more than half of the standard-cell power, most
+of it in their logic, which switches on every cycle at full load. The
+clock trees (buffers, wire and sink pins, 31.2 mW with the top's) are now
+12.6% of the total, and the register clock pins 43.9 mW. Release 1.0's
+split by unit was not measured: its databases were gone before
+``make power-breakdown`` existed, so only its split by kind
+(*Release 1.0*) stands beside this one.
 Register clock gating at full load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -673,6 +753,8 @@ Estimates and runs
 * The standard-cell figures rest on our activity and wiring assumptions. The
   ``signoff`` power check on the ``workload`` run's activity replaces them.
 * The idle figure is measured from the ``idle`` bench run's activity on the
-  final netlist. It has not run.
-* The ``signoff`` ir check has not run at either level, and neither has the
-  resistor model been checked against it.
+  final netlist (``make check-idle-power``; 5.4% of full load in run
+  ``sarabande_cr-11``).
+* The ``signoff`` ir check runs at both levels at full load from release 1.1
+  on (run ``sarabande_cr-11``: 1.013% on VDD and 0.729% on VSS in all); the
+  resistor model of *IR drop budget* has not been checked against it.

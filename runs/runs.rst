@@ -327,3 +327,13 @@ hold at the fast corner. Overflow is that of global routing.
      - slice 0 (router), 0 (deck); top 2 (router, both on net11305 at M6), deck not run
      - slice 6,241.8; top not measured
      - slice SIGNOFF FAIL, 28 checks passed, only the record of power_mw (63.894 mW at full load against 32.546 mW recorded over the whole run; recorded again); slice IR at full load 0.231% VDD, 0.319% VSS; top's first ECO round stopped in repair_timing with GRT-0703 (commit e108c8f); no top sign-off or own checks
+   * - release 1.1 changes with the first ECO round mended (no buffer removal), from an empty build folder in one make signoff
+     - sarabande_cr-11
+     - sign-off at both levels, slice release bars, project checks
+     - -4.1 (top, one reset path); slice +13.1
+     - -4.1
+     - top +2.5; slice +5.3
+     - 0 (FastRoute)
+     - 0 (router, after the hold round), 0 (deck)
+     - 3,460
+     - slice SIGNOFF PASS, 30 checks, and PASS with the release bars; top SIGNOFF FAIL on slack and clocks (port skew 97.6 ps at SS on the tree builder's copy's one register and on the first round's leaf copies); flat skew 149.5 ps and flat setup -40.29 ps fail their checks; IR at full load 1.013% VDD, 0.729% VSS; release 1.1 not made (commit fd70c7f with 60e1ccc)

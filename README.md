@@ -19,22 +19,29 @@ signoff` ended `failed: none`: `SIGNOFF PASS cr_slice: 30 passed` and
 every project check passed. `signoff run --release` then gave `SIGNOFF
 PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
 commit 22fb6dc, signed off, with 34 files
-(runs/sarabande_cr-9.rst). `signoff/pending` holds no row.
+(runs/sarabande_cr-9.rst). At release 1.0, `signoff/pending` held no row.
 
-Release 1.1, which cuts full-load power, is not made yet. The main branch
-holds its changes (clock gates on the slice's correction table and steal
-register, clock trees sized for power, the top's flow on the committed slice
-views beside the slice's, the second ECO round's SPEF fix) and they are not
-yet signed off at the top. In run sarabande_cr-10, from a clean checkout of
-e108c8f, the slice passed every sign-off check but the record of its power,
-which moved as intended and is now recorded: 63.894 mW at full load against
-69.83 mW for release 1.0's slice (standard cells 28.38 against 34.4 mW), IR
-drop 0.231% on VDD and 0.319% on VSS at full load. The top's first ECO
-round stopped in timing repair (`GRT-0703`), so the top was not signed off
-and the figures in the table below are still release 1.0's
-(runs/sarabande_cr-10.rst).
+Release 1.1, which cuts full-load power, is not made yet, and the main
+branch does not sign off at the top. The main branch holds its changes
+(clock gates on the slice's correction table and steal register, clock
+trees sized for power, the top's flow on the committed slice views beside
+the slice's, the second ECO round's SPEF fix, and ECO rounds without buffer
+removal). Run sarabande_cr-11 built them from an empty build folder in one
+`make signoff`. The slice signs off, with the release bars too (`SIGNOFF
+PASS cr_slice: 30 passed`): 63.894 mW at full load against 69.83 mW for
+release 1.0's slice, IR drop 0.231% on VDD and 0.319% on VSS at full load.
+The top runs through all its ECO rounds and fails sign-off on port skew
+(97.6 ps against 47.05 ps at SS) and setup (-4.053 ps at SS on one reset
+path). The project checks also find flat clock skew at 149.5 ps against
+100 ps and flat setup at -40.29 ps on the column resets into three slices.
+Standard-cell power at full load is 248.242 mW by `make check-idle-power`,
+17.4% below release 1.0's 300.590 mW and 8.2 mW over the 240.0 mW target,
+with the macros unchanged at 283.137 mW (531.379 mW in all; estimates). These misses
+stand in `signoff/pending`, and the table below gives release 1.0's
+figures, with release 1.1's main figures beside them in *Release 1.1
+build* (runs/sarabande_cr-11.rst).
 
-The top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
+In release 1.0 the top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
 port skew is 28.0 ps against 47.05 ps, and DRC, LVS, equivalence, RTL
 comparison, IR, power and routing pass. Flat across the hierarchy, setup
@@ -44,10 +51,12 @@ of the rebuild that was compared equals, byte for byte, the one that the
 earlier runs sarabande_cr-6 to -8 built from the same inputs. The slice's
 layout picture is runs/sarabande_cr-9_cr_slice.png.
 
-What is open (none of it fails a target): the second ECO round reads its
-SPEF again after its edits, and the hold round corrects what that misjudges;
-the second round's channel rule chains 15 buffers in the channels; two
-pairs of ECO scripts repeat code (runs/sarabande_cr-9.rst, *What is left*).
+What was open at release 1.0 (none of it failed a target): the second ECO
+round read its SPEF again after its edits, and the hold round corrected what
+that misjudged (mended on the main branch: in run sarabande_cr-11 the hold
+round starts with no hold miss, against -12.2 ps in release 1.0); the second
+round's channel rule chains 15 buffers in the channels; two pairs of ECO
+scripts repeat code (runs/sarabande_cr-9.rst, *What is left*).
 
 ## RTL freeze
 
@@ -116,6 +125,38 @@ the specification's, corrected after the first synthesis for 4 lanes (from
 the first estimate of 27,000 and 14,000); the lock's cell limits are a
 ceiling of twice the first estimate, which sign-off's size bar reads at 1.5
 times.
+
+### Release 1.1 build (not signed off)
+
+Run sarabande_cr-11, from the main branch at fd70c7f with the ECO fix of
+60e1ccc, in one `make signoff` on an empty build folder; the top's figures
+come from its sign-off run with `--record` (not written, since it failed)
+and the project checks run on its reports. Release 1.0's figures, from run
+sarabande_cr-9 as in the table above, stand beside them.
+
+| target | limit | release 1.0 | release 1.1 build | source |
+|---|---|---|---|---|
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks, and PASS with the release bars | sign-off |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL: slack and clocks (27 passed) | sign-off |
+| clk_dsp setup, slice, SS | 0 ps | +8.084 ps | +13.133 ps | slice sign-off |
+| clk_dsp hold, slice, FF | 0 ps | +5.91 ps | +5.343 ps | slice sign-off |
+| clk_dsp setup, top, SS | 0 ps | +13.722 ps | -4.053 ps (`south_reset_n_q` to `u_out_merge.g_slice[3].pilot_q`) | top sign-off |
+| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +2.496 ps | top sign-off |
+| port skew, top | at most 47.05 ps | 28.02 ps at SS | 97.64 ps at SS (`u_out_merge.line_q[60]`; 51 registers over), 79.21 ps at TT, 69.55 ps at FF | top sign-off |
+| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 44.3 ps | top sign-off |
+| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup -40.29 ps at SS (column reset into `u_slice_5`); hold +0.32 ps at FF, +1.92 ps in shift mode | `make check-flat-timing` |
+| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 149.5 ps at SS, 119.9 ps at FF | `make check-clock-tree` |
+| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 554.3 ps at SS, 388.0 ps at FF | `make check-clock-tree` |
+| static IR drop, VDD | 2.5% (0.7% slice, 1.8% top) | 0.659% (0.145% + 0.513%), slices at their whole-run average | 1.013% (0.231% + 0.782%), at full load | `make check-ir-sum` (estimate) |
+| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.729% (0.319% + 0.410%), at full load | `make check-ir-sum` (estimate) |
+| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.894 mW (standard cells 28.38, macros 35.51) | slice sign-off power (estimate) |
+| top's own standard cells at full load, TT | | 26.05 mW | 20.64 mW | top sign-off power (estimate) |
+| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 248.242 mW, 17.4% below release 1.0, 8.2 mW over the target (see `signoff/pending`) | `make check-idle-power` (estimate) |
+| macro power at full load, whole block, TT | | 283.137 mW | 283.137 mW; 531.379 mW in all | `make check-idle-power` (estimate) |
+| idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.426 mW idle against 248.242 mW | `make check-idle-power` (estimate) |
+| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 9.7%, flat 16.5% | `make check-slvt` |
+| scan shift | every chain shifts | 4 + 34 chains | 4 + 34 chains (longest 1,169 and 1,333) shift their traced length | `make check-scan-shift` |
+| four-state, floorplan, withdrawn macro | pass | pass | pass | project checks |
 
 ## Layout of the repository
 
