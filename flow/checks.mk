@@ -23,11 +23,13 @@ check-slvt:
 	python3 scripts/check_slvt.py $(or $(NETLIST),$(CHECK_SLVT_NETLISTS))
 
 # IR DROP OVER THE LEVELS
-CHECK_IR_REPORTS = build/signoff/cr_slice/report.json build/signoff/sarabande_cr/report.json
+# The top's report comes from CHECK_TOP_SIGNOFF, as in the other checks.
+CHECK_IR_SLICE_REPORT = build/signoff/cr_slice/report.json
+CHECK_IR_REPORTS = $(CHECK_IR_SLICE_REPORT) $(CHECK_TOP_SIGNOFF)/report.json
 
 check-ir-sum:
-	python3 scripts/check_current.py --record $(CHECK_SLICE_FINAL) build/signoff/cr_slice/report.json \
-	  --record $(CHECK_TOP_FINAL)/6_final.odb build/signoff/sarabande_cr/report.json
+	python3 scripts/check_current.py --record $(CHECK_SLICE_FINAL) $(CHECK_IR_SLICE_REPORT) \
+	  --record $(CHECK_TOP_FINAL)/6_final.odb $(CHECK_TOP_SIGNOFF)/report.json
 	python3 scripts/check_ir_sum.py $(CHECK_IR_REPORTS)
 
 # SCAN SHIFT

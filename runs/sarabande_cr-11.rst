@@ -212,8 +212,13 @@ stopped before its routing: the session's arrivals (``arrival_max_rise``)
 put ``line_q[60]`` at 404.9 ps, where sign-off's port-skew check reads
 380.0 ps, did not find the 50 early ``g_slice[2]`` and ``[6]`` registers,
 and flagged eight leaves behind the input strip's clock gates (373 to
-400 ps) that sign-off does not. The measure of arrival has to match
-sign-off's before such a round can be judged.
+400 ps) that sign-off does not. That session had both corners loaded, as
+every ECO round does, and ``make check-clock-tree`` (404.9 ps for
+``line_q[60]`` too) reads one register's latest arrival; the sign-off
+reference help warns that with several corners loaded a clock's latency
+mixes them, and sign-off judges one corner at a time. The next attempt
+measures the arrivals in a session with the slow corner alone and checks
+them against sign-off's figures for these registers before it edits.
 
 Project checks
 --------------
@@ -240,9 +245,10 @@ On the top's record run and the slice's sign-off (``make`` targets above)::
     PASS  scan shift: 4 slice chains (longest 1,169) and 34 top chains (longest 1,333) shift their traced length
     PASS  boundary-paths: measured (below)
 
-(``check-ir-sum`` first stopped because its inputs are named in the
+(``check-ir-sum`` first stopped because its inputs were named in the
 makefile, not by ``CHECK_TOP_SIGNOFF``; it ran once the top's report was
-linked in place.) IR drop is judged at full load at both levels for the
+linked in place, and it now reads ``CHECK_TOP_SIGNOFF`` like the other
+checks, with the same figures and a ``FAIL`` on a missing report.) IR drop is judged at full load at both levels for the
 first time and stays within every share; the top's own share on VDD rose
 from 0.513% to 0.782% as the slices' full-load current now flows through
 its grid. The power, IR and flat timing figures rest on the SRAM macros'
