@@ -214,9 +214,10 @@ put ``line_q[60]`` at 404.9 ps, where sign-off's port-skew check reads
 and flagged eight leaves behind the input strip's clock gates (373 to
 400 ps) that sign-off does not. That session had both corners loaded, as
 every ECO round does, and ``make check-clock-tree`` (404.9 ps for
-``line_q[60]`` too) reads one register's latest arrival; the sign-off
-reference help warns that with several corners loaded a clock's latency
-mixes them, and sign-off judges one corner at a time. The next attempt
+``line_q[60]`` too) reads one register's latest arrival; sign-off's help on
+closing warns that with several corners in one session a generated or
+divided clock's latency mixes them, and sign-off judges one corner at a
+time; whether that explains these gated and copied leaves was not shown. The next attempt
 measures the arrivals in a session with the slow corner alone and checks
 them against sign-off's figures for these registers before it edits.
 
