@@ -146,12 +146,11 @@ simulation a reset held over one edge of its clock already clears every
 register that the specification says it clears, and one with no edge at
 all leaves ``u_stats.locked_q`` unreset (``make check-reset-width``,
 doc/checks.rst). The 16 cycles that we require leave margin for the
-synchronizers' asynchronous clear, which the simulation does not model. A
-``clk_dsp`` reset clears the data path, the provisioning bits, the counters
-and the flags, but leaves the context words. While it is low no block is
-accepted, ``out_valid`` is low, and a register access that reaches the DSP
-side waits for the reset to end. A ``cfg_clk`` reset clears only the register
-port and holds ``reg_ack`` low. Traffic and configuration go on through it.
+synchronizers' asynchronous clear, which the simulation does not model.
+
+What each reset clears, and the edges at which it takes hold and ends at the
+ports, are given in the Sarabande-CR interface (*Requests that meet*).
+Traffic and configuration go on through a ``cfg_clk`` reset.
 
 Data ports and register port
 ----------------------------
@@ -166,7 +165,8 @@ and flagged.
 
 The register port takes one access at a time. The master holds ``reg_req``,
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is high
-for one ``cfg_clk`` cycle with ``reg_rdata`` valid in the same cycle.
+for one ``cfg_clk`` cycle with ``reg_rdata`` valid in the same cycle for a
+read.
 ``reg_req`` is not sampled in the cycle of ``reg_ack``, and every address is
 acknowledged. The protocol with the time an access takes, the register map
 and the outcome of every meeting of requests are in the Sarabande-CR
@@ -185,29 +185,36 @@ registers, not from the clock pin. Outputs are timed into a 4 fF load.
      - clock
      - outside the block
      - left inside the block (setup)
-   * - ``in_*``, ``scan_in[32:0]``
+   * - ``in_*``
      - ``clk_dsp``
      - input delay 0 to 375 ps
      - 538 ps to the north strip registers
-   * - ``out_*``, ``scan_out[32:0]``
+   * - ``out_*``
      - ``clk_dsp``
      - output delay 0 to 470 ps
      - 443 ps from the south strip registers
-   * - ``reg_*`` inputs, ``scan_in[33]``
+   * - ``reg_*`` inputs
      - ``cfg_clk``
      - input delay 0 to 4.0 ns
      - 3.97 ns
-   * - ``reg_*`` outputs, ``scan_out[33]``
+   * - ``reg_*`` outputs
      - ``cfg_clk``
      - output delay 0 to 4.0 ns
      - 3.97 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk_dsp`` (chains 0 to 32), ``cfg_clk`` (chain 33)
+     - input and output delay 0 to a tenth of the clock period (94 ps on
+       ``clk_dsp`` and 0.8 ns on ``cfg_clk`` in functional mode, 1.0 ns in
+       shift mode)
+     - 819 ps on ``clk_dsp`` and 7.17 ns on ``cfg_clk`` in functional mode,
+       8.97 ns in shift mode
    * - ``rst_dsp_n``, ``cfg_rst_n``
      - asynchronous
      - none
      - one period of its clock from the pin to its synchronizer
 
 The minimum input delay of zero means the block keeps its own hold margin on
-every input. In shift mode every scan port is timed at 10 ns.
+every input.
 
 Power
 -----

@@ -97,7 +97,7 @@ Ports
      - out
      - 32
      - ``cfg_clk``
-     - read data, valid with ``reg_ack``, zero otherwise
+     - read data in the acknowledge of a read, zero otherwise
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -142,8 +142,9 @@ access from the following cycle. One access is outstanding at a time.
 Every address is acknowledged, within 64 ``cfg_clk`` cycles of the start of
 the access at any load and with the slice clock running or stopped. An access
 completes within 32 ``clk_dsp`` cycles of reaching a slice. Unmapped addresses
-read as zero and ignore writes. Reserved bits read as zero. Each reset must be
-held for at least 16 cycles of its own clock with the clock running.
+read as zero and ignore writes. Reserved bits read as zero, except those of a
+context word. Each reset must be held for at least 16 cycles of its own clock
+with the clock running.
 
 Register map
 ------------
@@ -162,7 +163,11 @@ Register map
    * - 0x0004
      - ``CLOCK_ON``
      - RO
-     - bit ``s`` is 1 while the clock of slice ``s`` runs
+     - bit ``s`` is 1 from the acknowledge of a write that sets an enable bit
+       of slice ``s`` until 64 ``clk_dsp`` cycles after its last enable bit
+       clears, and 0 at most 2 cycles later. A slice with no enable bit set
+       also runs its clock while it serves a context access, and for 64
+       cycles after a ``clk_dsp`` reset ends.
    * - 0x0100 + 0x20s
      - ``BLOCKS``
      - RO, WC
@@ -186,7 +191,9 @@ Register map
    * - 0x0114 + 0x20s
      - ``LOCKED``
      - RO
-     - bit ``n`` is the ``locked`` bit of the latest write-back of subcarrier ``n`` of slice ``s``
+     - bit ``n`` is the ``locked`` bit of the latest write-back of subcarrier
+       ``n`` of slice ``s``, 0 until the first write-back after a ``clk_dsp``
+       reset
    * - 0x1000 + 0x400s
      - ``ENABLE``
      - RW
@@ -202,9 +209,11 @@ Register map
 
 Counters (RO, WC) are 32 bits, wrap, and clear on any write. Reads do not
 clear them. An event in the cycle of a clearing write is kept, so the counter
-reads 1 afterwards. ``CONTEXT`` parts with ``d`` of 6 and 7 read as zero and
-ignore writes. Part 5 holds bits
-183:160 in its low 24 bits.
+reads 1 afterwards.
+
+``CONTEXT`` parts with ``d`` of 6 and 7 read as zero and ignore writes. Part 5
+holds bits 183:160 in its low 24 bits. The reserved fields of a context word
+are stored and read back as written. Bits 31:24 of part 5 read as zero.
 
 .. list-table:: ``FLAGS`` bits
    :header-rows: 1
@@ -228,8 +237,10 @@ ignore writes. Part 5 holds bits
      - early exit
      - a loop block that leaves before its interval's decision
 
-Counters and flags count only events of slices whose clock runs. A write of 1
-clears a flag bit. A flag set in the same cycle as a clearing write stays set.
+Counters and flags count only events of slices whose clock runs. A counter or
+flag takes an event at most 64 ``clk_dsp`` cycles after the edge at which its
+block is sampled at the ports. A write of 1 clears a flag bit. A flag set in
+the same cycle as a clearing write stays set.
 
 Requests that meet
 ------------------
@@ -242,6 +253,9 @@ Context access against the loop
   gapped or stopped, no loop update is lost or delayed. Each 32-bit part is
   read or written on its own, so a read of two parts of an enabled
   subcarrier's active word can see two different blocks' states.
+  ``LOCKED``, ``LOCK_LOSSES`` and the reload after a lock loss follow the
+  ``locked`` bit that the loop computes, also when a software write to part 3
+  is merged into the same write-back.
 Shadow words
   A shadow word is read by the loop only at a reload. A write to it is seen by
   every later reload.
@@ -256,10 +270,15 @@ Disable in mid-traffic
   closes and every later block of the slice leaves with zero data, index and
   pilot. The slice clock stops 64 cycles later.
 ``clk_dsp`` reset
-  Clears the datapath, the enable and reacquisition bits, the counters and the
-  flags. Context words keep their contents. No block is accepted and
-  ``out_valid`` is low while it is asserted, and a register access that reaches
-  the DSP side is held and acknowledged after the reset ends. An access in the
+  Clears the datapath, the enable and reacquisition bits, the counters, the
+  flags and ``LOCKED``. Context words keep their contents. The reset takes
+  hold four ``clk_dsp`` edges after ``rst_dsp_n`` falls. Up to the fourth edge
+  the outputs go on as before, and from the fifth ``out_valid`` is low. No
+  block sampled after ``rst_dsp_n`` falls leaves. Blocks are accepted again
+  from the sixth ``clk_dsp`` edge after ``rst_dsp_n`` rises. Earlier ones are
+  dropped, and ``out_valid`` stays low for them. A register access that
+  reaches the DSP side while the reset is asserted is held and acknowledged
+  after the reset ends. An access in the
   first cycle after the reset ends is served normally. An access that the DSP
   side answered in the last few cycles before the reset can be acknowledged
   while the reset is asserted, and a write it made to a bit that the reset
@@ -269,7 +288,10 @@ Power-up
   Both resets must be asserted together at power-up, so that the two sides of
   the register port's crossing start idle.
 ``cfg_clk`` reset
-  Clears only the register port. ``reg_ack`` is low while it is asserted. An
+  Clears only the register port. The reset takes hold at the third
+  ``cfg_clk`` edge after ``cfg_rst_n`` falls. Until then the port runs on, so
+  an access can start at the first two edges and ``reg_ack`` can be high up to
+  the third. After that ``reg_ack`` is low until the reset ends. An
   access in flight completes on the DSP side and its acknowledge is dropped. An
   access presented in the first cycle after the reset ends waits until the DSP
   side is idle and is then served normally, with its own data.

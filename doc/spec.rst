@@ -409,12 +409,13 @@ the top, so it never depends on a slice clock. The lanes of a slice whose
 clock is stopped are forced to zero data, index and pilot in the south strip.
 
 A ``clk_dsp`` reset clears the datapath, the enable and reacquisition bits, the
-statistics and the sticky flags. Context words keep their contents, except
-that a write-back waiting in the steal register after a software write to a
-shadow word is lost. While the
-reset is asserted no input block is accepted, ``out_valid`` is low, and a
-register access to the DSP side is held without acknowledge until the reset
-ends. A ``cfg_clk`` reset clears only the register port. Traffic and
+statistics including ``LOCKED``, and the sticky flags. Context words keep
+their contents, except that a write-back waiting in the steal register after a
+software write to a shadow word is lost. The edges at which the reset takes
+hold and lets blocks in again at the ports are given in the Sarabande-CR
+interface note (*Requests that meet*). A register access to the DSP side is
+held without acknowledge until the reset ends.
+A ``cfg_clk`` reset clears only the register port. Traffic and
 configuration continue. An access in flight is completed on the DSP side and
 its response is dropped, and the port raises no new request until the DSP
 side's busy and acknowledge both read low.
