@@ -47,9 +47,9 @@ proc top_tap_sinks {tap} {
 # the tap's sinks. Such a copy must get the tap's delay line, or its sinks are
 # clocked a whole delay line early (run sarabande_cr-2: 262 ps of flat skew
 # from one register). The drivers of a tap are therefore found by query: the
-# tap, and every buffer on its input net that is not part of the frame and
-# that reaches no frame buffer downstream (a wire repeater on a branch
-# reaches taps).
+# tap, and every buffer on its input net that is not part of the frame,
+# reaches no frame buffer downstream (a wire repeater on a branch reaches
+# taps) and is the tap's own copy.
 proc top_reaches_frame {inst} {
   set frontier [list $inst]
   while {[llength $frontier] > 0} {
@@ -74,14 +74,53 @@ proc top_reaches_frame {inst} {
   return 0
 }
 
+# A branch net feeds several taps, so a copy on it belongs to the tap whose
+# name it carries (the tree builder names its copies clone_N_TAP), or else
+# to the nearest tap. Counted for every tap on the net, the copy of
+# clktap_west_0 went behind clktap_south_0's shorter delay line and was
+# clocked 97.6 ps early (run sarabande_cr-11).
+proc top_copy_owner {copy taps} {
+  set name [$copy getName]
+  foreach tap $taps {
+    if {[string match "*[$tap getName]" $name]} {
+      return $tap
+    }
+  }
+  lassign [$copy getLocation] x y
+  set owner {}
+  set best {}
+  foreach tap $taps {
+    lassign [$tap getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set owner $tap
+    }
+  }
+  return $owner
+}
+
 proc top_tap_drivers {tap} {
   set drivers [list $tap]
-  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+  set net [[$tap findITerm A] getNet]
+  set net_taps {}
+  set copies {}
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {$inst eq $tap || [top_frame [$inst getName]]} continue
+    if {[top_frame [$inst getName]]} {
+      if {[string match clktap_* [$inst getName]]} {
+        lappend net_taps $inst
+      }
+      continue
+    }
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [top_reaches_frame $inst]} continue
-    lappend drivers $inst
+    lappend copies $inst
+  }
+  foreach copy $copies {
+    if {[top_copy_owner $copy $net_taps] eq $tap} {
+      lappend drivers $copy
+    }
   }
   return $drivers
 }

@@ -117,7 +117,12 @@ export CLOCK_SIZING_TCL = $(PROJECT_DIR)/flow/clock_sizing.tcl
 export CLOCK_SIZING_KEEP =
 export CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_BRANCH_BUFFER = BUFx8_ASAP7_75t_SL
-export CLOCK_LEAF_MAX_SLEW = 60
+# The first ECO round copies the driver of every leaf net that reaches a sink
+# with an edge over 55 ps once routed, and the copies' sinks are clocked
+# early. Under a 60 ps guard at placement, 19 leaf nets of the strips broke
+# 55 ps once routed and took port skew to 97.6 ps (run sarabande_cr-11), so
+# the top's leaves keep 15 ps for the routed wire.
+export CLOCK_LEAF_MAX_SLEW = 40
 export CLOCK_LEAF_UPSIZE = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl

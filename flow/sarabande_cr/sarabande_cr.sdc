@@ -112,6 +112,14 @@ set_false_path -hold -from [get_ports rst_dsp_n]
 set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] $cfg_period
 set_false_path -hold -from [get_ports cfg_rst_n]
 
+# The slice views time rst_n with an ideal edge at the pin. Flat, the column
+# reset copies reached the first register behind the pin 48 to 53 ps later
+# than the views showed (run sarabande_cr-11), so the flow gives these paths
+# 60 ps less time. Sign-off's modes keep the full period.
+if {$sdc_mode eq "implement"} {
+    set_max_delay [expr {$dsp_period - 60}] -to [get_pins u_slice_*/rst_n]
+}
+
 # REGISTER PORT CROSSING
 # cr_regs and the DSP side exchange a four-phase request and acknowledge, each
 # through a two-flop synchronizer, plus the busy level. Address, write data
