@@ -101,7 +101,7 @@ Sign-off allows twelve runs, and all twelve are used.
    * - ``reset_cfg``
      - ``reset_traffic``
      - a ``cfg_clk`` reset during a context write, with an access in the first
-       cycle after it
+       cycle after it, then the cut writes (below)
    * - ``slip_positions``
      - ``slip_positions``
      - a slip at every position of a pilot interval
@@ -142,6 +142,59 @@ asserted, and REACQ must read the written value afterwards, because the
 write is done after the reset like one that arrives during it. A scratch
 copy of ``cr_regs_dsp`` that acknowledges the lost command during the reset
 fails both checks, and the bench without this episode passed it.
+
+Cut writes
+----------
+
+A ``cfg_clk`` reset can cut a write at any time after the write has started
+by the rule of the interface note (*Register port*), and the write must then
+still be done on the DSP side (*Requests that meet*, ``cfg_clk`` reset).
+After its traffic, ``reset_cfg`` sweeps the time of the cut in three sets
+of points, with the traffic stopped and every slice enabled. At each point a write is presented, and
+``cfg_rst_n`` falls a set time after the edge at which the write starts.
+The master lowers ``reg_req`` at the same instant, and the reset is held for
+17 ``cfg_clk`` cycles. After the release, ``ID`` is read and then the written
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - write and cut
+     - cut times after the start edge
+   * - after an acknowledge
+     - A ``REACQ`` write ends with ``reg_ack`` in cycle n, ``reg_req`` is low
+       in cycle n+1, and a second write to the same register is presented in
+       cycle n+2.
+     - 15 points, 0.5 to 29.7 ns
+   * - at a release
+     - A first reset on an idle port, and a ``REACQ`` write presented at the
+       instant of its release.
+     - 16 points, 0.5 to 117.5 ns
+   * - in a ``clk_dsp`` reset
+     - A shadow ``CONTEXT`` write presented 40 cycles into a ``clk_dsp`` reset
+       of 300 to 400 cycles. The ``cfg_clk`` reset begins and ends inside it.
+     - 14 points, 0.5 to 65.5 ns
+
+Each point is judged at the ports:
+
+* the register reads the new value, and a point that reads the old one counts
+  as a lost write
+* ``ID`` reads 0x5343_0100, so no acknowledge of the cut write answers the
+  later access
+* ``reg_ack`` stays low for the cut write, and the first access after the
+  release is acknowledged within twice the 64-cycle bound
+
+The points are densest in the first cycles after the start edge, where the
+write has not yet crossed to the DSP side. The slice and the values change
+from point to point, so that a value left by an earlier point cannot pass. The
+run also fails when none of the cuts came before the write's ``reg_ack``.
+
+We saw the sweep fail on the register port of commit 88bbe96, which drops a
+write that the reset cuts before the DSP side has taken it: ``reset_cfg``
+lost 35 of the 45 writes, 7 of 15 after an acknowledge (the cuts up to
+7.5 ns), 14 of 16 at a release (up to 88.9 ns) and all 14 in a ``clk_dsp``
+reset. The other eleven runs passed on that port.
 
 Steal flush
 -----------
@@ -335,7 +388,7 @@ allowed. The same runs took 8.8 s and 10.6 s before the two additions, and
 the spread between the two levels is mostly the load of the machine. The
 ``workload`` run is the longest at 2.6 to 2.8 s, most of it in the register
 operations before and after the traffic. ``make bench`` ran all twelve in
-9.6 s.
+9.6 s, and 9.7 s once ``reset_cfg`` took the cut writes.
 
 Limits
 ------

@@ -278,20 +278,26 @@ Disable in mid-traffic
   from the sixth ``clk_dsp`` edge after ``rst_dsp_n`` rises. Earlier ones are
   dropped, and ``out_valid`` stays low for them. A register access that
   reaches the DSP side while the reset is asserted is held and acknowledged
-  after the reset ends. An access in the
-  first cycle after the reset ends is served normally. An access that the DSP
+  after the reset ends. An access in the first cycle after the reset ends is
+  served normally. An access that the DSP
   side answered in the last few cycles before the reset can be acknowledged
   while the reset is asserted, and a write it made to a bit that the reset
   clears is then lost, so software must repeat writes of enable and
   reacquisition bits that end near a ``clk_dsp`` reset.
 Power-up
-  Both resets must be asserted together at power-up, so that the two sides of
-  the register port's crossing start idle.
+  Both resets must be asserted together at power-up. The register port keeps
+  an access through a ``cfg_clk`` reset, so the flops that hold it have no
+  reset and come up unknown. One command with unknown address and data can
+  therefore reach the DSP side after the resets end, ahead of the master's
+  first access.
 ``cfg_clk`` reset
   Clears only the register port. The reset takes hold at the third
   ``cfg_clk`` edge after ``cfg_rst_n`` falls. Until then the port runs on, so
   an access can start at the first two edges and ``reg_ack`` can be high up to
-  the third. After that ``reg_ack`` is low until the reset ends. An
-  access in flight completes on the DSP side and its acknowledge is dropped. An
-  access presented in the first cycle after the reset ends waits until the DSP
-  side is idle and is then served normally, with its own data.
+  the third. After that ``reg_ack`` is low until the reset ends. The master
+  lowers ``reg_req`` as it asserts the reset. An access that has started and
+  is not yet acknowledged then completes on the DSP side exactly once,
+  whatever that side is doing, and its acknowledge is dropped. An access
+  presented in the first cycle after the reset ends starts at the next edge,
+  waits until the DSP side is idle, and is then served normally, with its own
+  data.

@@ -33,43 +33,45 @@ module cr_regs (
     .q   (busy_sync)
   );
 
-  // SETTLE COUNT
-  // A request cut short by this reset is still taken by the DSP side if that
-  // side leaves its own reset just then, and busy shows it only two cycles
-  // later. The port waits seven cycles after a reset before it trusts busy
-  // and acknowledge, which also covers both clocks at 100 MHz.
-  logic [2:0] settle_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_q <= '1;
-    end else if (settle_q != '0) begin
-      settle_q <= settle_q - 3'd1;
-    end
-  end
-
   // HANDSHAKE
-  // idle_q is set once the DSP side reads idle. request_q is held until the
-  // acknowledge is seen, then the port waits for busy and acknowledge to fall.
-  logic        idle_q;
+  // An access starts whatever the DSP side is doing, also in the cycles in
+  // which the release of a reset is still on its way through the reset
+  // synchronizer, and is held until the DSP side has answered it. held_q,
+  // request_q and the held request have no reset, so that an access cut by
+  // a reset still completes on the DSP side, once. They come up unknown at
+  // power-up. The master lowers reg_req when a reset cuts its access, so an
+  // access whose reg_req falls before its acknowledge is cut and gets none.
+  // An access that is not cut waits for the end of the reset to be offered
+  // and to finish.
+  logic        held_q;
   logic        request_q;
+  logic        cut_q;
+  logic        ack_q;
   logic        start;
+  logic        cut;
+  logic        offer;
   logic        done;
 
-  assign start = idle_q & reg_req;
-  assign done = request_q & acknowledge_sync;
+  assign start = reg_req & ~held_q & ~ack_q;
+  assign cut = held_q & (cut_q | ~reg_req);
+  assign offer = (start | held_q) & ~request_q & ~acknowledge_sync & ~busy_sync & (rst_n | cut);
+  assign done = request_q & acknowledge_sync & (rst_n | cut);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_q <= 1'b0;
-      request_q <= 1'b0;
-    end else if (start) begin
-      idle_q <= 1'b0;
+    if (start) begin
+      held_q <= 1'b1;
+    end else if (done) begin
+      held_q <= 1'b0;
+    end
+    if (offer) begin
       request_q <= 1'b1;
     end else if (done) begin
       request_q <= 1'b0;
-    end else if (!request_q && settle_q == '0 && !acknowledge_sync && !busy_sync) begin
-      idle_q <= 1'b1;
+    end
+    if (start) begin
+      cut_q <= 1'b0;
+    end else if (cut) begin
+      cut_q <= 1'b1;
     end
   end
 
@@ -92,7 +94,6 @@ module cr_regs (
   assign request_write_data = write_data_q;
 
   // RESPONSE
-  logic        ack_q;
   logic [31:0] rdata_q;
 
   always_ff @(posedge clk) begin
@@ -100,8 +101,8 @@ module cr_regs (
       ack_q <= 1'b0;
       rdata_q <= '0;
     end else begin
-      ack_q <= done;
-      rdata_q <= done ? response_data : '0;
+      ack_q <= done & ~cut;
+      rdata_q <= (done & ~cut) ? response_data : '0;
     end
   end
 

@@ -927,6 +927,164 @@ module sarabande_cr_tb;
     port_read_check(shadow, original, "cfg_clk reset: restored shadow word");
   endtask
 
+  // CUT WRITES
+  // Each point presents a write, and a cfg_clk reset cuts it a set time after
+  // the edge at which the write starts by the interface's rule. The master
+  // lowers reg_req as it asserts the reset. The write must still be done, so
+  // the register reads the new value after the release. ID is read first, so
+  // that an acknowledge left over from the cut write shows as wrong ID data.
+  localparam real CFG_PERIOD_NS = 8.0;
+  localparam int CUT_RESET_CYCLES = 17;
+  localparam int CUT_DSP_LEAD = 40;         // clk_dsp cycles from rst_dsp_n low to the cut write
+
+  // Cut times in ns after the start edge. The points are dense while the
+  // write has not yet crossed to the DSP side, and a few come later. No point
+  // falls on a cfg_clk edge, to avoid a race between the reset and the edge.
+  real after_ack_cuts [15] = '{0.5, 1.6, 2.9, 4.3, 5.4, 6.6, 7.5, 9.2, 10.7, 12.5, 13.9, 15.5, 18.3, 23.1, 29.7};
+  real at_release_cuts [16] = '{0.5, 7.3, 14.1, 20.9, 27.7, 34.5, 41.3, 48.1, 54.9, 61.7, 68.5, 75.3, 82.1, 88.9, 101.5, 117.5};
+  real in_dsp_reset_cuts [14] = '{0.5, 3.7, 6.9, 10.1, 13.3, 17.5, 20.7, 25.9, 29.1, 33.3, 36.5, 39.0, 49.7, 65.5};
+
+  int cut_points = 0;
+  int cut_in_flight = 0;
+  int cut_lost = 0;
+
+  // The write must be presented before the start edge, which is the next
+  // rising edge of cfg_clk.
+  task automatic cut_write(input access_t access, input real after_ns);
+    @(posedge cfg_clk);
+    #(after_ns);
+    if (!access_result.exists(access.id)) cut_in_flight++;
+    cfg_rst_n = 1'b0;
+    if (port_busy) release_port(1'b1, '0);
+    #(CUT_RESET_CYCLES * CFG_PERIOD_NS);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic judge_cut(input logic [15:0] addr, input logic [31:0] old_value, input logic [31:0] new_value, input string what);
+    logic [31:0] rdata;
+    access_bound = 2 * ACCESS_BOUND;
+    port_read_check(ADDR_ID, 32'h5343_0100, {what, ": ID after the release"});
+    access_bound = ACCESS_BOUND;
+    port_access(1'b0, addr, '0, rdata);
+    cut_points++;
+    if (rdata == old_value) begin
+      cut_lost++;
+      fail($sformatf("%s: the write was lost, %04h reads %08h", what, addr, rdata));
+    end
+    else if (rdata != new_value) begin
+      fail($sformatf("%s: read of %04h expected %08h seen %08h", what, addr, new_value, rdata));
+    end
+    else begin
+      $display("%s: %04h reads %08h", what, addr, rdata);
+    end
+  endtask
+
+  // The first write ends with reg_ack in cycle n, reg_req is low in cycle
+  // n+1, and the second write is presented in cycle n+2.
+  task automatic cut_after_ack(int point, real after_ns);
+    access_t access;
+    int slice;
+    logic [31:0] first;
+    logic [31:0] second;
+    string what;
+    slice = point % SLICES;
+    first = 32'(23 * point + 1) & 32'h0000_00ff;
+    second = first ^ 32'h0000_00ff;
+    what = $sformatf("REACQ write to slice %0d cut %.1f ns after its start", slice, after_ns);
+
+    wait (!port_busy && access_queue.size() == 0);
+    perform_op(KIND_WRITE, reacq_addr(slice), first, what);
+    repeat (2) @(negedge cfg_clk);
+    access = new_access(1'b1, reacq_addr(slice), second);
+    present_access(access);
+    cut_write(access, after_ns);
+
+    judge_cut(reacq_addr(slice), first, second, what);
+  endtask
+
+  // A first cfg_clk reset on an idle port, and the write rises with its
+  // release.
+  task automatic cut_at_release(int point, real after_ns);
+    access_t access;
+    int slice;
+    logic [31:0] first;
+    logic [31:0] second;
+    string what;
+    slice = (point + 3) % SLICES;
+    first = 32'(41 * point + 7) & 32'h0000_00ff;
+    second = first ^ 32'h0000_00ff;
+    what = $sformatf("REACQ write to slice %0d at a release, cut %.1f ns after its start", slice, after_ns);
+
+    wait (!port_busy && access_queue.size() == 0);
+    perform_op(KIND_WRITE, reacq_addr(slice), first, what);
+    repeat (8) @(negedge cfg_clk);
+    #1.0;
+    cfg_rst_n = 1'b0;
+    #(CUT_RESET_CYCLES * CFG_PERIOD_NS);
+    cfg_rst_n = 1'b1;
+    access = new_access(1'b1, reacq_addr(slice), second);
+    present_access(access);
+    cut_write(access, after_ns);
+
+    judge_cut(reacq_addr(slice), first, second, what);
+  endtask
+
+  // The write starts while rst_dsp_n is low, so the DSP side holds it, and
+  // the cfg_clk reset comes and goes within the clk_dsp reset. The clk_dsp
+  // reset is held 300 to 400 cycles.
+  task automatic cut_in_dsp_reset(int point, real after_ns);
+    access_t access;
+    logic [15:0] address;
+    logic [31:0] first;
+    logic [31:0] second;
+    int hold;
+    int assert_edge;
+    string what;
+    address = context_addr(point % SLICES, 8 + (5 * point) % 8, point % 2);
+    first = 32'h96c3_5a0f ^ (32'(point) * 32'h0103_0507);
+    second = ~first;
+    hold = 300 + (37 * point) % 101;
+    what = $sformatf("shadow write to %04h in a clk_dsp reset, cut %.1f ns after its start", address, after_ns);
+
+    wait (!port_busy && access_queue.size() == 0);
+    perform_op(KIND_WRITE, address, first, what);
+    repeat (8) @(negedge cfg_clk);
+
+    @(negedge clk_dsp);
+    #(dsp_period_ns * 0.3);
+    rst_dsp_n = 1'b0;
+    assert_edge = dsp_edge;
+    repeat (4) @(negedge clk_dsp);
+    ack_forbidden = 1'b1;
+    repeat (CUT_DSP_LEAD - 4) @(negedge clk_dsp);
+
+    @(negedge cfg_clk);
+    access = new_access(1'b1, address, second);
+    present_access(access);
+    cut_write(access, after_ns);
+    if (dsp_edge - assert_edge >= hold) begin
+      fail($sformatf("%s: the cfg_clk reset ended after the clk_dsp reset was due to end", what));
+    end
+
+    while (dsp_edge - assert_edge < hold) @(negedge clk_dsp);
+    #(dsp_period_ns * 0.3);
+    rst_dsp_n = 1'b1;
+    #(dsp_period_ns * 4);
+    ack_forbidden = 1'b0;
+
+    judge_cut(address, first, second, what);
+  endtask
+
+  task automatic cut_sweep();
+    foreach (after_ack_cuts[point]) cut_after_ack(point, after_ack_cuts[point]);
+    foreach (at_release_cuts[point]) cut_at_release(point, at_release_cuts[point]);
+    foreach (in_dsp_reset_cuts[point]) cut_in_dsp_reset(point, in_dsp_reset_cuts[point]);
+    $display("%0d writes cut, %0d of them before reg_ack, %0d lost", cut_points, cut_in_flight, cut_lost);
+    if (cut_in_flight == 0) begin
+      fail("no cut met a write before its reg_ack");
+    end
+  endtask
+
   // RUNS
   bit measure_workload = 1'b0;
 
@@ -1134,7 +1292,9 @@ module sarabande_cr_tb;
     load_case();
     lanes_all_zero = test_name == "idle";
     measure_workload = test_name == "workload";
-    use_dont_care = test_name != "reset_cfg";
+    // The case's dont-care window belongs to the clk_dsp reset of reset_dsp.
+    // Every other run of the case keeps the DSP side running through it.
+    use_dont_care = test_name == "reset_dsp" || case_name != "reset_traffic";
     if (measure_workload || test_name == "idle") choose_windows();
     if (measure_workload) begin
       loop_probe_block = figure("loop_probe_block");
@@ -1175,6 +1335,7 @@ module sarabande_cr_tb;
       repeat (LATENCY + 8) @(negedge clk_dsp);
     end
     if (test_name == "idle") register_sweep();
+    if (test_name == "reset_cfg") cut_sweep();
 
     if (pending.size() != 0) fail($sformatf("%0d expected blocks never came due", pending.size()));
     $display("judged %0d blocks exactly, %0d matched; %0d register accesses, longest %0d cfg_clk cycles",
