@@ -213,6 +213,10 @@ foreach net [$block getNets] {
     lappend gated_nets clk_dsp_strip_$index
   }
 }
+# The builder otherwise clusters the strips' sinks by its buffers' max cap,
+# and a south strip leaf took 39 to 43 sinks over 90 to 124 um, with edges up
+# to 65 ps at placement, which the first ECO round then split into early
+# copies (run sarabande_cr-11: port skew 97.6 ps).
 set cfg_net [[$block findBTerm cfg_clk] getNet]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat $tap_nets $gated_nets [$cfg_net getName]]]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -sink_clustering_size 20 -sink_clustering_max_diameter 40 -clk_nets [list [concat $tap_nets $gated_nets [$cfg_net getName]]]]
 puts "pre_cts: [llength $tap_nets] tap nets, [llength $gated_nets] gated strip nets and [$cfg_net getName]"
