@@ -165,6 +165,22 @@ one by ``--replace``::
     HUNG access to 0000: no reg_ack within 64 cfg_clk cycles
     FAIL four-state: 249911 unknown or missing values
 
+Since commit ``30961fb`` the check fails on the design itself::
+
+    UNKNOWN clk_dsp edge 351 at 330291 ps: out_sc = xxxxxxxxxxxxxxxxxxxxxxxx
+    FAIL four-state: 249685 unknown or missing values
+
+The register port now keeps an access that a ``cfg_clk`` reset cuts until the
+DSP side has answered it, also while both resets are asserted, so
+``held_q``, ``request_q`` and ``cut_q`` of ``cr_regs`` have no reset. They
+start unknown, the unknown command reaches the slices once the resets end,
+and the outputs are unknown 62 cycles later. With a run-time copy of
+``cr_regs`` in which only these three flops start at 0 (``--replace``), the
+check passes (8,095 ``clk_dsp`` edges, 939 ``cfg_clk`` edges, 133 reads). The
+state of a kept access cannot be told from the power-up state without a
+power-on reset, which the block does not have, so this miss stays listed
+until the requirements settle which of the two must give way.
+
 The check does not cover resets in mid-traffic, a reset of one domain alone,
 or the other subcarriers and register collisions, which the bench tests
 without four-state values. It simulates RTL, so an unknown that only the
@@ -927,7 +943,13 @@ may write the macro contents.
 
 The handshake registers of ``cr_regs_dsp`` are listed as no-reset. Their
 reset acts only while no request is pending, because the specification holds
-an access that reaches the DSP side until the reset ends.
+an access that reaches the DSP side until the reset ends. Since commit
+``30961fb`` the ``cfg_clk`` reset clears only ``ack_q`` and ``rdata_q`` of
+``cr_regs``, and ``held_q``, ``request_q`` and ``cut_q`` are no-reset, since
+the port keeps an access that the reset cuts. They come up unknown, and in
+Icarus every access would then hang, so the bench starts them at 0 before
+power-up. Their power-up value is judged by ``make check-four-state``, which
+fails on it (above).
 
 The bench, ``tests/reset_width_tb.sv``, powers up with both resets, writes the
 shadow words of all eight subcarriers of every slice, enables them with

@@ -263,6 +263,17 @@ module reset_width_tb;
       $finish;
     end
 
+    // The register port keeps a cut access in flops without a reset, which
+    // come up unknown and would hang every access here. They start idle, since
+    // this bench judges reset width and check-four-state judges power-up.
+    force dut.u_regs.held_q = 1'b0;
+    force dut.u_regs.request_q = 1'b0;
+    force dut.u_regs.cut_q = 1'b0;
+    #1;
+    release dut.u_regs.held_q;
+    release dut.u_regs.request_q;
+    release dut.u_regs.cut_q;
+
     // Power-up with both resets asserted together
     repeat (POWER_UP_CYCLES) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
