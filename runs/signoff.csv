@@ -1,9 +1,9 @@
 name,figure,value
-cr_slice,bench_cycles,69433
+cr_slice,bench_cycles,61068
 cr_slice,bench_latency_cycles,62
 cr_slice,bench_loop_update_cycles,16
-cr_slice,bench_steady_from_ns,42281
-cr_slice,bench_steady_to_ns,45046
+cr_slice,bench_steady_from_ns,36970
+cr_slice,bench_steady_to_ns,39734
 cr_slice,bench_symbols_per_cycle,32
 cr_slice,cell_area_um2,6241.79
 cr_slice,core_area_um2,15158.5
@@ -12,7 +12,7 @@ cr_slice,excepted_endpoints,0
 cr_slice,exceptions,2
 cr_slice,hold_slack_ns,0.005343
 cr_slice,period_ns,0.941
-cr_slice,power_mw,63.8944
+cr_slice,power_mw,63.8955
 cr_slice,setup_slack_ns,0.013133
 cr_slice,synth_cells,46510
 cr_slice,timed_endpoints,20470
