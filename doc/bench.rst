@@ -325,7 +325,7 @@ words, ``slips_next``, ``stage_tag``, ``locked`` and the reset value of
 same runs gave 98.2% and 97.5% at the slice and 97.4% and 96.7% at the top,
 with the same mutant counts.
 
-Five survivors are left. None of them can change an output in a run that
+Four survivors of that run are left in the RTL. None of them can change an output in a run that
 keeps to the interface note, so no test can catch them.
 
 * ``cr_slice`` 1 and 15: ``pending_q`` of ``cr_slicer_pd`` set by any
@@ -339,10 +339,6 @@ keeps to the interface note, so no test can catch them.
   subcarrier. That word is flushed within 8 cycles once the subcarrier is
   disabled, and a disable and an enable take two register accesses, which
   are many ``cfg_clk`` cycles apart.
-* ``sarabande_cr`` 13: bit 2 of the settle count in ``cr_regs`` inverted.
-  The count then passes 3, 6, 1, 4, 7, 2, 5 and 0, which reaches zero after
-  the same seven cycles. It differs only before the first ``cfg_clk`` reset,
-  which the interface note requires at power-up.
 * ``sarabande_cr`` 19: the read enable of one context bank of slice 6 stuck
   at 1. The bank reads in every cycle, and no stage takes read data except in
   the cycle after its own read.
@@ -351,8 +347,14 @@ keeps to the interface note, so no test can catch them.
   domain and held until the acknowledge, so it is stable for at least two
   ``clk_dsp`` cycles before the take and the register holds the same value.
 
-In run ``sarabande_cr-11`` (release 1.1 build) the top's draw caught 28 of
-30 again (93.3%; 18 of 20 in control logic, 90.0%) with one new survivor:
+That run's fifth survivor, ``sarabande_cr`` 13 (a bit of the register
+port's settle count inverted), went with the count itself at commit
+30961fb. In run ``sarabande_cr-11`` (release 1.1 build) the top's draw
+caught 28 of 30 again (93.3%; 18 of 20 in control logic, 90.0%), and in
+run ``sarabande_cr-12`` 29 of 30 (96.7%; one other proved equivalent, two
+set aside by sign-off's rule) and 18 of 20 in control logic (90.0%), with
+survivors 19, 107 and 112. Survivor 112 first came in run
+``sarabande_cr-11``:
 
 * ``sarabande_cr`` 112: ``table_write`` of ``u_slice_1.u_slicer_pd`` stuck
   at 1, the enable of the correction table's clock gate and of its writes

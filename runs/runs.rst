@@ -337,3 +337,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router, after the hold round), 0 (deck)
      - 3,460
      - slice SIGNOFF PASS, 30 checks, and PASS with the release bars; top SIGNOFF FAIL on slack and clocks (port skew 97.6 ps at SS on the tree builder's copy's one register and on the first round's leaf copies); flat skew 149.5 ps and flat setup -40.29 ps fail their checks; IR at full load 1.013% VDD, 0.729% VSS; release 1.1 not made (commit fd70c7f with 60e1ccc)
+   * - release 1.1 with the register port's kept accesses and the top's tree fixes (copy owner, 40 ps leaf guard, 20-sink clusters), from an empty build folder in one make signoff
+     - sarabande_cr-12
+     - sign-off at both levels, project checks
+     - +36.2 (top); slice +13.1
+     - 0
+     - top +4.8; slice +5.3
+     - 0 (FastRoute)
+     - 0 (router, after the hold round), 0 (deck)
+     - 3,389
+     - slice SIGNOFF PASS, 30 checks; top SIGNOFF FAIL on one clock pin's slew (60.389 ps at TT against 60 ps, ``u_out_merge.idle_q[3]``) and on the two pending rows it met (setup, port skew 34.5 ps), since removed; flat skew 87.9 / 98.7 ps and flat setup +15.90 ps pass; four-state fails (kept-access flops without reset); release 1.1 not made (commit 34de536)

@@ -17,22 +17,22 @@ cr_slice,setup_slack_ns,0.013133
 cr_slice,synth_cells,46510
 cr_slice,timed_endpoints,20470
 cr_slice,wire_length_um,195668
-sarabande_cr,bench_cycles,69433
+sarabande_cr,bench_cycles,61068
 sarabande_cr,bench_latency_cycles,62
 sarabande_cr,bench_loop_update_cycles,16
-sarabande_cr,bench_steady_from_ns,42281
-sarabande_cr,bench_steady_to_ns,45046
+sarabande_cr,bench_steady_from_ns,36970
+sarabande_cr,bench_steady_to_ns,39734
 sarabande_cr,bench_symbols_per_cycle,32
-sarabande_cr,cell_area_um2,3646.37
+sarabande_cr,cell_area_um2,3388.93
 sarabande_cr,core_area_um2,166287
 sarabande_cr,die_area_um2,168160
-sarabande_cr,excepted_endpoints,434
+sarabande_cr,excepted_endpoints,428
 sarabande_cr,exceptions,12
-sarabande_cr,hold_slack_ns,0.008107
+sarabande_cr,hold_slack_ns,0.004809
 sarabande_cr,max_delays_ns,18.941
 sarabande_cr,period_ns,0.941
-sarabande_cr,power_mw,286.193
-sarabande_cr,setup_slack_ns,0.013722
-sarabande_cr,synth_cells,15719
-sarabande_cr,timed_endpoints,20974
-sarabande_cr,wire_length_um,524077
+sarabande_cr,power_mw,530.843
+sarabande_cr,setup_slack_ns,0.036182
+sarabande_cr,synth_cells,15681
+sarabande_cr,timed_endpoints,20966
+sarabande_cr,wire_length_um,482948

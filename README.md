@@ -8,7 +8,7 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr of release 1.0: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-9)](runs/sarabande_cr-9.png)
+![sarabande_cr of the main branch: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-12)](runs/sarabande_cr-12.png)
 
 Release 1.0 is signed off. Run sarabande_cr-9 rebuilt both levels from a
 clean checkout of fd52eea into an empty build folder (the top's stages to
@@ -19,27 +19,32 @@ signoff` ended `failed: none`: `SIGNOFF PASS cr_slice: 30 passed` and
 every project check passed. `signoff run --release` then gave `SIGNOFF
 PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
 commit 22fb6dc, signed off, with 34 files
-(runs/sarabande_cr-9.rst). At release 1.0, `signoff/pending` held no row.
+(runs/sarabande_cr-9.rst; its layout picture is runs/sarabande_cr-9.png).
 
-Release 1.1, which cuts full-load power, is not made yet, and the main
-branch does not sign off at the top. The main branch holds its changes
+Release 1.1, which cuts full-load power, is not made, and the main branch
+does not sign off at the top. The main branch holds release 1.1's changes
 (clock gates on the slice's correction table and steal register, clock
 trees sized for power, the top's flow on the committed slice views beside
-the slice's, the second ECO round's SPEF fix, and ECO rounds without buffer
-removal). Run sarabande_cr-11 built them from an empty build folder in one
-`make signoff`. The slice signs off, with the release bars too (`SIGNOFF
-PASS cr_slice: 30 passed`): 63.894 mW at full load against 69.83 mW for
-release 1.0's slice, IR drop 0.231% on VDD and 0.319% on VSS at full load.
-The top runs through all its ECO rounds and fails sign-off on port skew
-(97.6 ps against 47.05 ps at SS) and setup (-4.053 ps at SS on one reset
-path). The project checks also find flat clock skew at 149.5 ps against
-100 ps and flat setup at -40.29 ps on the column resets into three slices.
-Standard-cell power at full load is 248.242 mW by `make check-idle-power`,
-17.4% below release 1.0's 300.590 mW and 8.2 mW over the 240.0 mW target,
-with the macros unchanged at 283.137 mW (531.379 mW in all; estimates). These misses
-stand in `signoff/pending`, and the table below gives release 1.0's
-figures, with release 1.1's main figures beside them in *Release 1.1
-build* (runs/sarabande_cr-11.rst).
+the slice's, ECO rounds without buffer removal, the top's tree fixes of
+29f192e and 67bf918) and the register port that keeps an access cut by a
+`cfg_clk` reset (30961fb). Run sarabande_cr-12 built the main branch at
+34de536 from an empty build folder in one `make signoff`, then the top's
+sign-off with `--record` and every project check
+(runs/sarabande_cr-12.rst). The slice signs off (`SIGNOFF PASS cr_slice:
+30 passed`). The top fails sign-off on one clock pin only: the clock edge
+at `u_out_merge.idle_q[3]` is 60.389 ps at TT against 60 ps (1 of 3,956
+clock pins, in both modes), on a leaf whose driver stands 69 um away in the
+channel. Every other check of the top passes: setup +36.2 ps at SS, hold
++4.8 ps at FF, port skew 34.5 ps at SS against 47.05 ps, DRC, LVS,
+equivalence, IR, power, bench, coverage and mutants. The project checks
+pass flat setup (+15.90 ps at SS), flat skew (87.9 ps at SS, 98.7 ps at FF,
+against 100 ps), SLVT share, IR sum, scan shift, floorplan and the
+withdrawn macro. Three fail: flat hold misses by 1.75 ps at FF on one input
+path of the top, standard-cell power at full load is 247.030 mW against
+240.0 mW, and the four-state reset check finds 249,685 unknown values,
+because the register port's kept-access flops take no reset (*Open items*
+below). Release 1.0's figures stand in the table below, with
+the main branch's beside them in *Release 1.1 build*.
 
 In release 1.0 the top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
@@ -60,14 +65,18 @@ scripts repeat code (runs/sarabande_cr-9.rst, *What is left*).
 
 ## RTL freeze
 
-The RTL was frozen at commit 809d08a. Two changes have been made since: at
+The RTL was frozen at commit 809d08a. Three changes have been made since: at
 893a473 the command bus carries its reset east with its stages, because
 sign-off of run sarabande_cr-2 failed setup on the one reset copy that drove
 all four stages; at 04587bf the column resets are kept as registers of their
 own, because synthesis had merged the column-2 reset with the bus's copy of
 the same stage and the merged register missed setup flat in run
-sarabande_cr-3. Runs sarabande_cr-4 to -9 come from that RTL, sarabande_cr-3 from
-893a473 and earlier runs from the frozen one. An RTL change needs a reason from a
+sarabande_cr-3; at 30961fb the register port keeps an access that a
+`cfg_clk` reset cuts until the DSP side has answered it, because the
+testbench's cut writes (doc/bench.rst, *Cut writes*) found 35 of 45 such
+writes lost. Run sarabande_cr-12 comes from 30961fb, runs sarabande_cr-4 to
+-11 from 04587bf, sarabande_cr-3 from 893a473 and earlier runs from the
+frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
 reason.
 
@@ -108,7 +117,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | sarabande_cr-9, `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | sarabande_cr-9, slice sign-off, size check |
 | top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight; 24,614 placed | sarabande_cr-9, sign-off size check |
-| landing checks | all pass; aim 20 minutes | 16 passed, 0 failed in 15 min 27 s on a clean clone of aefc018 with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 741 s); 16 passed, 0 failed in 40 min 1 s on a clean clone of e108c8f with 4 cores, beside a `make signoff` at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest group, the function checks, 2,374 s); at e0c7df3, with 8 cores and nothing beside it, 14 passed in 14 min 42 s | `make check` |
+| landing checks | all pass; aim 20 minutes | 16 passed, 0 failed in 27 min 39 s on a clean clone of 09541a1 with 4 cores, beside a top layout run, as .ci/run with an empty environment and HOME set to a folder that does not exist; 16 passed, 0 failed in 15 min 27 s on a clean clone of aefc018 with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 741 s); 16 passed, 0 failed in 40 min 1 s on a clean clone of e108c8f with 4 cores, beside a `make signoff` at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest group, the function checks, 2,374 s); at e0c7df3, with 8 cores and nothing beside it, 14 passed in 14 min 42 s | `make check` |
 
 Release 1.0's static IR drop and its sign-off power count each slice at its
 whole-run average (32.55 mW a slice over the bench's whole `workload` run of
@@ -128,35 +137,66 @@ times.
 
 ### Release 1.1 build (not signed off)
 
-Run sarabande_cr-11, from the main branch at fd70c7f with the ECO fix of
-60e1ccc, in one `make signoff` on an empty build folder; the top's figures
-come from its sign-off run with `--record` (not written, since it failed)
-and the project checks run on its reports. Release 1.0's figures, from run
-sarabande_cr-9 as in the table above, stand beside them.
+Run sarabande_cr-12, from the main branch at 34de536 in one `make signoff
+SIGNOFF_CORES=14 SIGNOFF_SIDE_CORES=6` on an empty build folder, stopped
+after the top's hold round; the top's figures come from its sign-off run
+with `--record`, and the project checks ran on its reports. Release 1.0's
+figures, from run sarabande_cr-9 as in the table above, stand beside them.
 
 | target | limit | release 1.0 | release 1.1 build | source |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks, and PASS with the release bars | sign-off |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL: slack and clocks (27 passed) | sign-off |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | sign-off |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL: clocks, one clock pin's slew (below); slack only for the two `signoff/pending` rows that this run met, since removed (27 passed) | sign-off |
 | clk_dsp setup, slice, SS | 0 ps | +8.084 ps | +13.133 ps | slice sign-off |
 | clk_dsp hold, slice, FF | 0 ps | +5.91 ps | +5.343 ps | slice sign-off |
-| clk_dsp setup, top, SS | 0 ps | +13.722 ps | -4.053 ps (`south_reset_n_q` to `u_out_merge.g_slice[3].pilot_q`) | top sign-off |
-| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +2.496 ps | top sign-off |
-| port skew, top | at most 47.05 ps | 28.02 ps at SS | 97.64 ps at SS (`u_out_merge.line_q[60]`; 51 registers over), 79.21 ps at TT, 69.55 ps at FF | top sign-off |
-| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 44.3 ps | top sign-off |
-| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup -40.29 ps at SS (column reset into `u_slice_5`); hold +0.32 ps at FF, +1.92 ps in shift mode | `make check-flat-timing` |
-| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 149.5 ps at SS, 119.9 ps at FF | `make check-clock-tree` |
-| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 554.3 ps at SS, 388.0 ps at FF | `make check-clock-tree` |
+| clk_dsp setup, top, SS | 0 ps | +13.722 ps | +36.182 ps (`south_reset_n_q` to `u_out_merge.g_slice[2].data_q[126]`) | top sign-off |
+| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +4.809 ps (`in_data[965]` to `u_in_dist.g_slice[7].data_q[69]`) | top sign-off |
+| port skew, top | at most 47.05 ps | 28.02 ps at SS | 34.52 ps at SS, 35.19 ps at TT, 38.94 ps at FF | top sign-off |
+| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 60.389 ps at `u_out_merge.idle_q[3]`, 1 of 3,956 pins over, in both modes (missed) | top sign-off |
+| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup +15.90 ps at SS; hold +16.22 ps at SS, -1.75 ps at FF on `in_data[965]` to `u_in_dist.g_slice[7].data_q[69]` (missed; sign-off reads +4.809 ps there), +0.22 ps in shift mode at FF | `make check-flat-timing` |
+| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 87.9 ps at SS, 98.7 ps at FF | `make check-clock-tree` |
+| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 574.9 ps at SS, 404.0 ps at FF | `make check-clock-tree` |
 | static IR drop, VDD | 2.5% (0.7% slice, 1.8% top) | 0.659% (0.145% + 0.513%), slices at their whole-run average | 1.013% (0.231% + 0.782%), at full load | `make check-ir-sum` (estimate) |
-| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.729% (0.319% + 0.410%), at full load | `make check-ir-sum` (estimate) |
-| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.894 mW (standard cells 28.38, macros 35.51) | slice sign-off power (estimate) |
-| top's own standard cells at full load, TT | | 26.05 mW | 20.64 mW | top sign-off power (estimate) |
-| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 248.242 mW, 17.4% below release 1.0, 8.2 mW over the target (see `signoff/pending`) | `make check-idle-power` (estimate) |
-| macro power at full load, whole block, TT | | 283.137 mW | 283.137 mW; 531.379 mW in all | `make check-idle-power` (estimate) |
-| idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.426 mW idle against 248.242 mW | `make check-idle-power` (estimate) |
-| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 9.7%, flat 16.5% | `make check-slvt` |
-| scan shift | every chain shifts | 4 + 34 chains | 4 + 34 chains (longest 1,169 and 1,333) shift their traced length | `make check-scan-shift` |
-| four-state, floorplan, withdrawn macro | pass | pass | pass | project checks |
+| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.724% (0.319% + 0.405%), at full load | `make check-ir-sum` (estimate) |
+| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.895 mW (standard cells 28.38, macros 35.51) | slice sign-off power (estimate) |
+| top's own standard cells at full load, TT | | 26.05 mW | 19.68 mW | top sign-off power (estimate) |
+| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 247.030 mW, 17.8% below release 1.0, 7.0 mW over the target (see `signoff/pending`) | `make check-idle-power` (estimate) |
+| macro power at full load, whole block, TT | | 283.137 mW | 283.143 mW; 530.173 mW in all | `make check-idle-power` (estimate) |
+| idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.223 mW idle against 247.030 mW | `make check-idle-power` (estimate) |
+| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 8.4%, flat 16.4% | `make check-slvt` |
+| scan shift | every chain shifts | 4 + 34 chains | 4 + 34 chains shift their traced length | `make check-scan-shift` |
+| no unknown control output after reset | none | none | 249,685 unknown or missing values over 78,573 clk_dsp edges (missed, below) | `make check-four-state` |
+| floorplan, withdrawn macro | pass | pass | pass | project checks |
+
+Open items of the main branch:
+
+* Clock-pin slew at the top. The leaf net that clocks
+  `u_out_merge.idle_q[3]` has its driver beside its eight other sinks, 69 um
+  north of that register, and the first ECO round, which gives a distant
+  group a copy of its driver, did not read that edge over its 55 ps mark on
+  the flow's extraction. The fix is a copy of the driver beside the
+  register, by a round that reads sign-off's extraction; it needs the top's
+  ECO and hold rounds, its routing and sign-off again
+  (runs/sarabande_cr-12.rst, *What is left*).
+* Flat hold at FF (`signoff/pending`): -1.75 ps on one input path of the
+  top, `in_data[965]` to `u_in_dist.g_slice[7].data_q[69]`, where the
+  top's sign-off reads +4.809 ps; no slice is on the path, and the 6.6 ps
+  between the two readings lie in the input's reference arrival, which
+  each takes by its own rule (not proved).
+* Standard-cell power at full load (`signoff/pending`): 247.030 mW against
+  240.0 mW, after the three attempts of doc/power.rst.
+* The four-state reset check. The register port keeps an access that a
+  `cfg_clk` reset cuts until the DSP side has answered it, also while the
+  DSP side is itself in reset (doc/interface.rst, *Requests that meet*).
+  The three flops that keep it therefore take no reset, come up unknown, and
+  with both resets asserted at power-up the port cannot tell a kept access
+  from power-up state. In the four-state simulation the unknown access
+  reaches the DSP side after the resets and spreads to the outputs; with the
+  three flops started at 0 the check passes (doc/checks.rst). The two
+  requirements cannot both hold without a power-on reset input, which the
+  interface does not have. The lock's pending list does not allow this
+  item, so it is not in `signoff/pending`; it is listed here and in
+  doc/checks.rst.
 
 ## Layout of the repository
 
@@ -219,8 +259,8 @@ project check, side by side. It lists every failed step. The top's sign-off
 holds the committed views equal to the rebuilt ones, so a change that moves
 the slice's views is built and committed first (`make
 slice-handoff-commit`). From a clean build it takes hours: release 1.0's
-build took 4 h 7 min (run sarabande_cr-9); no side-by-side `make signoff` has
-run to its end yet (run sarabande_cr-10).
+build took 4 h 7 min (run sarabande_cr-9), and run sarabande_cr-12's side
+by side build took 4 h 24 min to the end of the top's hold round.
 Its failures are the next work.
 
 A release is made after a `make signoff` with every step, by `signoff run
