@@ -451,9 +451,15 @@ by layer:
 With FastRoute the trunk, branches and taps are where the tree assumed, and
 the clock wire is 14% shorter, but six tenths of it are leaf wire on M2 to
 M4, so the leaves are slower than the tree's estimate. The slowest leaves
-are the long ones along the strips: the ECO found 8 clock nets whose edge
-exceeds 55 ps at a sink and gave each far group of sinks a copy of its
-driver (``eco.tcl``), and the port-skew miss of ``sarabande_cr-2`` is gone.
+are the long ones along the strips. The first ECO round gives each far
+group of sinks a copy of its leaf driver wherever a clock pin's edge
+exceeds 55 ps at SS or a register lies more than 55 um from its driver
+(``clock_copies.tcl``, called from ``eco.tcl``); in ``sarabande_cr-2`` it
+found 8 such nets, and that run's port-skew miss was gone. The distance
+rule came after ``sarabande_cr-12``, where a register 69 um from its driver
+read 50.5 ps on the base route and 60.4 ps at TT once the round had routed
+its net again. The hold round, the last, applies the same rule to the
+routed result with a 57 ps mark at SS (``eco_hold.tcl``).
 
 A trial with smaller sink clusters (``-sink_clustering_size 12
 -sink_clustering_max_diameter 20``, run from the placed database of

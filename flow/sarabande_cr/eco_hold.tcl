@@ -53,7 +53,20 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# INPUT HOLD MARGIN
+# The budget of the in_* ports counts from the register nearest the mean
+# clock arrival. Flat across the hierarchy that mean takes in the slices'
+# registers too: at FF its reference register was clocked 6.5 ps earlier
+# than the top's own (302.5 against 309.0 ps), and in_data[965] to
+# u_in_dist.g_slice[7].data_q[69] met hold by +4.809 ps in the top's
+# sign-off and missed by -1.75 ps flat (make check-flat-timing, run
+# sarabande_cr-12). This round times those inputs 7 ps earlier at hold,
+# which leaves the sign-off SDC as it is.
+set_input_delay {*}$::dsp_outside -min -7 [get_ports in_*]
+
 source $::env(TOP_DIR)/eco_common.tcl
+source $::env(TOP_DIR)/clock_taps.tcl
+source $::env(TOP_DIR)/clock_copies.tcl
 eco_summary 6_eco_hold before
 
 # REPAIR
@@ -64,6 +77,19 @@ foreach inst [$block getInsts] {
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# CLOCK SINKS WITH SLOW EDGES OR FAR FROM THEIR DRIVER
+# The first round marks clock nets on the base route, and its own routing
+# can lengthen a leaf net: u_out_merge.idle_q[3], 69 um from its driver, read
+# 50.5 ps at SS on the base route and 62.6 ps at SS, 60.389 ps at TT against
+# the 60 ps limit, at sign-off (run sarabande_cr-12). This round reads the
+# routed result, whose extraction gave the same edges as sign-off's at TT,
+# and copies the driver beside any sink whose edge at SS is over 57 ps
+# (about 55 ps at TT) or that lies more than 55 um from its driver
+# (clock_copies.tcl).
+set clock_nets [far_clock_nets $block 57.0 [expr {55 * [$block getDbUnitsPerMicron]}] eco_hold]
+set touched [copy_clock_drivers $block $clock_nets eco_hold_clock_clone eco_hold]
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -78,7 +104,7 @@ eco_summary 6_eco_hold repaired
 # slice abstract as written (eco_finish.tcl put its M6 obstruction back), so
 # the router keeps off the slice's M6 by the abstract itself.
 eco_legalize $block $before
-eco_reroute $block $before [dict create] $::env(TOP_ECO_REPORTS)/6_eco_finish_route_drc.rpt \
+eco_reroute $block $before $touched $::env(TOP_ECO_REPORTS)/6_eco_finish_route_drc.rpt \
   "the second round's route" 6_eco_hold
 
 # RESULTS

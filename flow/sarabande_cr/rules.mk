@@ -78,11 +78,11 @@ TOP_grt_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_ct
 TOP_route_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_finish_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
-TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_SLICE_LIBS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/spef_pin_move.py $(TOP_FLOW)/clock_taps.tcl \
+TOP_eco_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_SLICE_LIBS) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/spef_pin_move.py $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/clock_copies.tcl \
   $(TOP_WORK)/reports/asap7/sarabande_cr/base/5_route_drc.rpt \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 TOP_hold_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_SLICE_LIBS) $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb sdc spef) \
-  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_ECO_REPORTS)/6_eco_finish_route_drc.rpt \
+  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/clock_taps.tcl $(TOP_FLOW)/clock_copies.tcl $(TOP_ECO_REPORTS)/6_eco_finish_route_drc.rpt \
   $(TOP_FLOW)/final_report_rc.tcl $(TOP_SLICE_GDS)
 
 # STAGE RESULTS
