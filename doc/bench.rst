@@ -353,7 +353,7 @@ port's settle count inverted), went with the count itself at commit
 caught 28 of 30 again (93.3%; 18 of 20 in control logic, 90.0%), and in
 run ``sarabande_cr-12`` 29 of 30 (96.7%; one other proved equivalent, two
 set aside by sign-off's rule) and 18 of 20 in control logic (90.0%), with
-survivors 19, 107 and 112. Survivor 112 first came in run
+survivors 19, 107 and 112, as in run ``sarabande_cr-13``. Survivor 112 first came in run
 ``sarabande_cr-11``:
 
 * ``sarabande_cr`` 112: ``table_write`` of ``u_slice_1.u_slicer_pd`` stuck

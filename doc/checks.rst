@@ -170,8 +170,8 @@ Since commit ``30961fb`` the check fails on the design itself::
     UNKNOWN clk_dsp edge 351 at 330291 ps: out_sc = xxxxxxxxxxxxxxxxxxxxxxxx
     FAIL four-state: 249685 unknown or missing values
 
-Run ``sarabande_cr-12`` (commit ``34de536``) gave the same count over
-78,573 ``clk_dsp`` edges, 9,229 ``cfg_clk`` edges and 133 register reads.
+Runs ``sarabande_cr-12`` (commit ``34de536``) and ``sarabande_cr-13``
+(commit ``3eabd6d``) gave the same count over 78,573 ``clk_dsp`` edges, 9,229 ``cfg_clk`` edges and 133 register reads.
 The register port now keeps an access that a ``cfg_clk`` reset cuts until the
 DSP side has answered it, also while both resets are asserted, so
 ``held_q``, ``request_q`` and ``cut_q`` of ``cr_regs`` have no reset. They

@@ -459,7 +459,10 @@ found 8 such nets, and that run's port-skew miss was gone. The distance
 rule came after ``sarabande_cr-12``, where a register 69 um from its driver
 read 50.5 ps on the base route and 60.4 ps at TT once the round had routed
 its net again. The hold round, the last, applies the same rule to the
-routed result with a 57 ps mark at SS (``eco_hold.tcl``).
+routed result with a 57 ps mark at SS (``eco_hold.tcl``). In
+``sarabande_cr-13`` the first round marked 5 nets, the two that the
+distance rule adds among them, the hold round marked none, and the worst
+clock-pin edge at TT was 47.9 ps at sign-off.
 
 A trial with smaller sink clusters (``-sink_clustering_size 12
 -sink_clustering_max_diameter 20``, run from the placed database of

@@ -347,3 +347,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router, after the hold round), 0 (deck)
      - 3,389
      - slice SIGNOFF PASS, 30 checks; top SIGNOFF FAIL on one clock pin's slew (60.389 ps at TT against 60 ps, ``u_out_merge.idle_q[3]``) and on the two pending rows it met (setup, port skew 34.5 ps), since removed; flat skew 87.9 / 98.7 ps and flat setup +15.90 ps pass; four-state fails (kept-access flops without reset); release 1.1 not made (commit 34de536)
+   * - release 1.1 with clock-driver copies by distance in the first and hold rounds and the hold round's earlier input reference, the top's ECO rounds rerun on run sarabande_cr-12's build
+     - sarabande_cr-13
+     - top ECO, hold round and sign-off, project checks
+     - +36.2 (top)
+     - 0
+     - top +6.0
+     - 0 (FastRoute, unchanged)
+     - 0 (router, after the hold round), 0 (deck)
+     - 3,407
+     - top SIGNOFF PASS, 29 checks (clock-pin slew 47.9 ps at TT, port skew 34.5 ps at SS); flat timing passes (hold +1.60 ps at FF), flat skew 85.8 / 87.1 ps; four-state fails (kept-access flops without reset); idle-power result not read before the machine was lost; release 1.1 not made (commit 3eabd6d)

@@ -8,7 +8,7 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr of the main branch: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-12)](runs/sarabande_cr-12.png)
+![sarabande_cr of the main branch: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-13)](runs/sarabande_cr-13.png)
 
 Release 1.0 is signed off. Run sarabande_cr-9 rebuilt both levels from a
 clean checkout of fd52eea into an empty build folder (the top's stages to
@@ -21,30 +21,31 @@ PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
 commit 22fb6dc, signed off, with 34 files
 (runs/sarabande_cr-9.rst; its layout picture is runs/sarabande_cr-9.png).
 
-Release 1.1, which cuts full-load power, is not made, and the main branch
-does not sign off at the top. The main branch holds release 1.1's changes
-(clock gates on the slice's correction table and steal register, clock
-trees sized for power, the top's flow on the committed slice views beside
-the slice's, ECO rounds without buffer removal, the top's tree fixes of
-29f192e and 67bf918) and the register port that keeps an access cut by a
-`cfg_clk` reset (30961fb). Run sarabande_cr-12 built the main branch at
-34de536 from an empty build folder in one `make signoff`, then the top's
-sign-off with `--record` and every project check
-(runs/sarabande_cr-12.rst). The slice signs off (`SIGNOFF PASS cr_slice:
-30 passed`). The top fails sign-off on one clock pin only: the clock edge
-at `u_out_merge.idle_q[3]` is 60.389 ps at TT against 60 ps (1 of 3,956
-clock pins, in both modes), on a leaf whose driver stands 69 um away in the
-channel. Every other check of the top passes: setup +36.2 ps at SS, hold
-+4.8 ps at FF, port skew 34.5 ps at SS against 47.05 ps, DRC, LVS,
-equivalence, IR, power, bench, coverage and mutants. The project checks
-pass flat setup (+15.90 ps at SS), flat skew (87.9 ps at SS, 98.7 ps at FF,
-against 100 ps), SLVT share, IR sum, scan shift, floorplan and the
-withdrawn macro. Three fail: flat hold misses by 1.75 ps at FF on one input
-path of the top, standard-cell power at full load is 247.030 mW against
-240.0 mW, and the four-state reset check finds 249,685 unknown values,
-because the register port's kept-access flops take no reset (*Open items*
-below). Release 1.0's figures stand in the table below, with
-the main branch's beside them in *Release 1.1 build*.
+Release 1.1, which cuts full-load power, is not made. The main branch
+holds release 1.1's changes (clock gates on the slice's correction table and
+steal register, clock trees sized for power, the top's flow on the committed
+slice views beside the slice's, ECO rounds without buffer removal, the
+top's tree fixes of 29f192e and 67bf918), the register port that keeps an
+access cut by a `cfg_clk` reset (30961fb), and ECO rounds that copy a leaf
+clock driver beside any register more than 55 um from it and time the
+`in_*` inputs 7 ps earlier in the hold round (3eabd6d). Run
+sarabande_cr-13 rebuilt the top from its first ECO round at 3eabd6d on the
+build of run sarabande_cr-12, which had built the main branch at 34de536
+from an empty folder (runs/sarabande_cr-12.rst, runs/sarabande_cr-13.rst).
+Both levels sign off: `SIGNOFF PASS cr_slice: 30 passed` (run
+sarabande_cr-12) and `SIGNOFF PASS sarabande_cr: 29 passed` (run
+sarabande_cr-13), with setup +36.2 ps at SS, hold +5.95 ps at FF, port skew
+34.5 ps at SS against 47.05 ps and the worst clock-pin edge 47.9 ps at TT
+against 60 ps. The project checks of run sarabande_cr-13 pass flat timing
+(setup +15.90 ps at SS, hold +1.60 ps at FF), flat skew (85.8 ps at SS,
+87.1 ps at FF), SLVT share, IR sum, scan shift, floorplan and the withdrawn
+macro. Two targets are missed: standard-cell power at full load, 247.030 mW
+against 240.0 mW in run sarabande_cr-12 (run sarabande_cr-13's figure was
+not read before its machine was lost), and the four-state reset check,
+which finds 249,685 unknown values because the register port's kept-access
+flops take no reset (*Open items* below). Release 1.0's figures stand in
+the table below, with the main branch's beside them in *Release 1.1
+build*.
 
 In release 1.0 the top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
@@ -74,7 +75,7 @@ the same stage and the merged register missed setup flat in run
 sarabande_cr-3; at 30961fb the register port keeps an access that a
 `cfg_clk` reset cuts until the DSP side has answered it, because the
 testbench's cut writes (doc/bench.rst, *Cut writes*) found 35 of 45 such
-writes lost. Run sarabande_cr-12 comes from 30961fb, runs sarabande_cr-4 to
+writes lost. Runs sarabande_cr-12 and -13 come from 30961fb, runs sarabande_cr-4 to
 -11 from 04587bf, sarabande_cr-3 from 893a473 and earlier runs from the
 frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
@@ -137,52 +138,47 @@ times.
 
 ### Release 1.1 build (not signed off)
 
-Run sarabande_cr-12, from the main branch at 34de536 in one `make signoff
-SIGNOFF_CORES=14 SIGNOFF_SIDE_CORES=6` on an empty build folder, stopped
-after the top's hold round; the top's figures come from its sign-off run
-with `--record`, and the project checks ran on its reports. Release 1.0's
-figures, from run sarabande_cr-9 as in the table above, stand beside them.
+Run sarabande_cr-12 built the main branch at 34de536 in one `make signoff
+SIGNOFF_CORES=14 SIGNOFF_SIDE_CORES=6` on an empty build folder; run
+sarabande_cr-13 rebuilt the top's ECO and hold rounds on that build at
+3eabd6d (the slice unchanged), and the top's figures come from its
+sign-off run with `--record`, the project checks from its reports. A
+figure from run sarabande_cr-12 says so. Release 1.0's figures, from run
+sarabande_cr-9 as in the table above, stand beside them.
 
 | target | limit | release 1.0 | release 1.1 build | source |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | sign-off |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | FAIL: clocks, one clock pin's slew (below); slack only for the two `signoff/pending` rows that this run met, since removed (27 passed) | sign-off |
-| clk_dsp setup, slice, SS | 0 ps | +8.084 ps | +13.133 ps | slice sign-off |
-| clk_dsp hold, slice, FF | 0 ps | +5.91 ps | +5.343 ps | slice sign-off |
-| clk_dsp setup, top, SS | 0 ps | +13.722 ps | +36.182 ps (`south_reset_n_q` to `u_out_merge.g_slice[2].data_q[126]`) | top sign-off |
-| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +4.809 ps (`in_data[965]` to `u_in_dist.g_slice[7].data_q[69]`) | top sign-off |
-| port skew, top | at most 47.05 ps | 28.02 ps at SS | 34.52 ps at SS, 35.19 ps at TT, 38.94 ps at FF | top sign-off |
-| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 60.389 ps at `u_out_merge.idle_q[3]`, 1 of 3,956 pins over, in both modes (missed) | top sign-off |
-| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup +15.90 ps at SS; hold +16.22 ps at SS, -1.75 ps at FF on `in_data[965]` to `u_in_dist.g_slice[7].data_q[69]` (missed; sign-off reads +4.809 ps there), +0.22 ps in shift mode at FF | `make check-flat-timing` |
-| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 87.9 ps at SS, 98.7 ps at FF | `make check-clock-tree` |
-| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 574.9 ps at SS, 404.0 ps at FF | `make check-clock-tree` |
-| static IR drop, VDD | 2.5% (0.7% slice, 1.8% top) | 0.659% (0.145% + 0.513%), slices at their whole-run average | 1.013% (0.231% + 0.782%), at full load | `make check-ir-sum` (estimate) |
-| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.724% (0.319% + 0.405%), at full load | `make check-ir-sum` (estimate) |
-| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.895 mW (standard cells 28.38, macros 35.51) | slice sign-off power (estimate) |
-| top's own standard cells at full load, TT | | 26.05 mW | 19.68 mW | top sign-off power (estimate) |
-| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 247.030 mW, 17.8% below release 1.0, 7.0 mW over the target (see `signoff/pending`) | `make check-idle-power` (estimate) |
-| macro power at full load, whole block, TT | | 283.137 mW | 283.143 mW; 530.173 mW in all | `make check-idle-power` (estimate) |
-| idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.223 mW idle against 247.030 mW | `make check-idle-power` (estimate) |
-| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 8.4%, flat 16.4% | `make check-slvt` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks | sign-off |
+| clk_dsp setup, slice, SS | 0 ps | +8.084 ps | +13.133 ps (run sarabande_cr-12) | slice sign-off |
+| clk_dsp hold, slice, FF | 0 ps | +5.91 ps | +5.343 ps (run sarabande_cr-12) | slice sign-off |
+| clk_dsp setup, top, SS | 0 ps | +13.722 ps | +36.204 ps (`south_reset_n_q` to `u_out_merge.g_slice[2].data_q[126]`) | top sign-off |
+| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +5.953 ps (`u_in_dist.g_slice[0].sc_q[2]` to the scan input of `u_in_dist.g_slice[4].sc_q[2]`) | top sign-off |
+| port skew, top | at most 47.05 ps | 28.02 ps at SS | 34.52 ps at SS, 35.10 ps at TT, 38.86 ps at FF | top sign-off |
+| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 47.874 ps at `u_cmd_bus.write_data_q[3][7]`, none of 3,956 pins over (run sarabande_cr-12: 60.389 ps, missed) | top sign-off |
+| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup +15.90 ps at SS; hold +16.22 ps at SS, +1.60 ps at FF (`u_slice_3/u_ctrl.rsp_rdata[5]` to `u_cmd_bus.return_data_q[3][5]`), +1.60 ps in shift mode at FF (run sarabande_cr-12: -1.75 ps at FF, missed) | `make check-flat-timing` |
+| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 85.8 ps at SS, 87.1 ps at FF | `make check-clock-tree` |
+| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 572.8 ps at SS, 392.2 ps at FF | `make check-clock-tree` |
+| static IR drop, VDD | 2.5% (0.7% slice, 1.8% top) | 0.659% (0.145% + 0.513%), slices at their whole-run average | 1.013% (0.231% + 0.782%), at full load (run sarabande_cr-12) | `make check-ir-sum` (estimate) |
+| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.724% (0.319% + 0.405%), at full load (run sarabande_cr-12) | `make check-ir-sum` (estimate) |
+| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.895 mW (standard cells 28.38, macros 35.51; run sarabande_cr-12) | slice sign-off power (estimate) |
+| top's own standard cells at full load, TT | | 26.05 mW | 19.68 mW (run sarabande_cr-12) | top sign-off power (estimate) |
+| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 247.030 mW, 17.8% below release 1.0, 7.0 mW over the target (see `signoff/pending`) (run sarabande_cr-12) | `make check-idle-power` (estimate) |
+| macro power at full load, whole block, TT | | 283.137 mW | 283.143 mW; 530.173 mW in all (run sarabande_cr-12) | `make check-idle-power` (estimate) |
+| idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.223 mW idle against 247.030 mW (run sarabande_cr-12) | `make check-idle-power` (estimate) |
+| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 8.4%, flat 16.4% (run sarabande_cr-12) | `make check-slvt` |
 | scan shift | every chain shifts | 4 + 34 chains | 4 + 34 chains shift their traced length | `make check-scan-shift` |
 | no unknown control output after reset | none | none | 249,685 unknown or missing values over 78,573 clk_dsp edges (missed, below) | `make check-four-state` |
 | floorplan, withdrawn macro | pass | pass | pass | project checks |
 
-Open items of the main branch:
+Open items of the main branch (the clock-pin slew and the flat input hold
+of run sarabande_cr-12 are met in run sarabande_cr-13 and are no longer
+listed):
 
-* Clock-pin slew at the top. The leaf net that clocks
-  `u_out_merge.idle_q[3]` has its driver beside its eight other sinks, 69 um
-  north of that register, and the first ECO round, which gives a distant
-  group a copy of its driver, did not read that edge over its 55 ps mark on
-  the flow's extraction. The fix is a copy of the driver beside the
-  register, by a round that reads sign-off's extraction; it needs the top's
-  ECO and hold rounds, its routing and sign-off again
-  (runs/sarabande_cr-12.rst, *What is left*).
-* Flat hold at FF (`signoff/pending`): -1.75 ps on one input path of the
-  top, `in_data[965]` to `u_in_dist.g_slice[7].data_q[69]`, where the
-  top's sign-off reads +4.809 ps; no slice is on the path, and the 6.6 ps
-  between the two readings lie in the input's reference arrival, which
-  each takes by its own rule (not proved).
+* The thin flat hold margin at FF: +1.60 ps on a slice output into the top,
+  `u_slice_3/u_ctrl.rsp_rdata[5]` to `u_cmd_bus.return_data_q[3][5]`
+  (run sarabande_cr-13). It is met; the hold rounds judge the top against
+  the slices' fast views, not flat, so no round aims at it.
 * Standard-cell power at full load (`signoff/pending`): 247.030 mW against
   240.0 mW, after the three attempts of doc/power.rst.
 * The four-state reset check. The register port keeps an access that a
