@@ -149,6 +149,9 @@ Cut writes
 A ``cfg_clk`` reset can cut a write at any time after the write has started
 by the rule of the interface note (*Register port*), and the write must then
 still be done on the DSP side (*Requests that meet*, ``cfg_clk`` reset).
+When ``cfg_rst_n`` and ``rst_dsp_n`` are low together for at least four
+``cfg_clk`` cycles and the DSP side has not taken the write, the write must
+be dropped instead (*Requests that meet*, Both resets).
 After its traffic, ``reset_cfg`` sweeps the time of the cut in three sets
 of points, with the traffic stopped and every slice enabled. At each point a write is presented, and
 ``cfg_rst_n`` falls a set time after the edge at which the write starts.
@@ -162,39 +165,71 @@ register.
    * - set
      - write and cut
      - cut times after the start edge
+     - cut write
    * - after an acknowledge
      - A ``REACQ`` write ends with ``reg_ack`` in cycle n, ``reg_req`` is low
        in cycle n+1, and a second write to the same register is presented in
        cycle n+2.
      - 15 points, 0.5 to 29.7 ns
+     - done
    * - at a release
      - A first reset on an idle port, and a ``REACQ`` write presented at the
        instant of its release.
      - 16 points, 0.5 to 117.5 ns
+     - done
    * - in a ``clk_dsp`` reset
      - A shadow ``CONTEXT`` write presented 40 cycles into a ``clk_dsp`` reset
-       of 300 to 400 cycles. The ``cfg_clk`` reset begins and ends inside it.
+       of 300 to 400 cycles. The ``cfg_clk`` reset begins and ends inside it,
+       so the two resets are low together for all 17 cycles of the
+       ``cfg_clk`` reset, and the DSP side cannot take the write.
      - 14 points, 0.5 to 65.5 ns
+     - dropped
 
 Each point is judged at the ports:
 
-* the register reads the new value, and a point that reads the old one counts
-  as a lost write
+* after an acknowledge and at a release, the register reads the new value,
+  and a point that reads the old one counts as a lost write
+* in a ``clk_dsp`` reset, the register reads the old value, and a point that
+  reads the new one counts as a write done against the rule
 * ``ID`` reads 0x5343_0100, so no acknowledge of the cut write answers the
   later access
 * ``reg_ack`` stays low for the cut write, and the first access after the
   release is acknowledged within twice the 64-cycle bound
+
+Lost and done writes are both errors, and the sweep's summary line gives
+each count. In a ``clk_dsp`` reset the DSP side cannot answer, so ``reg_ack``
+is also judged at the four edges after the ``cfg_clk`` assertion. Those edges
+are otherwise left unjudged, because ``reg_ack`` can be high up to the third
+edge of a ``cfg_clk`` reset.
 
 The points are densest in the first cycles after the start edge, where the
 write has not yet crossed to the DSP side. The slice and the values change
 from point to point, so that a value left by an earlier point cannot pass. The
 run also fails when none of the cuts came before the write's ``reg_ack``.
 
-We saw the sweep fail on the register port of commit 88bbe96, which drops a
-write that the reset cuts before the DSP side has taken it: ``reset_cfg``
+Under the earlier rule of the interface note, every cut write had to be
+done, and the third set expected the write done like the other two. We saw
+the sweep fail then on the register port of commit 88bbe96, which drops a
+write that the reset cuts before the DSP side has taken it. ``reset_cfg``
 lost 35 of the 45 writes, 7 of 15 after an acknowledge (the cuts up to
 7.5 ns), 14 of 16 at a release (up to 88.9 ns) and all 14 in a ``clk_dsp``
-reset. The other eleven runs passed on that port.
+reset. The other eleven runs passed on that port. At those 14 points the
+register kept its old value, which is the outcome that the third set now
+expects.
+
+We saw the third set fail on the register port of commit 3eabd6d, which
+keeps every cut access. In a scratch copy of the RTL with that port, and
+without its ``dsp_reset_n`` connection in ``sarabande_cr``, ``reset_cfg``
+reports 14 errors, one at each point of the third set, and the first two
+sets pass:
+
+.. code-block:: text
+
+   45 writes cut, 38 of them before reg_ack, 0 of 31 lost after an acknowledge or at a release, 14 of 14 done in a clk_dsp reset
+   BENCH FAIL test=reset_cfg errors=14
+
+The present register port passes the same run with 0 of 31 lost and 0 of 14
+done.
 
 Steal flush
 -----------

@@ -165,23 +165,24 @@ one by ``--replace``::
     HUNG access to 0000: no reg_ack within 64 cfg_clk cycles
     FAIL four-state: 249911 unknown or missing values
 
-Since commit ``30961fb`` the check fails on the design itself::
+From commit ``30961fb`` the check failed on the design itself::
 
     UNKNOWN clk_dsp edge 351 at 330291 ps: out_sc = xxxxxxxxxxxxxxxxxxxxxxxx
     FAIL four-state: 249685 unknown or missing values
 
 Runs ``sarabande_cr-12`` (commit ``34de536``) and ``sarabande_cr-13``
-(commit ``3eabd6d``) gave the same count over 78,573 ``clk_dsp`` edges, 9,229 ``cfg_clk`` edges and 133 register reads.
-The register port now keeps an access that a ``cfg_clk`` reset cuts until the
-DSP side has answered it, also while both resets are asserted, so
-``held_q``, ``request_q`` and ``cut_q`` of ``cr_regs`` have no reset. They
-start unknown, the unknown command reaches the slices once the resets end,
-and the outputs are unknown 62 cycles later. With a run-time copy of
-``cr_regs`` in which only these three flops start at 0 (``--replace``), the
-check passes (8,095 ``clk_dsp`` edges, 939 ``cfg_clk`` edges, 133 reads). The
-state of a kept access cannot be told from the power-up state without a
-power-on reset, which the block does not have, so this miss stays listed
-until the requirements settle which of the two must give way.
+(commit ``3eabd6d``) gave that count over 78,573 ``clk_dsp`` edges, 9,229
+``cfg_clk`` edges and 133 register reads. The register port then kept an
+access that a ``cfg_clk`` reset cut until the DSP side had answered it, also
+while both resets were asserted, so ``held_q``, ``request_q`` and ``cut_q``
+of ``cr_regs`` started unknown, the unknown command reached the slices once
+the resets ended, and the outputs were unknown 62 cycles later. A kept
+access cannot be told from the power-up state while both resets are
+asserted, so the port now drops it in that state (interface, *Requests that
+meet*, Both resets). On that RTL the check passes::
+
+    judged 8095 clk_dsp edges, 939 cfg_clk edges and 133 register reads
+    PASS four-state: no unknown output after reset has acted
 
 The check does not cover resets in mid-traffic, a reset of one domain alone,
 or the other subcarriers and register collisions, which the bench tests
@@ -948,10 +949,11 @@ reset acts only while no request is pending, because the specification holds
 an access that reaches the DSP side until the reset ends. Since commit
 ``30961fb`` the ``cfg_clk`` reset clears only ``ack_q`` and ``rdata_q`` of
 ``cr_regs``, and ``held_q``, ``request_q`` and ``cut_q`` are no-reset, since
-the port keeps an access that the reset cuts. They come up unknown, and in
-Icarus every access would then hang, so the bench starts them at 0 before
-power-up. Their power-up value is judged by ``make check-four-state``, which
-fails on it (above).
+the port keeps an access that the reset cuts. They are cleared only while
+both resets are asserted, through the two flops of
+``u_regs.u_dsp_reset_sync``, which the list counts as reset-tree flops of
+the ``clk_dsp`` reset. The bench starts the three at 0 before power-up, and
+their power-up value is judged by ``make check-four-state`` (above).
 
 The bench, ``tests/reset_width_tb.sv``, powers up with both resets, writes the
 shadow words of all eight subcarriers of every slice, enables them with

@@ -127,7 +127,8 @@ Clocks and resets
    * - ``rst_dsp_n``, ``cfg_rst_n``
      - active low. Each may be asserted and released at any time, without
        regard to its clock, and must be held low for at least 16 cycles of
-       its clock with the clock running.
+       its clock with the clock running. At power-up both are low together
+       for at least four ``cfg_clk`` cycles.
    * - ``test_mode``
      - low in functional operation. When high it bypasses the reset
        synchronizers and opens every clock gate.

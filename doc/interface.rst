@@ -278,26 +278,34 @@ Disable in mid-traffic
   from the sixth ``clk_dsp`` edge after ``rst_dsp_n`` rises. Earlier ones are
   dropped, and ``out_valid`` stays low for them. A register access that
   reaches the DSP side while the reset is asserted is held and acknowledged
-  after the reset ends. An access in the first cycle after the reset ends is
+  after the reset ends, unless a ``cfg_clk`` reset cuts it in the meantime
+  (Both resets, below). An access in the first cycle after the reset ends is
   served normally. An access that the DSP
   side answered in the last few cycles before the reset can be acknowledged
   while the reset is asserted, and a write it made to a bit that the reset
   clears is then lost, so software must repeat writes of enable and
   reacquisition bits that end near a ``clk_dsp`` reset.
-Power-up
-  Both resets must be asserted together at power-up. The register port keeps
-  an access through a ``cfg_clk`` reset, so the flops that hold it have no
-  reset and come up unknown. One command with unknown address and data can
-  therefore reach the DSP side after the resets end, ahead of the master's
-  first access.
 ``cfg_clk`` reset
   Clears only the register port. The reset takes hold at the third
   ``cfg_clk`` edge after ``cfg_rst_n`` falls. Until then the port runs on, so
   an access can start at the first two edges and ``reg_ack`` can be high up to
   the third. After that ``reg_ack`` is low until the reset ends. The master
   lowers ``reg_req`` as it asserts the reset. An access that has started and
-  is not yet acknowledged then completes on the DSP side exactly once,
-  whatever that side is doing, and its acknowledge is dropped. An access
-  presented in the first cycle after the reset ends starts at the next edge,
-  waits until the DSP side is idle, and is then served normally, with its own
-  data.
+  is not yet acknowledged then completes on the DSP side exactly once, also
+  when a ``clk_dsp`` reset comes after the ``cfg_clk`` reset has ended, and
+  its acknowledge is dropped. Only an overlap of the two resets can drop it
+  (Both resets, below). An access presented in the first cycle after
+  the reset ends starts at the next edge, waits until the DSP side is idle,
+  and is then served normally, with its own data.
+Both resets
+  When ``cfg_rst_n`` and ``rst_dsp_n`` are low together for at least four
+  ``cfg_clk`` cycles, the register port drops an access that a ``cfg_clk``
+  reset has cut and that the DSP side has not taken. The access is not done,
+  and software repeats it. An access that the DSP side had already taken,
+  and any cut access when the two resets are low together for less than
+  four ``cfg_clk`` cycles or one ends less than four ``cfg_clk`` cycles
+  before the other begins, is either done once or dropped.
+Power-up
+  Both resets must be asserted together at power-up, for at least four
+  ``cfg_clk`` cycles. The register port then comes up idle, since it drops
+  whatever access its flops hold.

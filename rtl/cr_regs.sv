@@ -14,6 +14,7 @@ module cr_regs (
   output logic [31:0] request_write_data,
   input  logic        acknowledge,        // clk_dsp domain
   input  logic        busy,               // clk_dsp domain
+  input  logic        dsp_reset_n,        // clk_dsp domain
   input  logic [31:0] response_data       // clk_dsp domain, held while acknowledge is high
 );
 
@@ -33,16 +34,28 @@ module cr_regs (
     .q   (busy_sync)
   );
 
+  logic dsp_reset_n_sync;
+
+  cr_sync u_dsp_reset_sync (
+    .clk (clk),
+    .d   (dsp_reset_n),
+    .q   (dsp_reset_n_sync)
+  );
+
   // HANDSHAKE
   // An access starts whatever the DSP side is doing, also in the cycles in
   // which the release of a reset is still on its way through the reset
   // synchronizer, and is held until the DSP side has answered it. held_q,
-  // request_q and the held request have no reset, so that an access cut by
-  // a reset still completes on the DSP side, once. They come up unknown at
-  // power-up. The master lowers reg_req when a reset cuts its access, so an
-  // access whose reg_req falls before its acknowledge is cut and gets none.
-  // An access that is not cut waits for the end of the reset to be offered
-  // and to finish.
+  // request_q and the held request are not cleared by this port's reset, so
+  // that an access cut by it still completes on the DSP side, once. The
+  // master lowers reg_req when a reset cuts its access, so an access whose
+  // reg_req falls before its acknowledge is cut and gets none. An access
+  // that is not cut waits for the end of the reset to be offered and to
+  // finish.
+  //
+  // While both resets are asserted the held access is dropped. That state
+  // is also the power-up state, in which the three flops come up unknown,
+  // and a kept access could not be told from it.
   logic        held_q;
   logic        request_q;
   logic        cut_q;
@@ -51,27 +64,35 @@ module cr_regs (
   logic        cut;
   logic        offer;
   logic        done;
+  logic        drop;
 
   assign start = reg_req & ~held_q & ~ack_q;
   assign cut = held_q & (cut_q | ~reg_req);
   assign offer = (start | held_q) & ~request_q & ~acknowledge_sync & ~busy_sync & (rst_n | cut);
   assign done = request_q & acknowledge_sync & (rst_n | cut);
+  assign drop = ~rst_n & ~dsp_reset_n_sync;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      held_q <= 1'b1;
-    end else if (done) begin
+    if (drop) begin
       held_q <= 1'b0;
-    end
-    if (offer) begin
-      request_q <= 1'b1;
-    end else if (done) begin
       request_q <= 1'b0;
-    end
-    if (start) begin
       cut_q <= 1'b0;
-    end else if (cut) begin
-      cut_q <= 1'b1;
+    end else begin
+      if (start) begin
+        held_q <= 1'b1;
+      end else if (done) begin
+        held_q <= 1'b0;
+      end
+      if (offer) begin
+        request_q <= 1'b1;
+      end else if (done) begin
+        request_q <= 1'b0;
+      end
+      if (start) begin
+        cut_q <= 1'b0;
+      end else if (cut) begin
+        cut_q <= 1'b1;
+      end
     end
   end
 

@@ -90,6 +90,7 @@ module sarabande_cr (
     .request_write_data (request_write_data),
     .acknowledge        (acknowledge),
     .busy               (busy),
+    .dsp_reset_n        (bus_reset_n_q),
     .response_data      (response_data)
   );
 

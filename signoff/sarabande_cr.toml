@@ -74,8 +74,8 @@ reason = "reg_addr is the byte address of 32-bit registers, and the interface no
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs_dsp.acknowledge", "u_regs_dsp.busy"]
-reason = "four-phase request and acknowledge of the register port, and the DSP side's busy level, each through two flops"
+from = ["u_regs.request", "u_regs_dsp.acknowledge", "u_regs_dsp.busy", "bus_reset_n_q"]
+reason = "four-phase request and acknowledge of the register port, the DSP side's busy level and its reset level, each through two flops"
 
 [[crossing]]
 scheme = "qualified"

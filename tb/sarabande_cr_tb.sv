@@ -930,9 +930,12 @@ module sarabande_cr_tb;
   // CUT WRITES
   // Each point presents a write, and a cfg_clk reset cuts it a set time after
   // the edge at which the write starts by the interface's rule. The master
-  // lowers reg_req as it asserts the reset. The write must still be done, so
-  // the register reads the new value after the release. ID is read first, so
-  // that an acknowledge left over from the cut write shows as wrong ID data.
+  // lowers reg_req as it asserts the reset. A write cut after an acknowledge
+  // or at a release must still be done, so the register reads the new value
+  // after the release. A write cut inside a clk_dsp reset meets both resets
+  // and must be dropped, so the register keeps its old value. ID is read
+  // first, so that an acknowledge left over from the cut write shows as wrong
+  // ID data.
   localparam real CFG_PERIOD_NS = 8.0;
   localparam int CUT_RESET_CYCLES = 17;
   localparam int CUT_DSP_LEAD = 40;         // clk_dsp cycles from rst_dsp_n low to the cut write
@@ -946,7 +949,21 @@ module sarabande_cr_tb;
 
   int cut_points = 0;
   int cut_in_flight = 0;
+  int cut_kept_points = 0;
   int cut_lost = 0;
+  int cut_dropped_points = 0;
+  int cut_done = 0;
+  bit cut_ack_watch = 1'b0;
+
+  // The DSP side is in reset throughout a cut in a clk_dsp reset, so reg_ack
+  // must stay low from the write's presentation to the release. The port
+  // agent skips the edges just after a cfg_clk assertion, and this monitor
+  // covers them too.
+  always @(negedge cfg_clk) begin : cut_ack_monitor
+    if (cut_ack_watch && reg_ack) begin
+      fail($sformatf("cfg edge=%0d reg_ack for a write cut in a clk_dsp reset (rdata=%08h)", cfg_edge + 1, reg_rdata));
+    end
+  end
 
   // The write must be presented before the start edge, which is the next
   // rising edge of cfg_clk.
@@ -960,22 +977,32 @@ module sarabande_cr_tb;
     cfg_rst_n = 1'b1;
   endtask
 
-  task automatic judge_cut(input logic [15:0] addr, input logic [31:0] old_value, input logic [31:0] new_value, input string what);
+  task automatic judge_cut(input logic [15:0] addr, input logic [31:0] old_value, input logic [31:0] new_value,
+                           input bit dropped, input string what);
     logic [31:0] rdata;
+    logic [31:0] want;
     access_bound = 2 * ACCESS_BOUND;
     port_read_check(ADDR_ID, 32'h5343_0100, {what, ": ID after the release"});
     access_bound = ACCESS_BOUND;
     port_access(1'b0, addr, '0, rdata);
     cut_points++;
-    if (rdata == old_value) begin
+    want = dropped ? old_value : new_value;
+    if (dropped) cut_dropped_points++;
+    else cut_kept_points++;
+
+    if (dropped && rdata == new_value) begin
+      cut_done++;
+      fail($sformatf("%s: the write was done in both resets, %04h reads %08h, expected %08h", what, addr, rdata, old_value));
+    end
+    else if (!dropped && rdata == old_value) begin
       cut_lost++;
       fail($sformatf("%s: the write was lost, %04h reads %08h", what, addr, rdata));
     end
-    else if (rdata != new_value) begin
-      fail($sformatf("%s: read of %04h expected %08h seen %08h", what, addr, new_value, rdata));
+    else if (rdata != want) begin
+      fail($sformatf("%s: read of %04h expected %08h seen %08h", what, addr, want, rdata));
     end
     else begin
-      $display("%s: %04h reads %08h", what, addr, rdata);
+      $display("%s: %04h reads %08h%s", what, addr, rdata, dropped ? ", dropped" : "");
     end
   endtask
 
@@ -999,7 +1026,7 @@ module sarabande_cr_tb;
     present_access(access);
     cut_write(access, after_ns);
 
-    judge_cut(reacq_addr(slice), first, second, what);
+    judge_cut(reacq_addr(slice), first, second, 1'b0, what);
   endtask
 
   // A first cfg_clk reset on an idle port, and the write rises with its
@@ -1026,12 +1053,13 @@ module sarabande_cr_tb;
     present_access(access);
     cut_write(access, after_ns);
 
-    judge_cut(reacq_addr(slice), first, second, what);
+    judge_cut(reacq_addr(slice), first, second, 1'b0, what);
   endtask
 
   // The write starts while rst_dsp_n is low, so the DSP side holds it, and
   // the cfg_clk reset comes and goes within the clk_dsp reset. The clk_dsp
-  // reset is held 300 to 400 cycles.
+  // reset is held 300 to 400 cycles. The two resets are low together for the
+  // whole cfg_clk reset, so the port must drop the write.
   task automatic cut_in_dsp_reset(int point, real after_ns);
     access_t access;
     logic [15:0] address;
@@ -1061,6 +1089,7 @@ module sarabande_cr_tb;
     @(negedge cfg_clk);
     access = new_access(1'b1, address, second);
     present_access(access);
+    cut_ack_watch = 1'b1;
     cut_write(access, after_ns);
     if (dsp_edge - assert_edge >= hold) begin
       fail($sformatf("%s: the cfg_clk reset ended after the clk_dsp reset was due to end", what));
@@ -1071,15 +1100,17 @@ module sarabande_cr_tb;
     rst_dsp_n = 1'b1;
     #(dsp_period_ns * 4);
     ack_forbidden = 1'b0;
+    cut_ack_watch = 1'b0;
 
-    judge_cut(address, first, second, what);
+    judge_cut(address, first, second, 1'b1, what);
   endtask
 
   task automatic cut_sweep();
     foreach (after_ack_cuts[point]) cut_after_ack(point, after_ack_cuts[point]);
     foreach (at_release_cuts[point]) cut_at_release(point, at_release_cuts[point]);
     foreach (in_dsp_reset_cuts[point]) cut_in_dsp_reset(point, in_dsp_reset_cuts[point]);
-    $display("%0d writes cut, %0d of them before reg_ack, %0d lost", cut_points, cut_in_flight, cut_lost);
+    $display("%0d writes cut, %0d of them before reg_ack, %0d of %0d lost after an acknowledge or at a release, %0d of %0d done in a clk_dsp reset",
+             cut_points, cut_in_flight, cut_lost, cut_kept_points, cut_done, cut_dropped_points);
     if (cut_in_flight == 0) begin
       fail("no cut met a write before its reg_ack");
     end
