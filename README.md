@@ -47,6 +47,16 @@ flops take no reset (*Open items* below). Release 1.0's figures stand in
 the table below, with the main branch's beside them in *Release 1.1
 build*.
 
+Commit 07ebb6f changes the register port once more, after run
+sarabande_cr-13: while both resets are asserted the port drops an access
+that a `cfg_clk` reset has cut, so it leaves power-up idle and the
+four-state reset check passes on the RTL (8,095 `clk_dsp` edges, 939
+`cfg_clk` edges and 133 reads); a `cfg_clk` reset alone still keeps a cut
+access (doc/interface.rst, *Requests that meet*, Both resets). The top's
+layout of that RTL is run sarabande_cr-14; until its record is in runs/,
+the main branch's layout is not signed off, and run sarabande_cr-13's
+figures are those of 3eabd6d.
+
 In release 1.0 the top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
 port skew is 28.0 ps against 47.05 ps, and DRC, LVS, equivalence, RTL
@@ -66,7 +76,7 @@ scripts repeat code (runs/sarabande_cr-9.rst, *What is left*).
 
 ## RTL freeze
 
-The RTL was frozen at commit 809d08a. Three changes have been made since: at
+The RTL was frozen at commit 809d08a. Four changes have been made since: at
 893a473 the command bus carries its reset east with its stages, because
 sign-off of run sarabande_cr-2 failed setup on the one reset copy that drove
 all four stages; at 04587bf the column resets are kept as registers of their
@@ -75,7 +85,10 @@ the same stage and the merged register missed setup flat in run
 sarabande_cr-3; at 30961fb the register port keeps an access that a
 `cfg_clk` reset cuts until the DSP side has answered it, because the
 testbench's cut writes (doc/bench.rst, *Cut writes*) found 35 of 45 such
-writes lost. Runs sarabande_cr-12 and -13 come from 30961fb, runs sarabande_cr-4 to
+writes lost; at 07ebb6f the register port drops that kept access while both
+resets are asserted, because the four-state reset check found the kept
+access's flops unknown at power-up (doc/checks.rst, *Four-state reset*).
+Runs sarabande_cr-12 and -13 come from 30961fb, runs sarabande_cr-4 to
 -11 from 04587bf, sarabande_cr-3 from 893a473 and earlier runs from the
 frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
@@ -181,18 +194,11 @@ listed):
   the slices' fast views, not flat, so no round aims at it.
 * Standard-cell power at full load (`signoff/pending`): 247.030 mW against
   240.0 mW, after the three attempts of doc/power.rst.
-* The four-state reset check. The register port keeps an access that a
-  `cfg_clk` reset cuts until the DSP side has answered it, also while the
-  DSP side is itself in reset (doc/interface.rst, *Requests that meet*).
-  The three flops that keep it therefore take no reset, come up unknown, and
-  with both resets asserted at power-up the port cannot tell a kept access
-  from power-up state. In the four-state simulation the unknown access
-  reaches the DSP side after the resets and spreads to the outputs; with the
-  three flops started at 0 the check passes (doc/checks.rst). The two
-  requirements cannot both hold without a power-on reset input, which the
-  interface does not have. The lock's pending list does not allow this
-  item, so it is not in `signoff/pending`; it is listed here and in
-  doc/checks.rst.
+* The four-state reset check failed on the layouts of runs
+  sarabande_cr-12 and -13 (249,685 unknown values), since the register
+  port's kept-access flops came up unknown. Commit 07ebb6f clears them while
+  both resets are asserted; the check passes on its RTL, and run
+  sarabande_cr-14 lays it out.
 
 ## Layout of the repository
 
