@@ -149,9 +149,9 @@ Cut writes
 A ``cfg_clk`` reset can cut a write at any time after the write has started
 by the rule of the interface note (*Register port*), and the write must then
 still be done on the DSP side (*Requests that meet*, ``cfg_clk`` reset).
-When ``cfg_rst_n`` and ``rst_dsp_n`` are low together for at least four
-``cfg_clk`` cycles and the DSP side has not taken the write, the write must
-be dropped instead (*Requests that meet*, Both resets).
+When ``rst_dsp_n`` fell before the write started and the two resets are
+then low together for at least four ``cfg_clk`` cycles, the write must be
+dropped instead (*Requests that meet*, Both resets).
 After its traffic, ``reset_cfg`` sweeps the time of the cut in three sets
 of points, with the traffic stopped and every slice enabled. At each point a write is presented, and
 ``cfg_rst_n`` falls a set time after the edge at which the write starts.
@@ -180,8 +180,8 @@ register.
    * - in a ``clk_dsp`` reset
      - A shadow ``CONTEXT`` write presented 40 cycles into a ``clk_dsp`` reset
        of 300 to 400 cycles. The ``cfg_clk`` reset begins and ends inside it,
-       so the two resets are low together for all 17 cycles of the
-       ``cfg_clk`` reset, and the DSP side cannot take the write.
+       so ``rst_dsp_n`` fell 40 cycles before the write started and the two
+       resets are low together for all 17 cycles of the ``cfg_clk`` reset.
      - 14 points, 0.5 to 65.5 ns
      - dropped
 

@@ -132,8 +132,13 @@ slice SPEF eight times.
 Four-state reset
 ----------------
 
-Icarus runs the whole top RTL with its own bench. Both resets are asserted
-from time zero and held for 32 ``cfg_clk`` cycles with both clocks running.
+Icarus runs the whole top RTL with its own bench, twice. Both resets are
+asserted from time zero with both clocks running. In the first power-up
+they are held for 32 ``cfg_clk`` cycles, and ``rst_dsp_n`` rises one
+``clk_dsp`` edge after ``cfg_rst_n``. The second is the shortest legal one:
+``cfg_rst_n`` is held for 16 ``cfg_clk`` cycles and ``rst_dsp_n`` for 35
+``clk_dsp`` cycles, just over the four ``cfg_clk`` cycles that the two
+resets must share at power-up (interface, *Requests that meet*).
 From the 16th edge of each clock after reset asserts, which is the shortest
 legal reset, every output of that clock is sampled at each falling edge and
 must be 0 or 1: ``out_valid``, ``out_sc``, ``out_pilot``, ``out_data`` and all
@@ -179,10 +184,26 @@ of ``cr_regs`` started unknown, the unknown command reached the slices once
 the resets ended, and the outputs were unknown 62 cycles later. A kept
 access cannot be told from the power-up state while both resets are
 asserted, so the port now drops it in that state (interface, *Requests that
-meet*, Both resets). On that RTL the check passes::
+meet*, Both resets). On that RTL (commit ``07ebb6f``) the check passes::
 
-    judged 8095 clk_dsp edges, 939 cfg_clk edges and 133 register reads
-    PASS four-state: no unknown output after reset has acted
+    power-up held:
+      cfg_rst_n held 32 cfg_clk cycles, rst_dsp_n released after it
+      judged 8095 clk_dsp edges, 939 cfg_clk edges and 133 register reads
+    power-up short:
+      cfg_rst_n held 16 cfg_clk cycles, rst_dsp_n 35 clk_dsp cycles
+      judged 7959 clk_dsp edges, 923 cfg_clk edges and 133 register reads
+    PASS four-state: no unknown output after reset has acted, in both power-ups
+
+The drop needs the two resets together for long enough to reach the DSP
+side through its synchronizer. With ``rst_dsp_n`` held for only 16
+``clk_dsp`` cycles at power-up (``--short-dsp-cycles 16``), which is legal
+for a reset in operation but shorter than the power-up overlap, the DSP side
+leaves reset first, takes the request with its power-up contents, and the
+second power-up fails::
+
+    FAIL four-state: short: 231138 unknown or missing values
+
+With 28 cycles it passed, so the 35 cycles of the check leave some margin.
 
 The check does not cover resets in mid-traffic, a reset of one domain alone,
 or the other subcarriers and register collisions, which the bench tests

@@ -3,7 +3,8 @@ Sarabande-CR design review
 
 The plan was reviewed against the specification's requirements before any
 design work, by working concrete cases through it. Findings R1 to R9 come from
-that review of the plan, and S1 to S5 from a second review. Each finding was
+that review of the plan, S1 to S5 from a second review, and T1 to T3 from a
+review of the register port's rule for both resets (commit ``07ebb6f``). Each finding was
 shown with a failing case, and each has a fix that is now part of the
 design.
 
@@ -168,6 +169,34 @@ Findings
        resets*).
      - ``signoff`` crossings on the reset scheme, and bench run
        ``reset_cfg``
+   * - T1
+     - Power-up with both resets low from time zero, ``rst_dsp_n`` released
+       after 16 ``clk_dsp`` cycles and ``cfg_rst_n`` after 32 ``cfg_clk``
+       cycles. The DSP side left reset before the register port's drop of its
+       held access reached it, took the request with its power-up contents
+       and issued it. The four-state simulation of that power-up found
+       231,138 unknown values.
+     - medium
+     - At power-up both resets are low together for at least four
+       ``cfg_clk`` cycles (interface, *Requests that meet*, Power-up, and
+       integration notes, *Clocks and resets*).
+     - ``make check-four-state``, whose second power-up holds ``cfg_rst_n``
+       for 16 cycles and ``rst_dsp_n`` for 35 ``clk_dsp`` cycles
+   * - T2
+     - The ``cfg_clk`` reset entry of the interface promised that a cut
+       access completes when a ``clk_dsp`` reset comes after the
+       ``cfg_clk`` reset ends, while the rule for both resets lets it be
+       dropped when the second reset begins within four cycles of the first.
+     - low
+     - The rule is stated once, in the entry Both resets, and the other
+       entries refer to it.
+     - document only
+   * - T3
+     - The rule for both resets turned on whether the DSP side had taken the
+       access, which cannot be seen at the ports.
+     - low
+     - The rule is stated by when the access started against ``rst_dsp_n``.
+     - bench run ``reset_cfg``, third set of cut writes
 
 State
 -----

@@ -291,20 +291,20 @@ Disable in mid-traffic
   an access can start at the first two edges and ``reg_ack`` can be high up to
   the third. After that ``reg_ack`` is low until the reset ends. The master
   lowers ``reg_req`` as it asserts the reset. An access that has started and
-  is not yet acknowledged then completes on the DSP side exactly once, also
-  when a ``clk_dsp`` reset comes after the ``cfg_clk`` reset has ended, and
-  its acknowledge is dropped. Only an overlap of the two resets can drop it
-  (Both resets, below). An access presented in the first cycle after
-  the reset ends starts at the next edge, waits until the DSP side is idle,
-  and is then served normally, with its own data.
+  is not yet acknowledged then completes on the DSP side exactly once, and
+  its acknowledge is dropped, unless the ``clk_dsp`` reset meets the
+  ``cfg_clk`` reset (Both resets, below). An access presented in the first
+  cycle after the reset ends starts at the next edge, waits until the DSP
+  side is idle, and is then served normally, with its own data.
 Both resets
-  When ``cfg_rst_n`` and ``rst_dsp_n`` are low together for at least four
-  ``cfg_clk`` cycles, the register port drops an access that a ``cfg_clk``
-  reset has cut and that the DSP side has not taken. The access is not done,
-  and software repeats it. An access that the DSP side had already taken,
-  and any cut access when the two resets are low together for less than
-  four ``cfg_clk`` cycles or one ends less than four ``cfg_clk`` cycles
-  before the other begins, is either done once or dropped.
+  The two resets meet when ``cfg_rst_n`` and ``rst_dsp_n`` are low together,
+  or when one rises less than four ``cfg_clk`` cycles before the other
+  falls. An access that a ``cfg_clk`` reset cuts is dropped, and software
+  repeats it, when ``rst_dsp_n`` fell at least one ``cfg_clk`` cycle before
+  the access started and stays low until it has been low together with
+  ``cfg_rst_n`` for four ``cfg_clk`` cycles. Any other cut access whose
+  ``cfg_clk`` reset meets a ``clk_dsp`` reset is either done once or
+  dropped.
 Power-up
   Both resets must be asserted together at power-up, for at least four
   ``cfg_clk`` cycles. The register port then comes up idle, since it drops

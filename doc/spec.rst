@@ -420,7 +420,8 @@ configuration continue. An access in flight is completed on the DSP side and
 its response is dropped, and the port raises no new request until the DSP
 side's busy and acknowledge both read low. While both resets are asserted the
 port drops the access that it holds, which is also how it leaves power-up
-idle. Its held-access flops have no reset of their own, so that a
+idle, so at power-up both resets must be low together for at least four
+``cfg_clk`` cycles. Its held-access flops have no reset of their own, so that a
 ``cfg_clk`` reset alone keeps the access, and they are cleared at each
 ``cfg_clk`` edge at which the port's reset and the ``clk_dsp`` reset, brought
 over by a two-flop synchronizer, are both asserted.

@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--replace", action="append", default=[],
                         help="an RTL file that stands in for the design.json file of the same name")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--short-dsp-cycles", type=int, default=35,
+                        help="rst_dsp_n width of the short power-up, in clk_dsp cycles")
     args = parser.parse_args()
 
     root = Path(args.root).resolve()
@@ -139,26 +141,39 @@ def main():
         if result.returncode != 0 or other or not binary.is_file():
             raise CheckError("iverilog did not compile the design cleanly:\n  " + "\n  ".join(other[:20]))
 
-        # RUN
-        result = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True,
-                                timeout=args.timeout, cwd=out)
-        log = result.stdout + result.stderr
-        (out / "run.log").write_text(log)
+        # RUNS
+        # The power-up with both resets held long, and the one at the shortest
+        # legal widths: cfg_rst_n for 16 cycles and rst_dsp_n for four cfg_clk
+        # cycles, the overlap in which the register port must drop what it holds.
+        sessions = [("held", []),
+                    ("short", ["+cfg_reset_cycles=16", f"+dsp_reset_cycles={args.short_dsp_cycles}"])]
+        results = []
+        for name, plusargs in sessions:
+            result = subprocess.run(["vvp", "-n", str(binary), *plusargs], capture_output=True, text=True,
+                                    timeout=args.timeout, cwd=out)
+            log = result.stdout + result.stderr
+            (out / f"run_{name}.log").write_text(log)
+            results.append((name, result.returncode, log))
     except subprocess.TimeoutExpired as error:
         fail(f"{error.cmd[0]} ran past {args.timeout} s")
     except (CheckError, OSError) as error:
         fail(str(error))
 
-    lines = [line for line in log.splitlines() if line.strip()]
-    verdicts = [line for line in lines if line.startswith("FOUR_STATE ")]
-    for line in lines:
-        if line.startswith(("UNKNOWN", "HUNG", "judged", "resets released", "status read")):
-            print(line)
-    if result.returncode != 0 or len(verdicts) != 1:
-        fail(f"the simulation gave no single verdict (exit {result.returncode}); see {out / 'run.log'}")
-    if verdicts[0] != "FOUR_STATE PASS":
-        fail(verdicts[0][len("FOUR_STATE FAIL: "):])
-    print("PASS four-state: no unknown output after reset has acted")
+    failures = []
+    for name, code, log in results:
+        lines = [line for line in log.splitlines() if line.strip()]
+        verdicts = [line for line in lines if line.startswith("FOUR_STATE ")]
+        print(f"power-up {name}:")
+        for line in lines:
+            if line.startswith(("UNKNOWN", "HUNG", "judged", "resets released", "status read", "cfg_rst_n held")):
+                print(f"  {line}")
+        if code != 0 or len(verdicts) != 1:
+            failures.append(f"{name}: the simulation gave no single verdict (exit {code}); see {out / f'run_{name}.log'}")
+        elif verdicts[0] != "FOUR_STATE PASS":
+            failures.append(f"{name}: " + verdicts[0][len("FOUR_STATE FAIL: "):])
+    if failures:
+        fail("; ".join(failures))
+    print("PASS four-state: no unknown output after reset has acted, in both power-ups")
 
 
 if __name__ == "__main__":

@@ -141,12 +141,32 @@ module four_state_tb;
   // SEQUENCE
   initial begin : main
     logic [31:0] value;
+    int cfg_reset_cycles;
+    int dsp_reset_cycles;
 
     // Both resets are asserted from time zero and held with both clocks running.
-    repeat (RESET_CYCLES) @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
-    @(negedge clk_dsp);
-    rst_dsp_n = 1'b1;
+    // +cfg_reset_cycles and +dsp_reset_cycles shorten them for the power-up at
+    // the shortest legal widths; by default rst_dsp_n rises after cfg_rst_n.
+    if (!$value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles)) cfg_reset_cycles = RESET_CYCLES;
+    if (!$value$plusargs("dsp_reset_cycles=%d", dsp_reset_cycles)) dsp_reset_cycles = 0;
+    fork
+      begin
+        repeat (cfg_reset_cycles) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        if (dsp_reset_cycles == 0) begin
+          @(negedge clk_dsp);
+          rst_dsp_n = 1'b1;
+        end
+      end
+      begin
+        if (dsp_reset_cycles > 0) begin
+          repeat (dsp_reset_cycles) @(negedge clk_dsp);
+          rst_dsp_n = 1'b1;
+        end
+      end
+    join
+    if (dsp_reset_cycles == 0) $display("cfg_rst_n held %0d cfg_clk cycles, rst_dsp_n released after it", cfg_reset_cycles);
+    else $display("cfg_rst_n held %0d cfg_clk cycles, rst_dsp_n %0d clk_dsp cycles", cfg_reset_cycles, dsp_reset_cycles);
     repeat (16) @(negedge clk_dsp);
     $display("resets released at %0t ps", $time);
 
