@@ -79,8 +79,42 @@ proc eco_reroute {block before touched drc_report what tag} {
   }
   puts "$log: $changed new, resized or moved cells, $destroyed wires removed"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${tag}_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # The router can stop with DRT-1231 (a pin without an access point), as
+  # in the slice's ECO: in sarabande_cr-14 the first round stopped on the
+  # scan enable of u_in_dist.g_slice[4].data_q[70] in its second
+  # optimization pass. The named pins' nets lose their wires and the router
+  # runs again, at most three times.
+  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log $route} message]} {
+      break
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
+      error $message
+    }
+    set removed 0
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "$log: DRT-1231 names $pin, whose instance is not in the design"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "$log: DRT-1231 on [expr {[llength $pins] / 2}] pins, the wires of $removed of their nets removed, routing again"
+  }
   if {![design_is_routed]} {
     error "$log: the design has unrouted nets"
   }
