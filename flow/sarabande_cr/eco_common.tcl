@@ -40,6 +40,34 @@ proc eco_legalize {block before} {
   check_placement -verbose
 }
 
+# A cell moves by one, three or five sites to either side, to the first
+# place that legalization keeps, while every other cell stays locked.
+proc eco_move_cell {block inst log} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  foreach sites {1 -1 3 -3 5 -5} {
+    $inst setLocation [expr {$x + $sites * $site}] $y
+    detailed_placement
+    if {[$inst getLocation] ne [list $x $y]} {
+      break
+    }
+  }
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  puts "$log: [$inst getName] moved from $x $y to [$inst getLocation]"
+  if {[$inst getLocation] eq [list $x $y]} {
+    error "$log: no other legal place for [$inst getName]"
+  }
+}
+
 # ROUTING
 # Every net on a new, resized or moved cell, every net in touched (a dict of
 # net names) and every net named in the router violations of drc_report
@@ -80,11 +108,13 @@ proc eco_reroute {block before touched drc_report what tag} {
   puts "$log: $changed new, resized or moved cells, $destroyed wires removed"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${tag}_congestion.rpt
 
-  # The router can stop with DRT-1231 (a pin without an access point), as
-  # in the slice's ECO: in sarabande_cr-14 the first round stopped on the
-  # scan enable of u_in_dist.g_slice[4].data_q[70] in its second
-  # optimization pass. The named pins' nets lose their wires and the router
-  # runs again, at most three times.
+  # The router can stop with DRT-1231 (a pin without an access point). In
+  # sarabande_cr-14 the first round stopped so in its second optimization
+  # pass on the scan enable of u_in_dist.g_slice[4].data_q[70], and again,
+  # at the same point, after the pin's net had lost its wire. The cell of a
+  # named pin is therefore moved by an odd number of sites, which gives it
+  # another offset to the M1 tracks, and its nets are routed again, at most
+  # three times.
   set route [list detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
@@ -96,7 +126,7 @@ proc eco_reroute {block before touched drc_report what tag} {
     if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
       error $message
     }
-    set removed 0
+    global_route -start_incremental
     foreach {line pin} $pins {
       set split [string last / $pin]
       set name [string range $pin 0 [expr {$split - 1}]]
@@ -107,13 +137,16 @@ proc eco_reroute {block before touched drc_report what tag} {
       if {$inst eq "NULL"} {
         error "$log: DRT-1231 names $pin, whose instance is not in the design"
       }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
+      eco_move_cell $block $inst $log
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
-    puts "$log: DRT-1231 on [expr {[llength $pins] / 2}] pins, the wires of $removed of their nets removed, routing again"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${tag}_congestion.rpt
+    puts "$log: DRT-1231 on [expr {[llength $pins] / 2}] pins, their cells moved, routing again"
   }
   if {![design_is_routed]} {
     error "$log: the design has unrouted nets"
