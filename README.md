@@ -52,10 +52,15 @@ sarabande_cr-13: while both resets are asserted the port drops an access
 that a `cfg_clk` reset has cut, so it leaves power-up idle and the
 four-state reset check passes on the RTL (8,095 `clk_dsp` edges, 939
 `cfg_clk` edges and 133 reads); a `cfg_clk` reset alone still keeps a cut
-access (doc/interface.rst, *Requests that meet*, Both resets). The top's
-layout of that RTL is run sarabande_cr-14; until its record is in runs/,
-the main branch's layout is not signed off, and run sarabande_cr-13's
-figures are those of 3eabd6d.
+access (doc/interface.rst, *Requests that meet*, Both resets). Run
+sarabande_cr-14 built both levels with it from an empty folder
+(runs/sarabande_cr-14.rst). The slice signs off again (`SIGNOFF PASS
+cr_slice: 30 passed`, with the new port and bench), and the top routed with
+no violation, but the router of the top's first ECO round stopped twice on
+one pin (DRT-1231, a pin without an access point), so the top of the main
+branch is not signed off. The rounds now move such a pin's cell by a site
+and route again (57c32ea); the run with that change had not ended when this
+was written. Run sarabande_cr-13's top figures are those of 3eabd6d.
 
 In release 1.0 the top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
@@ -181,7 +186,7 @@ sarabande_cr-9 as in the table above, stand beside them.
 | idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.223 mW idle against 247.030 mW (run sarabande_cr-12) | `make check-idle-power` (estimate) |
 | SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 8.4%, flat 16.4% (run sarabande_cr-12) | `make check-slvt` |
 | scan shift | every chain shifts | 4 + 34 chains | 4 + 34 chains shift their traced length | `make check-scan-shift` |
-| no unknown control output after reset | none | none | 249,685 unknown or missing values over 78,573 clk_dsp edges (missed, below) | `make check-four-state` |
+| no unknown control output after reset | none | none | 249,685 unknown or missing values over 78,573 clk_dsp edges in run sarabande_cr-13 (missed); none on the RTL of 07ebb6f, in the held and the shortest power-up (the top's layout of that RTL not built, below) | `make check-four-state` |
 | floorplan, withdrawn macro | pass | pass | pass | project checks |
 
 Open items of the main branch (the clock-pin slew and the flat input hold
@@ -194,11 +199,14 @@ listed):
   the slices' fast views, not flat, so no round aims at it.
 * Standard-cell power at full load (`signoff/pending`): 247.030 mW against
   240.0 mW, after the three attempts of doc/power.rst.
-* The four-state reset check failed on the layouts of runs
-  sarabande_cr-12 and -13 (249,685 unknown values), since the register
-  port's kept-access flops came up unknown. Commit 07ebb6f clears them while
-  both resets are asserted; the check passes on its RTL, and run
-  sarabande_cr-14 lays it out.
+* The top's layout of the present register port. The four-state reset
+  check failed on the RTL of runs sarabande_cr-12 and -13 (249,685 unknown
+  values), since the register port's kept-access flops came up unknown.
+  Commit 07ebb6f clears them while both resets are asserted, and the check
+  passes on its RTL in both power-ups. Its top layout (run sarabande_cr-14)
+  stopped in the first ECO round on DRT-1231; the top's ECO and hold
+  rounds, its sign-off with `--record` and the project checks are to be
+  run again with the cell move of 57c32ea.
 
 ## Layout of the repository
 
