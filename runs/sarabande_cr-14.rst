@@ -104,8 +104,16 @@ nets again (57c32ea); on the base database the cell moves by one site.
 State at the time of this record
 --------------------------------
 
-``make top-hold`` at 57c32ea runs from 10:48. Its result, the top's
-sign-off and the project checks on it are not in this record.
+``make top-hold`` at 57c32ea runs from 10:48. Its first round met
+DRT-1231 at the same pin and pass at 11:42, moved the cell by one site::
+
+    eco: u_in_dist.g_slice\[4\].data_q\[70\]$_DFF_P_ moved from 112644 289170 to 112698 289170
+    eco: DRT-1231 on 1 pins, their cells moved, routing again
+
+and at 12:02 its router was still in the first pass of the second
+attempt (5,586 violations at 90%). Whether it passes the point where the
+earlier attempts stopped, the rest of the rounds, the top's sign-off and
+the project checks on this layout are not in this record.
 
 The four-state reset check on the RTL of 07ebb6f and later, with both
 power-ups (doc/checks.rst)::
