@@ -374,7 +374,7 @@ keeps to the interface note, so no test can catch them.
   subcarrier. That word is flushed within 8 cycles once the subcarrier is
   disabled, and a disable and an enable take two register accesses, which
   are many ``cfg_clk`` cycles apart.
-* ``sarabande_cr`` 19: the read enable of one context bank of slice 6 stuck
+* ``sarabande_cr`` 19 (20 in run ``sarabande_cr-14``): the read enable of one context bank of slice 6 stuck
   at 1. The bank reads in every cycle, and no stage takes read data except in
   the cycle after its own read.
 * ``sarabande_cr`` 107: ``write_q`` of ``cr_regs_dsp`` loaded in every cycle
@@ -388,7 +388,13 @@ port's settle count inverted), went with the count itself at commit
 caught 28 of 30 again (93.3%; 18 of 20 in control logic, 90.0%), and in
 run ``sarabande_cr-12`` 29 of 30 (96.7%; one other proved equivalent, two
 set aside by sign-off's rule) and 18 of 20 in control logic (90.0%), with
-survivors 19, 107 and 112, as in run ``sarabande_cr-13``. Survivor 112 first came in run
+survivors 19, 107 and 112, as in run ``sarabande_cr-13``. In run
+``sarabande_cr-14`` (the register port of 07ebb6f) the draw again caught
+29 of 30 and 18 of 20 in control logic, with lines at 98.4% (728 of 740)
+and branches at 97.1% (298 of 307); the survivors are the same three
+mutants, numbered 20, 107 and 112 in its draw. Mutant 107 there inverts
+the condition ``take && rst_n`` of ``write_q``, which loads ``write_q`` in
+every cycle but the take, as below. Survivor 112 first came in run
 ``sarabande_cr-11``:
 
 * ``sarabande_cr`` 112: ``table_write`` of ``u_slice_1.u_slicer_pd`` stuck

@@ -357,13 +357,13 @@ hold at the fast corner. Overflow is that of global routing.
      - 0 (router, after the hold round), 0 (deck)
      - 3,407
      - top SIGNOFF PASS, 29 checks (clock-pin slew 47.9 ps at TT, port skew 34.5 ps at SS); flat timing passes (hold +1.60 ps at FF), flat skew 85.8 / 87.1 ps; four-state fails (kept-access flops without reset); idle-power result not read before the machine was lost; release 1.1 not made (commit 3eabd6d)
-   * - the register port that drops a held access under both resets, from an empty build folder; the top's first ECO round stopped by DRT-1231
+   * - the register port that drops a held access under both resets, from an empty build folder; both levels sign off
      - sarabande_cr-14
-     - slice sign-off; top to its first ECO round
-     - slice +13.1; top not measured
-     - not measured
-     - slice +5.3; top not measured
+     - sign-off of both levels, project checks
+     - slice +13.1; top +59.7
+     - 0
+     - slice +5.3; top +3.1
      - 0 (FastRoute)
-     - top: 0 after detailed routing; the first ECO round's router stopped (DRT-1231) with 219 violations in its second pass
-     - not measured
-     - slice SIGNOFF PASS, 30 checks, with the new register port and bench; the top's first ECO round stopped twice on the scan enable of u_in_dist.g_slice[4].data_q[70]; four-state passes on the RTL in both power-ups (commits 07ebb6f to 57c32ea)
+     - 0 (router, after the hold round; the first ECO round ended with 219, the second cleared them), 0 (deck)
+     - 3,391
+     - top SIGNOFF PASS, 29 checks (clock-pin slew 38.1 ps at TT, port skew 35.6 ps at SS); every project check passes (flat hold +3.14 ps at FF, flat skew 81.9 / 86.4 ps, four-state in both power-ups); full-load standard-cell power 246.877 mW against 240.0 mW (missed); release 1.1 not made (commits 07ebb6f to 57c32ea)

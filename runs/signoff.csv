@@ -23,16 +23,16 @@ sarabande_cr,bench_loop_update_cycles,16
 sarabande_cr,bench_steady_from_ns,36970
 sarabande_cr,bench_steady_to_ns,39734
 sarabande_cr,bench_symbols_per_cycle,32
-sarabande_cr,cell_area_um2,3407.24
+sarabande_cr,cell_area_um2,3391.25
 sarabande_cr,core_area_um2,166287
 sarabande_cr,die_area_um2,168160
-sarabande_cr,excepted_endpoints,428
+sarabande_cr,excepted_endpoints,434
 sarabande_cr,exceptions,12
-sarabande_cr,hold_slack_ns,0.005953
+sarabande_cr,hold_slack_ns,0.003145
 sarabande_cr,max_delays_ns,18.941
 sarabande_cr,period_ns,0.941
-sarabande_cr,power_mw,530.981
-sarabande_cr,setup_slack_ns,0.036204
-sarabande_cr,synth_cells,15681
-sarabande_cr,timed_endpoints,20966
-sarabande_cr,wire_length_um,483149
+sarabande_cr,power_mw,530.622
+sarabande_cr,setup_slack_ns,0.059689
+sarabande_cr,synth_cells,15718
+sarabande_cr,timed_endpoints,20974
+sarabande_cr,wire_length_um,480724

@@ -8,7 +8,7 @@ is built in ASAP7 as a top level, `sarabande_cr`, holding eight copies of one
 hardened slice, `cr_slice`, with 64 SRAM macros on an SRAM release that
 withdraws the `fakeram7_64x256` shape.
 
-![sarabande_cr of the main branch: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-13)](runs/sarabande_cr-13.png)
+![sarabande_cr of the main branch: the top after routing, its two ECO rounds and the hold round (run sarabande_cr-14)](runs/sarabande_cr-14.png)
 
 Release 1.0 is signed off. Run sarabande_cr-9 rebuilt both levels from a
 clean checkout of fd52eea into an empty build folder (the top's stages to
@@ -21,46 +21,28 @@ PASS` at both levels, and `make release RELEASE=1.0` wrote the release at
 commit 22fb6dc, signed off, with 34 files
 (runs/sarabande_cr-9.rst; its layout picture is runs/sarabande_cr-9.png).
 
-Release 1.1, which cuts full-load power, is not made. The main branch
-holds release 1.1's changes (clock gates on the slice's correction table and
-steal register, clock trees sized for power, the top's flow on the committed
-slice views beside the slice's, ECO rounds without buffer removal, the
-top's tree fixes of 29f192e and 67bf918), the register port that keeps an
-access cut by a `cfg_clk` reset (30961fb), and ECO rounds that copy a leaf
-clock driver beside any register more than 55 um from it and time the
-`in_*` inputs 7 ps earlier in the hold round (3eabd6d). Run
-sarabande_cr-13 rebuilt the top from its first ECO round at 3eabd6d on the
-build of run sarabande_cr-12, which had built the main branch at 34de536
-from an empty folder (runs/sarabande_cr-12.rst, runs/sarabande_cr-13.rst).
-Both levels sign off: `SIGNOFF PASS cr_slice: 30 passed` (run
-sarabande_cr-12) and `SIGNOFF PASS sarabande_cr: 29 passed` (run
-sarabande_cr-13), with setup +36.2 ps at SS, hold +5.95 ps at FF, port skew
-34.5 ps at SS against 47.05 ps and the worst clock-pin edge 47.9 ps at TT
-against 60 ps. The project checks of run sarabande_cr-13 pass flat timing
-(setup +15.90 ps at SS, hold +1.60 ps at FF), flat skew (85.8 ps at SS,
-87.1 ps at FF), SLVT share, IR sum, scan shift, floorplan and the withdrawn
-macro. Two targets are missed: standard-cell power at full load, 247.030 mW
-against 240.0 mW in run sarabande_cr-12 (run sarabande_cr-13's figure was
-not read before its machine was lost), and the four-state reset check,
-which finds 249,685 unknown values because the register port's kept-access
-flops take no reset (*Open items* below). Release 1.0's figures stand in
-the table below, with the main branch's beside them in *Release 1.1
-build*.
-
-Commit 07ebb6f changes the register port once more, after run
-sarabande_cr-13: while both resets are asserted the port drops an access
-that a `cfg_clk` reset has cut, so it leaves power-up idle and the
-four-state reset check passes on the RTL (8,095 `clk_dsp` edges, 939
-`cfg_clk` edges and 133 reads); a `cfg_clk` reset alone still keeps a cut
-access (doc/interface.rst, *Requests that meet*, Both resets). Run
-sarabande_cr-14 built both levels with it from an empty folder
-(runs/sarabande_cr-14.rst). The slice signs off again (`SIGNOFF PASS
-cr_slice: 30 passed`, with the new port and bench), and the top routed with
-no violation, but the router of the top's first ECO round stopped twice on
-one pin (DRT-1231, a pin without an access point), so the top of the main
-branch is not signed off. The rounds now move such a pin's cell by a site
-and route again (57c32ea); the run with that change had not ended when this
-was written. Run sarabande_cr-13's top figures are those of 3eabd6d.
+Release 1.1, which cuts full-load power, is not made. The main branch holds
+release 1.1's changes (clock gates on the slice's correction table and
+steal register, clock trees sized for power, the top's flow on the
+committed slice views beside the slice's, ECO rounds without buffer
+removal, the top's tree fixes of 29f192e and 67bf918, and ECO rounds that
+copy a leaf clock driver beside any register more than 55 um from it and
+time the `in_*` inputs 7 ps earlier in the hold round, 3eabd6d), and the
+register port of 07ebb6f: it keeps an access that a `cfg_clk` reset cuts
+until the DSP side has answered it, and drops that access while both resets
+are asserted, so that it leaves power-up idle (doc/interface.rst, *Requests
+that meet*). Run sarabande_cr-14 built both levels of that RTL from an
+empty folder (runs/sarabande_cr-14.rst). Both levels sign off: `SIGNOFF
+PASS cr_slice: 30 passed` and `SIGNOFF PASS sarabande_cr: 29 passed`, with
+the top's setup +59.7 ps at SS, hold +3.15 ps at FF, port skew 35.6 ps at
+SS against 47.05 ps and the worst clock-pin edge 38.1 ps at TT against 60
+ps. Every project check of the run passes: flat timing (setup +15.57 ps at
+SS, hold +3.14 ps at FF), flat skew (81.9 ps at SS, 86.4 ps at FF) and
+insertion (559.8 ps at SS), SLVT share, IR sum, scan shift, floorplan, the
+withdrawn macro and the four-state reset check. One target is missed:
+standard-cell power at full load, 246.877 mW against 240.0 mW (estimate)
+(`signoff/pending`, *Open items* below). Release 1.0's figures stand in the
+table below, with the main branch's beside them in *Release 1.1 build*.
 
 In release 1.0 the top meets setup by +13.7 ps at SS (an output, `scan_out[12]`; register
 paths +33.8 ps) and hold by +8.1 ps at FF; no pin is over its slew limit,
@@ -93,7 +75,8 @@ testbench's cut writes (doc/bench.rst, *Cut writes*) found 35 of 45 such
 writes lost; at 07ebb6f the register port drops that kept access while both
 resets are asserted, because the four-state reset check found the kept
 access's flops unknown at power-up (doc/checks.rst, *Four-state reset*).
-Runs sarabande_cr-12 and -13 come from 30961fb, runs sarabande_cr-4 to
+Run sarabande_cr-14 comes from 07ebb6f, runs sarabande_cr-12 and -13
+from 30961fb, runs sarabande_cr-4 to
 -11 from 04587bf, sarabande_cr-3 from 893a473 and earlier runs from the
 frozen one. An RTL change needs a reason from a
 report, a review or a failing test, and the commit that makes it names that
@@ -121,14 +104,14 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: none over, worst slew 310.6 ps at SS (`u_out_merge.g_slice[3].data_q[123]/D`), the slice input pins judged against the views' 320 ps limit; capacitance and fanout met | sarabande_cr-9, sign-off electrical check |
 | port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 28.02 ps at SS, 23.72 ps at TT, 28.20 ps at FF over 2,122 port registers; clock-pin slew 48.9 ps at TT | sarabande_cr-9, sign-off clocks check |
 | DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 36 of the slice's 169 windows and 348 of the top's 1,740; LVS and equivalence pass; no router violation | sarabande_cr-9, sign-off drc, lvs and routing checks |
-| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.8% (2,176 of 24,614); flat 14.8% (60,888 of 411,630) | sarabande_cr-9, `make check-slvt` |
+| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9% (8,248 of 48,927), top 8.3% (1,940 of 23,453), flat 16.4% (67,924 of 414,869) | `make check-slvt` |
 | slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | sarabande_cr-9, `make check-floorplan` |
 | clk_dsp skew | at most 100 ps, flat | 90.7 ps at SS, 79.9 ps at FF | sarabande_cr-9, `make check-clock-tree` |
 | clk_dsp insertion delay | at most 595 ps, flat | 579.3 ps at SS, 397.1 ps at FF | sarabande_cr-9, `make check-clock-tree` |
 | static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.659% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.513% (estimate) | sarabande_cr-9, `make check-ir-sum` |
 | idle standard-cell power | at most 15% of full load | 5.9%: 17.714 mW idle against 300.590 mW at full load, standard cells of the whole hierarchy at TT; idle over the bench's `idle` window of 506 ns, full load over the `workload` window of 2,765 ns; glitches and activity outside the windows left out (estimate) | sarabande_cr-9, `make check-idle-power` |
-| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | sarabande_cr-9, `make check-scan-shift` |
-| no unknown control output after reset | none | none over 9,336 clk_dsp edges, 1,085 cfg_clk edges and 133 register reads | sarabande_cr-9, `make check-four-state` |
+| scan shift | every chain shifts | 4 + 34 chains | 4 slice chains (longest 1,169) and 34 top chains (longest 1,328) shift their traced length | `make check-scan-shift` |
+| no unknown control output after reset | none | none | none, in the held power-up (8,095 clk_dsp edges, 939 cfg_clk edges, 133 reads) and the shortest (7,959, 923, 133) | `make check-four-state` |
 | throughput | 32 symbols per cycle | 32 | sarabande_cr-9, sign-off bench (`workload`) |
 | loop update | within 16 cycles | 16 | sarabande_cr-9, sign-off bench (`workload`) |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62 cycles, 58.34 ns at 941 ps (RTL), the same as derived for the withdrawn queue | sarabande_cr-9, sign-off bench (`workload`) |
@@ -154,59 +137,59 @@ the first estimate of 27,000 and 14,000); the lock's cell limits are a
 ceiling of twice the first estimate, which sign-off's size bar reads at 1.5
 times.
 
-### Release 1.1 build (not signed off)
+### Release 1.1 build (not released)
 
-Run sarabande_cr-12 built the main branch at 34de536 in one `make signoff
-SIGNOFF_CORES=14 SIGNOFF_SIDE_CORES=6` on an empty build folder; run
-sarabande_cr-13 rebuilt the top's ECO and hold rounds on that build at
-3eabd6d (the slice unchanged), and the top's figures come from its
-sign-off run with `--record`, the project checks from its reports. A
-figure from run sarabande_cr-12 says so. Release 1.0's figures, from run
-sarabande_cr-9 as in the table above, stand beside them.
+Run sarabande_cr-14 built the main branch from an empty build folder: the
+slice at 3007293 (its inputs unchanged since), the top with the register
+port of 07ebb6f and the ECO rounds of 57c32ea. The top's figures come
+from its sign-off run with `--record`, the project checks from its
+reports; the slice's sign-off in that run gave the figures of run
+sarabande_cr-12, whose slice it rebuilt byte for byte. Release 1.0's
+figures, from run sarabande_cr-9 as in the table above, stand beside
+them.
 
 | target | limit | release 1.0 | release 1.1 build | source |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | sign-off |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks | sign-off |
-| clk_dsp setup, slice, SS | 0 ps | +8.084 ps | +13.133 ps (run sarabande_cr-12) | slice sign-off |
-| clk_dsp hold, slice, FF | 0 ps | +5.91 ps | +5.343 ps (run sarabande_cr-12) | slice sign-off |
-| clk_dsp setup, top, SS | 0 ps | +13.722 ps | +36.204 ps (`south_reset_n_q` to `u_out_merge.g_slice[2].data_q[126]`) | top sign-off |
-| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +5.953 ps (`u_in_dist.g_slice[0].sc_q[2]` to the scan input of `u_in_dist.g_slice[4].sc_q[2]`) | top sign-off |
-| port skew, top | at most 47.05 ps | 28.02 ps at SS | 34.52 ps at SS, 35.10 ps at TT, 38.86 ps at FF | top sign-off |
-| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 47.874 ps at `u_cmd_bus.write_data_q[3][7]`, none of 3,956 pins over (run sarabande_cr-12: 60.389 ps, missed) | top sign-off |
-| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup +15.90 ps at SS; hold +16.22 ps at SS, +1.60 ps at FF (`u_slice_3/u_ctrl.rsp_rdata[5]` to `u_cmd_bus.return_data_q[3][5]`), +1.60 ps in shift mode at FF (run sarabande_cr-12: -1.75 ps at FF, missed) | `make check-flat-timing` |
-| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 85.8 ps at SS, 87.1 ps at FF | `make check-clock-tree` |
-| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 572.8 ps at SS, 392.2 ps at FF | `make check-clock-tree` |
-| static IR drop, VDD | 2.5% (0.7% slice, 1.8% top) | 0.659% (0.145% + 0.513%), slices at their whole-run average | 1.013% (0.231% + 0.782%), at full load (run sarabande_cr-12) | `make check-ir-sum` (estimate) |
-| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.724% (0.319% + 0.405%), at full load (run sarabande_cr-12) | `make check-ir-sum` (estimate) |
-| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.895 mW (standard cells 28.38, macros 35.51; run sarabande_cr-12) | slice sign-off power (estimate) |
-| top's own standard cells at full load, TT | | 26.05 mW | 19.68 mW (run sarabande_cr-12) | top sign-off power (estimate) |
-| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 247.030 mW, 17.8% below release 1.0, 7.0 mW over the target (see `signoff/pending`) (run sarabande_cr-12) | `make check-idle-power` (estimate) |
-| macro power at full load, whole block, TT | | 283.137 mW | 283.143 mW; 530.173 mW in all (run sarabande_cr-12) | `make check-idle-power` (estimate) |
-| idle standard-cell power | at most 15% of full load | 5.9% | 5.4%: 13.223 mW idle against 247.030 mW (run sarabande_cr-12) | `make check-idle-power` (estimate) |
-| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9%, top 8.4%, flat 16.4% (run sarabande_cr-12) | `make check-slvt` |
-| scan shift | every chain shifts | 4 + 34 chains | 4 + 34 chains shift their traced length | `make check-scan-shift` |
-| no unknown control output after reset | none | none | 249,685 unknown or missing values over 78,573 clk_dsp edges in run sarabande_cr-13 (missed); none on the RTL of 07ebb6f, in the held and the shortest power-up (the top's layout of that RTL not built, below) | `make check-four-state` |
-| floorplan, withdrawn macro | pass | pass | pass | project checks |
+| clk_dsp setup, slice, SS | 0 ps | +8.084 ps | +13.133 ps | slice sign-off |
+| clk_dsp hold, slice, FF | 0 ps | +5.91 ps | +5.343 ps | slice sign-off |
+| clk_dsp setup, top, SS | 0 ps | +13.722 ps | +59.689 ps (`south_reset_n_q` to `u_out_merge.g_slice[1].data_q[39]`); outputs +62.177 ps (`scan_out[12]`) | top sign-off |
+| clk_dsp hold, top, FF | 0 ps | +8.107 ps | +3.145 ps (`u_in_dist.g_slice[0].sc_q[0]` to the scan input of `u_in_dist.g_slice[4].sc_q[0]`) | top sign-off |
+| port skew, top | at most 47.05 ps | 28.02 ps at SS | 35.588 ps at SS, 32.031 ps at TT, 30.422 ps at FF | top sign-off |
+| clock-pin slew, top, TT | at most 60 ps | 48.9 ps | 38.134 ps at `u_stats.running_q[5]`, none of 3,958 pins over | top sign-off |
+| flat setup and hold | 0 ps | setup +8.17 ps at SS; hold +4.42 ps at FF | setup +15.57 ps at SS (`u_in_dist.accepted` to `u_slice_6/stage0_data[121]`); hold +16.19 ps at SS, +3.14 ps at FF (`u_in_dist.g_slice[0].sc_q[0]` to `u_in_dist.g_slice[4].sc_q[0]`), +3.14 ps in shift mode at FF | `make check-flat-timing` |
+| clk_dsp skew, flat | at most 100 ps | 90.7 ps at SS, 79.9 ps at FF | 81.9 ps at SS, 86.4 ps at FF | `make check-clock-tree` |
+| clk_dsp insertion, flat | at most 595 ps | 579.3 ps at SS, 397.1 ps at FF | 559.8 ps at SS, 389.0 ps at FF | `make check-clock-tree` |
+| static IR drop, VDD | 2.5% (0.7% slice, 1.8% top) | 0.659% (0.145% + 0.513%), slices at their whole-run average | 1.013% (0.231% + 0.782%), at full load | `make check-ir-sum` (estimate) |
+| static IR drop, VSS | 2.5% (0.7% slice, 1.8% top) | 0.734% (0.201% + 0.534%), slices at their whole-run average | 0.726% (0.319% + 0.407%), at full load | `make check-ir-sum` (estimate) |
+| slice power at full load, TT | | 69.83 mW (standard cells 34.4, macros 35.51) | 63.895 mW (standard cells 28.38, macros 35.51) | slice sign-off power (estimate) |
+| top's own standard cells at full load, TT | | 26.05 mW | 19.46 mW (internal 11.93, switching 7.48, leakage 0.05); 530.6 mW for the whole block with the slices | top sign-off power (estimate) |
+| standard-cell power at full load, whole block, TT | at most 240.0 mW (release 1.1) | 300.590 mW | 246.877 mW, 17.9% below release 1.0, 6.9 mW over the target (missed, see `signoff/pending`) | `make check-idle-power` (estimate) |
+| macro power at full load, whole block, TT | | 283.137 mW | 283.143 mW; 530.020 mW in all | `make check-idle-power` (estimate) |
+| idle standard-cell power | at most 15% of full load | 5.9% | 5.3%: 13.142 mW idle against 246.877 mW | `make check-idle-power` (estimate) |
+| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9% (8,248 of 48,927), top 8.3% (1,940 of 23,453), flat 16.4% (67,924 of 414,869) | `make check-slvt` |
+| scan shift | every chain shifts | 4 + 34 chains | 4 slice chains (longest 1,169) and 34 top chains (longest 1,328) shift their traced length | `make check-scan-shift` |
+| no unknown control output after reset | none | none | none, in the held power-up (8,095 clk_dsp edges, 939 cfg_clk edges, 133 reads) and the shortest (7,959, 923, 133) | `make check-four-state` |
+| floorplan, withdrawn macro | pass | pass | pass (slice utilization 53.8%) | project checks |
 
-Open items of the main branch (the clock-pin slew and the flat input hold
-of run sarabande_cr-12 are met in run sarabande_cr-13 and are no longer
-listed):
+Open items of the main branch (run sarabande_cr-14):
 
-* The thin flat hold margin at FF: +1.60 ps on a slice output into the top,
-  `u_slice_3/u_ctrl.rsp_rdata[5]` to `u_cmd_bus.return_data_q[3][5]`
-  (run sarabande_cr-13). It is met; the hold rounds judge the top against
-  the slices' fast views, not flat, so no round aims at it.
-* Standard-cell power at full load (`signoff/pending`): 247.030 mW against
+* Standard-cell power at full load (`signoff/pending`): 246.877 mW against
   240.0 mW, after the three attempts of doc/power.rst.
-* The top's layout of the present register port. The four-state reset
-  check failed on the RTL of runs sarabande_cr-12 and -13 (249,685 unknown
-  values), since the register port's kept-access flops came up unknown.
-  Commit 07ebb6f clears them while both resets are asserted, and the check
-  passes on its RTL in both power-ups. Its top layout (run sarabande_cr-14)
-  stopped in the first ECO round on DRT-1231; the top's ECO and hold
-  rounds, its sign-off with `--record` and the project checks are to be
-  run again with the cell move of 57c32ea.
+* Thin hold margins at FF, all met: the top's sign-off reads +3.145 ps
+  and flat timing +3.14 ps on one scan input path between two input
+  registers, `u_in_dist.g_slice[0].sc_q[0]` to `u_in_dist.g_slice[4].sc_q[0]`
+  (run sarabande_cr-13: +5.953 ps and +1.60 ps on other paths). The hold
+  round repairs to 8 ps on the flow's own extraction, which read this path
+  at least 4.8 ps better than sign-off does.
+* The top's first ECO round in run sarabande_cr-14 met DRT-1231 on one pin
+  and, after the cell move of 57c32ea, ended with 219 router violations
+  that its own passes did not clear; the second round rerouted those nets
+  and ended with none. Why the first round's router kept them was not
+  found (runs/sarabande_cr-14.rst).
+* Not run on this build: `signoff run --release`, `make views`, `make
+  release`, `make power-breakdown` and `make boundary-paths`.
 
 ## Layout of the repository
 
