@@ -119,7 +119,7 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | withdrawn macro | none in any netlist or database | none in the synthesized netlists, placed and final databases of both levels, or the slice views | sarabande_cr-9, `make check-withdrawn` |
 | slice cells | about 46,000 planned (the specification's corrected size at 4 lanes); the lock's ceiling 54,000 | 46,239 after synthesis, 48,377 placed | sarabande_cr-9, slice sign-off, size check |
 | top cells | about 16,000 planned; the lock's ceiling 28,000 | 15,719 after synthesis, the slices counted as eight; 24,614 placed | sarabande_cr-9, sign-off size check |
-| landing checks | all pass; aim 20 minutes | 16 passed, 0 failed in 32 min 39 s on a clean clone of 57c32ea with 4 cores, beside the top's first ECO round at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 1,462 s); 16 passed, 0 failed in 30 min 19 s on a clean clone of 07ebb6f with 4 cores, beside the top's flow at 6 threads and the slice's at 8; 16 passed, 0 failed in 18 min 1 s on a clean clone of d01eed9 with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 857 s); 16 passed, 0 failed in 27 min 39 s on a clean clone of 09541a1 with 4 cores, beside a top layout run, as .ci/run with an empty environment and HOME set to a folder that does not exist; 16 passed, 0 failed in 15 min 27 s on a clean clone of aefc018 with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 741 s); 16 passed, 0 failed in 40 min 1 s on a clean clone of e108c8f with 4 cores, beside a `make signoff` at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest group, the function checks, 2,374 s); at e0c7df3, with 8 cores and nothing beside it, 14 passed in 14 min 42 s | `make check` |
+| landing checks | all pass; aim 20 minutes | 16 passed, 0 failed in 14 min 59 s on a clean clone of 9991bb8 (the record of run sarabande_cr-14) with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 726 s); 16 passed, 0 failed in 32 min 39 s on a clean clone of 57c32ea with 4 cores, beside the top's first ECO round at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 1,462 s); 16 passed, 0 failed in 30 min 19 s on a clean clone of 07ebb6f with 4 cores, beside the top's flow at 6 threads and the slice's at 8; 16 passed, 0 failed in 18 min 1 s on a clean clone of d01eed9 with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 857 s); 16 passed, 0 failed in 27 min 39 s on a clean clone of 09541a1 with 4 cores, beside a top layout run, as .ci/run with an empty environment and HOME set to a folder that does not exist; 16 passed, 0 failed in 15 min 27 s on a clean clone of aefc018 with 8 cores and nothing heavy beside it, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest step, the top's function checks, 741 s); 16 passed, 0 failed in 40 min 1 s on a clean clone of e108c8f with 4 cores, beside a `make signoff` at 14 threads, as .ci/run with an empty environment and HOME set to a folder that does not exist (the longest group, the function checks, 2,374 s); at e0c7df3, with 8 cores and nothing beside it, 14 passed in 14 min 42 s | `make check` |
 
 Release 1.0's static IR drop and its sign-off power count each slice at its
 whole-run average (32.55 mW a slice over the bench's whole `workload` run of
