@@ -104,14 +104,14 @@ sarabande_cr-trials-1, doc/floorplan.rst).
 | slew, capacitance, fanout | Liberty and SDC limits | slice: none over, worst slew 270.6 ps; top: none over, worst slew 310.6 ps at SS (`u_out_merge.g_slice[3].data_q[123]/D`), the slice input pins judged against the views' 320 ps limit; capacitance and fanout met | sarabande_cr-9, sign-off electrical check |
 | port skew and clock-pin slew at the top | port skew at most 47.05 ps; clock-pin slew at most 60 ps at TT | port skew 28.02 ps at SS, 23.72 ps at TT, 28.20 ps at FF over 2,122 port registers; clock-pin slew 48.9 ps at TT | sarabande_cr-9, sign-off clocks check |
 | DRC, LVS, routing | no judged DRC marker, LVS clean, no router violation | DRC: no judged marker on 36 of the slice's 169 windows and 348 of the top's 1,740; LVS and equivalence pass; no router violation | sarabande_cr-9, sign-off drc, lvs and routing checks |
-| SLVT share of cells | at most 25% | slice 15.2%, top 8.8%, flat 14.8% | slice 16.9% (8,248 of 48,927), top 8.3% (1,940 of 23,453), flat 16.4% (67,924 of 414,869) | `make check-slvt` |
+| SLVT share of cells | at most 25% | slice 15.2% (7,339 of 48,377); top 8.8% (2,176 of 24,614); flat 14.8% (60,888 of 411,630) | sarabande_cr-9, `make check-slvt` |
 | slice utilization | 52% | 54.1% of the slice core (cells, taps and macros; 50 to 58% allowed) | sarabande_cr-9, `make check-floorplan` |
 | clk_dsp skew | at most 100 ps, flat | 90.7 ps at SS, 79.9 ps at FF | sarabande_cr-9, `make check-clock-tree` |
 | clk_dsp insertion delay | at most 595 ps, flat | 579.3 ps at SS, 397.1 ps at FF | sarabande_cr-9, `make check-clock-tree` |
 | static IR drop | 2.5% (0.7% slice, 1.8% top) | 0.734% on VSS and 0.659% on VDD, summed: slice 0.201% and 0.145%, top 0.534% and 0.513% (estimate) | sarabande_cr-9, `make check-ir-sum` |
 | idle standard-cell power | at most 15% of full load | 5.9%: 17.714 mW idle against 300.590 mW at full load, standard cells of the whole hierarchy at TT; idle over the bench's `idle` window of 506 ns, full load over the `workload` window of 2,765 ns; glitches and activity outside the windows left out (estimate) | sarabande_cr-9, `make check-idle-power` |
-| scan shift | every chain shifts | 4 + 34 chains | 4 slice chains (longest 1,169) and 34 top chains (longest 1,328) shift their traced length | `make check-scan-shift` |
-| no unknown control output after reset | none | none | none, in the held power-up (8,095 clk_dsp edges, 939 cfg_clk edges, 133 reads) and the shortest (7,959, 923, 133) | `make check-four-state` |
+| scan shift | every chain shifts | 4 slice chains (longest 1,169) and 34 top chains (longest 1,334) shift their traced length, on both levels' final databases | sarabande_cr-9, `make check-scan-shift` |
+| no unknown control output after reset | none | none over 9,336 clk_dsp edges, 1,085 cfg_clk edges and 133 register reads | sarabande_cr-9, `make check-four-state` |
 | throughput | 32 symbols per cycle | 32 | sarabande_cr-9, sign-off bench (`workload`) |
 | loop update | within 16 cycles | 16 | sarabande_cr-9, sign-off bench (`workload`) |
 | port-to-port latency | at most 78 cycles, unchanged by the rebank | 62 cycles, 58.34 ns at 941 ps (RTL), the same as derived for the withdrawn queue | sarabande_cr-9, sign-off bench (`workload`) |
